@@ -1,0 +1,273 @@
+module bpu_ahb (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_rst_n,
+
+  // AHB-Lite subordinate
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic [31:0] hrdata,
+  output logic        hreadyout,
+  output logic        hresp,
+
+  // registers
+  output logic [4:0]  ctrl,
+  input  logic        running,
+
+  // request to the core domain
+  output logic        request_toggle,
+  output logic        request_counter,
+  output logic        request_clear,
+  output logic [2:0]  request_event,
+  output logic [3:0]  request_macro,
+  output logic [7:0]  request_row,
+
+  // answer from the core domain
+  input  logic        acknowledge_toggle,
+  input  logic [63:0] response
+);
+
+  localparam logic [4:0] CTRL_RESET = 5'h1F;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ISSUE,
+    PENDING,
+    ERROR
+  } state_t;
+
+  state_t state;
+  state_t next_state;
+
+  logic        acknowledge_sync;
+  logic        running_sync;
+  logic        link;
+  logic        waited;
+  logic        hready_register;
+  logic        hresp_register;
+  logic        ctrl_write_pending;
+  logic [63:0] debug_data;
+  logic [31:0] read_data;
+
+  logic [1:0]  hold;
+  logic        holding;
+  logic [11:0] held_address;
+  logic        held_write;
+  logic [2:0]  held_size;
+  logic [11:0] address;
+  logic        write;
+  logic [2:0]  size;
+
+  logic        sample;
+  logic        start_access;
+  logic        word_access;
+  logic        at_ctrl;
+  logic        at_status;
+  logic        at_flush;
+  logic        at_debug_read;
+  logic        at_debug_low;
+  logic        at_debug_high;
+  logic        at_event;
+  logic        local_read;
+  logic        ctrl_write;
+  logic        core_access;
+  logic        legal;
+  logic        flush_skip;
+  logic        core_lost;
+  logic        issue;
+  logic        complete;
+
+  // synchronizers
+  sync_2ff u_sync_acknowledge (
+    .clk(clk),
+    .data_in(acknowledge_toggle),
+    .data_out(acknowledge_sync)
+  );
+
+  sync_2ff u_sync_running (
+    .clk(clk),
+    .data_in(running),
+    .data_out(running_sync)
+  );
+
+  // address phase
+  assign sample = hsel && htrans[1] && hready;
+
+  always_ff @(posedge clk) begin
+    if (sample) begin
+      held_address <= haddr;
+      held_write <= hwrite;
+      held_size <= hsize;
+    end
+  end
+
+  // The synchronizer keeps the subordinate in reset for two cycles after
+  // fabric_rst_n rises, and a master may start a transfer in the first of
+  // them. A transfer sampled in the last two reset cycles is therefore held
+  // in its data phase and decoded from the copy once the reset has ended.
+  // One sampled earlier stalls two cycles and is then ignored.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      hold <= {hold[0], sample};
+    else
+      hold <= '0;
+  end
+
+  assign holding = hold[0] || hold[1];
+  assign address = holding ? held_address : haddr;
+  assign write = holding ? held_write : hwrite;
+  assign size = holding ? held_size : hsize;
+  assign start_access = (sample && state == IDLE) || holding;
+
+  // decode
+  assign word_access = size == 3'd2 && address[1:0] == 2'd0;
+  assign at_ctrl = address[11:2] == 10'h000;
+  assign at_status = address[11:2] == 10'h001;
+  assign at_flush = address[11:2] == 10'h002;
+  assign at_debug_read = address[11:2] == 10'h003;
+  assign at_debug_low = address[11:2] == 10'h004;
+  assign at_debug_high = address[11:2] == 10'h005;
+  assign at_event = address[11:5] == 7'h01;
+  assign local_read = !write && (at_ctrl || at_status || at_debug_low || at_debug_high);
+  assign ctrl_write = write && at_ctrl;
+  assign core_access = at_event || (write && (at_flush || at_debug_read));
+  assign legal = word_access && (local_read || ctrl_write || core_access);
+
+  // local read data, with CTRL bypassed from a write still in its data phase
+  always_comb begin
+    read_data = '0;
+    if (at_ctrl)
+      read_data[4:0] = ctrl_write_pending ? hwdata[4:0] : ctrl;
+    if (at_status)
+      read_data[0] = running_sync && core_rst_n;
+    if (at_debug_low)
+      read_data = debug_data[31:0];
+    if (at_debug_high)
+      read_data = debug_data[63:32];
+  end
+
+  // data phase of an access to the core domain
+  assign flush_skip = state == ISSUE && !request_counter && request_clear && !hwdata[0];
+  assign issue = state == ISSUE && !flush_skip && core_rst_n && link;
+  assign complete = state == PENDING && core_rst_n && acknowledge_sync == request_toggle;
+
+  // An access that finds the core in reset waits one cycle before it is
+  // refused, because the core reset is still seen here for two cycles after
+  // it ends and an access in the first cycle after it must go through.
+  assign core_lost = !core_rst_n && (state == PENDING || (state == ISSUE && waited));
+
+  always_comb begin
+    next_state = state;
+    case (state)
+      IDLE: begin
+        if (start_access && !legal)
+          next_state = ERROR;
+        else if (start_access && core_access)
+          next_state = ISSUE;
+      end
+      ISSUE: begin
+        if (flush_skip)
+          next_state = IDLE;
+        else if (core_lost)
+          next_state = ERROR;
+        else if (issue)
+          next_state = PENDING;
+      end
+      PENDING: begin
+        if (core_lost)
+          next_state = ERROR;
+        else if (complete)
+          next_state = IDLE;
+      end
+      default:
+        next_state = IDLE;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      waited <= 1'b0;
+      hready_register <= !sample && !hold[0];
+      hresp_register <= 1'b0;
+    end else begin
+      state <= next_state;
+      waited <= state == ISSUE;
+      hready_register <= next_state == IDLE;
+      hresp_register <= next_state == ERROR || state == ERROR;
+    end
+  end
+
+  // the reset reaches the bus at once, not at the next edge
+  assign hreadyout = hready_register || (!rst_n && !holding);
+  assign hresp = hresp_register && rst_n;
+
+  // CTRL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctrl <= CTRL_RESET;
+      ctrl_write_pending <= 1'b0;
+    end else begin
+      ctrl_write_pending <= start_access && legal && ctrl_write;
+      if (ctrl_write_pending)
+        ctrl <= hwdata[4:0];
+    end
+  end
+
+  // held request, changed only while nothing is outstanding
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_counter <= 1'b0;
+      request_clear <= 1'b0;
+      request_event <= '0;
+      request_macro <= '0;
+      request_row <= '0;
+    end else begin
+      if (start_access && legal && core_access) begin
+        request_counter <= at_event;
+        request_clear <= write && !at_debug_read;
+        request_event <= address[4:2];
+      end
+      if (issue) begin
+        request_macro <= hwdata[3:0];
+        request_row <= hwdata[11:4];
+      end
+    end
+  end
+
+  // A reset of either domain clears the core's acknowledge within one core
+  // cycle, and the synchronizer can still show the old value three fabric
+  // cycles later. Holding the first request back one cycle puts its answer
+  // check at least four fabric cycles after the reset ends.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !core_rst_n) begin
+      link <= 1'b0;
+      request_toggle <= 1'b0;
+    end else begin
+      link <= 1'b1;
+      if (issue)
+        request_toggle <= !request_toggle;
+    end
+  end
+
+  // read data and the debug word
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hrdata <= '0;
+      debug_data <= '0;
+    end else begin
+      if (start_access && legal && local_read)
+        hrdata <= read_data;
+      else if (complete && request_counter)
+        hrdata <= response[31:0];
+      if (complete && !request_counter && !request_clear)
+        debug_data <= response;
+    end
+  end
+
+endmodule

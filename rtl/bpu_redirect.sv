@@ -1,0 +1,132 @@
+module bpu_redirect
+  import bpu_pkg::*;
+#(
+  localparam int HISTORY_BITS = HEAD_BITS + IND_TABLES * (IND_INDEX_BITS + IND_TAG_BITS),
+  localparam int OUTGOING_BITS = 2 * IND_TABLES,
+  localparam int CHECKPOINT_BITS = HISTORY_BITS + 2 * RAS_POINTER_BITS + OUTGOING_BITS
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              ras_enable,
+
+  // redirect accepted at the port
+  input  logic                              accept,
+  input  logic [INDEX_BITS-1:0]             redirect_index,
+  input  logic [PC_BITS-1:0]                redirect_pc,
+  input  logic [2:0]                        redirect_type,
+  input  logic                              redirect_taken,
+  input  logic [PC_BITS-1:0]                redirect_target,
+
+  input  logic [POINTER_BITS-1:0]           issue_pointer,
+  input  logic [POINTER_BITS-1:0]           retire,
+
+  // first cycle: checkpoint read, squash and pointer rollback
+  output logic                              pending,
+  output logic [INDEX_BITS-1:0]             read_index,
+  output logic                              take,
+  output logic                              dropped,
+  output logic [POINTER_BITS-1:0]           rollback_pointer,
+  output logic                              started,
+
+  // second cycle: state repair and restart
+  input  logic [CHECKPOINT_BITS-1:0]        checkpoint,
+  output logic                              restart,
+  output logic [PC_BITS-1:0]                restart_pc,
+  output logic                              repair,
+  output logic [HISTORY_BITS-1:0]           repair_history,
+  output logic [OUTGOING_BITS-1:0]          repair_outgoing,
+  output logic                              repair_taken,
+  output logic [3:0]                        repair_branch,
+  output logic [1:0]                        repair_target_low,
+  output logic [RAS_POINTER_BITS-1:0]       repair_top,
+  output logic [RAS_POINTER_BITS-1:0]       repair_alloc,
+  output logic                              repair_push,
+  output logic                              repair_pop,
+  output logic [PC_BITS-1:0]                repair_return
+);
+
+  // input register
+  logic [INDEX_BITS-1:0] index_r;
+  logic [PC_BITS-1:0]    pc_r;
+  logic [2:0]            type_r;
+  logic                  taken_r;
+  logic [PC_BITS-1:0]    target_r;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      index_r <= redirect_index;
+      pc_r <= redirect_pc;
+      type_r <= redirect_type;
+      taken_r <= redirect_taken;
+      target_r <= redirect_target;
+    end
+  end
+
+  // first cycle
+  logic [INDEX_BITS-1:0] distance;
+  logic                  allocated;
+
+  assign distance = index_r - retire[INDEX_BITS-1:0];
+  assign allocated = {1'b0, distance} < issue_pointer - retire;
+  assign read_index = index_r;
+  assign take = pending & (~started | allocated);
+  assign dropped = pending & started & ~allocated;
+
+  // the first redirect after reset starts at index 0
+  assign rollback_pointer = started ? retire + {1'b0, distance} + 1'b1 : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else if (pending) begin
+      started <= 1'b1;
+    end
+  end
+
+  // second cycle
+  logic start_r;
+  logic restore_r;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart <= 1'b0;
+      start_r <= 1'b0;
+    end else begin
+      restart <= take;
+      start_r <= pending & ~started;
+    end
+  end
+
+  assign restore_r = restart & ~start_r;
+
+  logic [PC_BITS-1:0] next_pc;
+
+  bpu_increment #(
+    .WIDTH (PC_BITS)
+  ) u_next_pc (
+    .value  (pc_r),
+    .result (next_pc)
+  );
+  assign restart_pc = (start_r || taken_r) ? target_r : next_pc;
+
+  assign repair = restore_r;
+  assign repair_history = checkpoint[HISTORY_BITS-1:0];
+  assign repair_top = checkpoint[HISTORY_BITS +: RAS_POINTER_BITS];
+  assign repair_alloc = checkpoint[HISTORY_BITS + RAS_POINTER_BITS +: RAS_POINTER_BITS];
+  assign repair_outgoing = checkpoint[CHECKPOINT_BITS-1 -: OUTGOING_BITS];
+  assign repair_taken = taken_r;
+  assign repair_branch = pc_r[3:0];
+  assign repair_target_low = target_r[2:1];
+  assign repair_push = ras_enable & is_call(type_r);
+  assign repair_pop = ras_enable & (type_r == TYPE_RET);
+  assign repair_return = next_pc;
+
+endmodule
