@@ -338,8 +338,9 @@ later than 262 cycles after the rising edge of ``core_rst_n``. They stay high
 until the next reset or table flush, except as the sections below state.
 
 Prediction does not start until the first redirect after the reset. That
-redirect gives only the start address (its index, type and the other fields
-are ignored), and the first block takes queue index 0. Until then
+redirect gives only the start address, ``ex_redirect_target`` (its index,
+``pc``, type and taken fields are ignored), and the first block takes queue
+index 0. Until then
 ``dp_req_valid`` stays low, ``dp_req_addr`` and ``dp_req_index`` are zero, and
 the queue is empty.
 
@@ -462,9 +463,12 @@ issue in cycle *k* + 2, and its outcome appears in cycle *k* + 6.
 ``ex_redirect_ready`` is low in cycle *k*, so redirects are accepted every
 other cycle at most.
 
-A redirect whose index names no allocated entry (between ``R`` and ``I``) is
-dropped and counted, and changes nothing, except the first redirect after a
-core reset, which starts prediction.
+A redirect whose index names no allocated entry is dropped and counted, except
+the first redirect after a core reset, which starts prediction. The index is
+judged against ``R`` and ``I`` as they are in the cycle in which the redirect
+is presented (allocated when ``(index - R) mod 32 < (I - R) mod 64``). A
+dropped redirect still stops issue in cycle *k* + 1 and takes the checkpoint
+port in cycle *k*, but discards nothing and changes no state.
 
 Commit
 ------
@@ -661,9 +665,13 @@ is asserted, or that needs the core domain while it is in reset, ends with an
 ERROR response. ``CTRL`` keeps its value. The refill pipeline is not
 affected.
 
-A fabric reset alone resets ``CTRL`` and the AHB subordinate, which returns
-``ahb_hreadyout`` high and ``ahb_hresp`` low while in reset and ignores
-transfers. The reset is synchronized into the core domain, where it abandons
+A fabric reset alone resets ``CTRL`` and the AHB subordinate. While
+``fabric_rst_n`` is low the subordinate returns ``ahb_hresp`` low, and from
+the first ``fabric_clk`` edge of the reset ``ahb_hreadyout`` high, and it
+ignores transfers. Its internal reset is released through a two-stage
+synchronizer, two ``fabric_clk`` edges after ``fabric_rst_n`` rises. A
+transfer presented in those two cycles is held with ``ahb_hreadyout`` low and
+carried out once the subordinate is out of reset. The reset is synchronized into the core domain, where it abandons
 any operation that the AHB side requested and clears the core half of the
 handshakes. A table flush already running completes. The enables return to
 their reset value 0x1F in the core domain within four core cycles. Prediction
@@ -671,5 +679,7 @@ and the queue continue.
 
 In the first cycle after either reset ends, every port behaves as stated
 above: the AHB subordinate takes a transfer in the first cycle after
-``fabric_rst_n`` is released, and the core ports accept transfers from the
-cycle in which their readies rise.
+``fabric_rst_n`` is released (its data phase waits as described), and the
+core ports accept transfers from the cycle in which their readies rise. An
+access that needs the core domain and is presented in the first fabric cycle
+after ``core_rst_n`` rises is carried out once the start-up flush has ended.

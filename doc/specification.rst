@@ -221,31 +221,15 @@ the queue metadata and presented on ``fq_end_slot`` with the entry.
 Checkpoint
 ~~~~~~~~~~
 
-A checkpoint holds ``H`` (8 bits), the index folds ``F1`` to ``F4`` (9 bits
-each), the tag folds ``G1`` to ``G4`` (14 bits each) and the return-stack
-pointers ``T`` and ``A`` (5 bits each), 110 bits in all. No field is split
-across two register files, and the 28 unused bits are written as zero.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 50 15 15
-
-   * - register file
-     - fields, from bit 0 up
-     - used
-     - zero
-   * - checkpoint 0
-     - ``H``, ``F1``, ``F2``, ``F3``, ``F4``
-     - 44
-     - 2
-   * - checkpoint 1
-     - ``G1``, ``G2``, ``G3``
-     - 42
-     - 4
-   * - checkpoint 2
-     - ``G4``, ``T``, ``A``
-     - 24
-     - 22
+A checkpoint holds ``H`` (8 bits), the four index folds and four tag folds
+(92 bits), the return-stack pointers ``T`` and ``A`` (5 bits each), and the
+four path entries that leave the folds at the next append, ``o1`` to ``o4``
+(2 bits each), 118 bits in all. They are packed in that order from bit 0 of
+checkpoint 0 upward across the three register files, and the top 20 bits of
+checkpoint 2 are written as zero. The outgoing entries let a redirect repair
+the folds without a second read of the path history buffer. They are exact,
+because at most 37 entries are appended after a checkpoint is taken while 128
+lie behind its head.
 
 Queue metadata
 ~~~~~~~~~~~~~~
@@ -287,9 +271,10 @@ records in C1.
    * - chosen bit
      - 1
      - whether the provider or the alternate was chosen
-   * - flush epoch
+   * - predicted after the last flush
      - 1
-     - a record from before the last flush writes no table
+     - cleared for every entry and every block in flight when a flush starts,
+       so that their records write no table
 
 Throughput
 ----------
@@ -455,9 +440,10 @@ Checkpoints
 -----------
 
 Each block carries the state before it: ``H``, ``F1`` to ``F4``, ``G1`` to
-``G4``, ``T`` and ``A``. It is written into the checkpoint memory at the
-block's queue index when the block leaves P3. A redirect restores it, then
-applies the resolved branch.
+``G4``, ``T``, ``A`` and the outgoing entries ``o1`` to ``o4``. It is written
+into the checkpoint memory at the block's queue index when the block leaves
+P3. A redirect restores it, then applies the resolved branch: a taken branch
+appends its path entry, a call pushes ``pc + 1`` and a return pops.
 
 L0 training
 -----------

@@ -70,15 +70,25 @@ module bpu_redirect
     end
   end
 
+  // allocation is judged as the redirect is accepted, so that the squash in the first cycle starts at a flop
+  logic [INDEX_BITS-1:0] arriving_distance;
+  logic                  allocated_r;
+
+  assign arriving_distance = redirect_index - retire[INDEX_BITS-1:0];
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      allocated_r <= {1'b0, arriving_distance} < issue_pointer - retire;
+    end
+  end
+
   // first cycle
   logic [INDEX_BITS-1:0] distance;
-  logic                  allocated;
 
   assign distance = index_r - retire[INDEX_BITS-1:0];
-  assign allocated = {1'b0, distance} < issue_pointer - retire;
   assign read_index = index_r;
-  assign take = pending & (~started | allocated);
-  assign dropped = pending & started & ~allocated;
+  assign take = pending & (~started | allocated_r);
+  assign dropped = pending & started & ~allocated_r;
 
   // the first redirect after reset starts at index 0
   assign rollback_pointer = started ? retire + {1'b0, distance} + 1'b1 : '0;

@@ -27,3 +27,20 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis, by odb"
+
+# clock and reset ports, driven like the signal ports
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "fabric_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "core_rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "fabric_rst_n"
+driver = "BUFx4_ASAP7_75t_R"

@@ -1,0 +1,47 @@
+SHELL := bash
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+include flow/scan.mk
+
+SIGNOFF ?= signoff
+CONFIG := signoff/bpu.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: help function early floorplan-check fourstate ci signoff
+
+help:
+	@echo "make function     lock, design and bench checks of the sign-off tool"
+	@echo "make gpl          synthesis, floorplan, power grid and global placement"
+	@echo "make place        through detailed placement"
+	@echo "make early        the sign-off tool's early checks on the placed database"
+	@echo "make fourstate    four-state Icarus simulation of the RTL after reset"
+	@echo "make ci           what CI runs"
+
+# function checks of the RTL and bench
+FUNCTION_CHECKS ?= lock,design,bench
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+
+# constraints and taps on the placed database
+early: $(BUILD_DIR)/4_gpl.odb
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD_DIR)/4_gpl.odb --out $(SIGNOFF_OUT)/early
+
+# floorplan and scan targets
+floorplan-check: $(BUILD_DIR)/4_gpl.odb
+	$(PYTHON_OPENROAD) scripts/check_floorplan.py $(BUILD_DIR)/4_gpl.odb
+
+# four-state simulation
+FOURSTATE_DIR := build/fourstate
+MACRO_MODELS := sim/fakeram_256x64.sv sim/fakeregfile_32x46.sv
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+fourstate:
+	mkdir -p $(FOURSTATE_DIR)
+	iverilog -g2012 -o $(FOURSTATE_DIR)/sim -s fourstate_tb rtl/bpu_pkg.sv $(filter-out rtl/bpu_pkg.sv,$(RTL_FILES)) $(MACRO_MODELS) $(CELL_MODELS) tests/fourstate_tb.v
+	vvp -n $(FOURSTATE_DIR)/sim | tee $(FOURSTATE_DIR)/sim.log
+	grep -q "^FOURSTATE PASS" $(FOURSTATE_DIR)/sim.log
+
+ci:
+	bash .ci/run

@@ -1,0 +1,57 @@
+source [file join [file dirname [info script]] load.tcl]
+read_constraints $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+# port buffers, then slew, capacitance and fanout
+buffer_ports -inputs -outputs
+repair_design
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+estimate_parasitics -placement
+
+# report: slack at the slow corner, utilization, cells and the SLVT share
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set used 0.0
+set cells 0
+set taps 0
+set macros 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        incr macros
+    } elseif {[string match TAPCELL* [$master getName]]} {
+        incr taps
+    } else {
+        incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+}
+set die [$block getDieArea]
+set report [open [file join $::env(REPORT_DIR) 5_place.txt] w]
+puts $report "stage 5_place"
+puts $report [format "wns_setup_ss_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $report [format "tns_setup_ss_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $report [format "die_um %.3f x %.3f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+puts $report [format "core_um %.3f x %.3f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+puts $report [format "utilization_pct %.1f" [expr {100 * $used / $core_area}]]
+puts $report "cells $cells"
+puts $report "taps $taps"
+puts $report "macros $macros"
+puts $report [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+close $report
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_design_area
+write_db $::env(OUTPUT_DB)
