@@ -30,6 +30,7 @@ SYNTH_DRIVER := BUFx4_ASAP7_75t_R
 SYNTH_LOAD := 3.9
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_EXCLUDE := fakeram_256x64 fakeregfile_32x46
+SYNTH_PARAMETERS :=
 
 # floorplan
 SITE := asap7sc7p5t
@@ -61,6 +62,7 @@ SUPPLY_PIN_LAYER := M7
 # placement
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 PLACE_DENSITY := 0.62
+REPAIR_TNS_PERCENT := 30
 
 # routing
 MIN_ROUTING_LAYER := M2

@@ -1,6 +1,13 @@
 FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 include $(FLOW_DIR)/config.mk
 
+# layout stages; the kit's SIMPLE_RVT fast view is one file under two names (211120 and 250407), so read it once
+FAST_LIBS := $(filter-out %_250407.lib.gz,$(call cell_libs,FF))
+CLOCK_ROUTING_LAYERS := M4-M7
+FILL_CELLS := FILLER_ASAP7_75t_$(PRIMARY_TAG) FILLERxp5_ASAP7_75t_$(PRIMARY_TAG)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG.$(vt))_220121a.gds)
+
 SCRIPTS := $(FLOW_DIR)/scripts
 OPENROAD ?= openroad
 YOSYS ?= yosys
@@ -10,22 +17,24 @@ REPORT_DIR = $(BUILD_DIR)/reports
 LOG_DIR = $(BUILD_DIR)/logs
 STAMP_DIR = $(BUILD_DIR)/stamps
 FUNC_SDC := constraints/func.sdc
+KLAYOUT ?= klayout
 CONSTRAINTS := $(FUNC_SDC) constraints/shift.sdc constraints/common.tcl
 
 export DESIGN THREADS RTL_FILES PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS SLOW_LIBS DFF_LIB
 export TAP_CELL TIE_HIGH TIE_LOW BUFFER_CELL
-export SYNTH_PERIOD SYNTH_DRIVER SYNTH_LOAD SYNTH_DONT_USE SYNTH_EXCLUDE
+export SYNTH_PERIOD SYNTH_DRIVER SYNTH_LOAD SYNTH_DONT_USE SYNTH_EXCLUDE SYNTH_PARAMETERS
 export SITE UTILIZATION ASPECT_RATIO CORE_MARGIN WEST_MARGIN CHANNEL_WIDTH MACRO_HALO STRIP_WIDTH
 export CORE_WIDTH CORE_HEIGHT QUEUE_LOGIC_WIDTH FABRIC_PIN_PITCH TAP_DISTANCE DONT_USE
 export PIN_LAYERS_WEST PIN_LAYERS_EAST PIN_LAYERS_NORTH PIN_LAYERS_SOUTH
 export SCAN_CHAINS FABRIC_CHAINS SCAN_EXCLUDE
-export SUPPLY_PIN_LAYER MAX_ROUTING_LAYER MIN_ROUTING_LAYER PLACE_DENSITY
+export SUPPLY_PIN_LAYER MAX_ROUTING_LAYER MIN_ROUTING_LAYER PLACE_DENSITY REPAIR_TNS_PERCENT
 export REPORT_DIR FUNC_SDC
+export PRIMARY_TAG FAST_LIBS CLOCK_ROUTING_LAYERS FILL_CELLS KLAYOUT_TECH CELL_GDS
 export TMPDIR := /tmp
 
 SYNTH_INPUTS := $(RTL_FILES) $(SCRIPTS)/synth.tcl
 SYNTH_SETTINGS := DESIGN VT_FLAVORS SLOW_LIBS MACRO_LIBS DFF_LIB TIE_HIGH TIE_LOW BUFFER_CELL \
-	SYNTH_PERIOD SYNTH_DRIVER SYNTH_LOAD SYNTH_DONT_USE SYNTH_EXCLUDE
+	SYNTH_PERIOD SYNTH_DRIVER SYNTH_LOAD SYNTH_DONT_USE SYNTH_EXCLUDE SYNTH_PARAMETERS
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(addprefix $(SCRIPTS)/,floorplan.py macros.py pins.py scan.py)
 FLOORPLAN_SETTINGS := TECH_LEF CELL_LEFS MACRO_LEFS SITE UTILIZATION ASPECT_RATIO CORE_MARGIN WEST_MARGIN \
 	CHANNEL_WIDTH MACRO_HALO STRIP_WIDTH CORE_WIDTH CORE_HEIGHT QUEUE_LOGIC_WIDTH FABRIC_PIN_PITCH TAP_DISTANCE TAP_CELL \
@@ -37,15 +46,31 @@ GPL_SETTINGS := SLOW_LIBS MACRO_LIBS DONT_USE PLACE_DENSITY MIN_ROUTING_LAYER MA
 SCAN_INPUTS := $(BUILD_DIR)/4_1_gpl.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load.tcl scan.py gate.tcl)
 SCAN_SETTINGS := SLOW_LIBS MACRO_LIBS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS FABRIC_CHAINS BUFFER_CELL
 PLACE_INPUTS := $(BUILD_DIR)/4_gpl.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load.tcl place.tcl)
-PLACE_SETTINGS := SLOW_LIBS MACRO_LIBS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+PLACE_SETTINGS := SLOW_LIBS MACRO_LIBS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPAIR_TNS_PERCENT
+LAYOUT_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS
+CTS_INPUTS := $(BUILD_DIR)/5_place.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl cts.tcl)
+CTS_SETTINGS := $(LAYOUT_SETTINGS) REPAIR_TNS_PERCENT
+GRT_INPUTS := $(BUILD_DIR)/6_1_cts.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl grt.tcl) scripts/channel_overflow.py
+GRT_SETTINGS := $(LAYOUT_SETTINGS)
+ROUTE_INPUTS := $(BUILD_DIR)/6_2_grt.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl drt.tcl)
+ROUTE_SETTINGS := $(LAYOUT_SETTINGS)
+FINAL_INPUTS := $(BUILD_DIR)/6_3_route.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl final.tcl)
+FINAL_SETTINGS := $(LAYOUT_SETTINGS) FILL_CELLS
+GDS_INPUTS := $(BUILD_DIR)/6_final.def $(SCRIPTS)/gds.py
+GDS_SETTINGS := KLAYOUT_TECH TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS
 
-.PHONY: synth floorplan pdn gpl place FORCE
+.PHONY: synth floorplan pdn gpl place cts grt route final gds FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 gpl: $(BUILD_DIR)/4_gpl.odb
 place: $(BUILD_DIR)/5_place.odb
+cts: $(BUILD_DIR)/6_1_cts.odb
+grt: $(BUILD_DIR)/6_2_grt.odb
+route: $(BUILD_DIR)/6_3_route.odb
+final: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
 
 # A stage's stamp holds the hashes of its input files and the values of its settings. It is rewritten only
 # when that content changes, so a stage reruns on a changed input and never on a newer date alone.
@@ -62,6 +87,11 @@ $(eval $(call stamp,pdn,$(PDN_INPUTS),$(OPENROAD) -version,$(PDN_SETTINGS)))
 $(eval $(call stamp,gpl,$(GPL_INPUTS),$(OPENROAD) -version,$(GPL_SETTINGS)))
 $(eval $(call stamp,scan,$(SCAN_INPUTS),$(OPENROAD) -version,$(SCAN_SETTINGS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS),$(OPENROAD) -version,$(PLACE_SETTINGS)))
+$(eval $(call stamp,cts,$(CTS_INPUTS),$(OPENROAD) -version,$(CTS_SETTINGS)))
+$(eval $(call stamp,grt,$(GRT_INPUTS),$(OPENROAD) -version,$(GRT_SETTINGS)))
+$(eval $(call stamp,route,$(ROUTE_INPUTS),$(OPENROAD) -version,$(ROUTE_SETTINGS)))
+$(eval $(call stamp,final,$(FINAL_INPUTS),$(OPENROAD) -version,$(FINAL_SETTINGS)))
+$(eval $(call stamp,gds,$(GDS_INPUTS),$(KLAYOUT) -v,$(GDS_SETTINGS)))
 
 # Each stage writes beside its target and renames on success, so a failed run leaves no product.
 run = mkdir -p $(LOG_DIR) $(REPORT_DIR) && { $(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -40 $(LOG_DIR)/$(1).log; exit 1; }; }
@@ -96,3 +126,34 @@ $(BUILD_DIR)/5_place.odb: $(STAMP_DIR)/place
 	$(call run,5_place,INPUT_DB=$(BUILD_DIR)/4_gpl.odb OUTPUT_DB=$@.partial $(TCL_OPENROAD) $(SCRIPTS)/place.tcl)
 	mv $@.partial $@
 	@cat $(REPORT_DIR)/5_place.txt
+
+# clock tree, with setup and hold repair against the tree's own latencies
+$(BUILD_DIR)/6_1_cts.odb: $(STAMP_DIR)/cts
+	$(call run,6_1_cts,INPUT_DB=$(BUILD_DIR)/5_place.odb OUTPUT_DB=$@.partial $(TCL_OPENROAD) $(SCRIPTS)/cts.tcl)
+	mv $@.partial $@
+	@cat $(REPORT_DIR)/6_1_cts.txt
+
+# global route fails on overflow anywhere, and the channel check on any overflow between macros
+$(BUILD_DIR)/6_2_grt.odb: $(STAMP_DIR)/grt
+	$(call run,6_2_grt,INPUT_DB=$(BUILD_DIR)/6_1_cts.odb OUTPUT_DB=$@.partial $(TCL_OPENROAD) $(SCRIPTS)/grt.tcl)
+	$(call run,6_2_channels,$(PYTHON_OPENROAD) scripts/channel_overflow.py $@.partial)
+	@cat $(LOG_DIR)/6_2_channels.log
+	mv $@.partial $@
+	@cat $(REPORT_DIR)/6_2_grt.txt
+
+$(BUILD_DIR)/6_3_route.odb: $(STAMP_DIR)/route
+	$(call run,6_3_route,INPUT_DB=$(BUILD_DIR)/6_2_grt.odb OUTPUT_DB=$@.partial $(TCL_OPENROAD) $(SCRIPTS)/drt.tcl)
+	mv $@.partial $@
+	@cat $(REPORT_DIR)/6_3_route.txt
+
+# fill, supplies and the hand-off database with its DEF
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def &: $(STAMP_DIR)/final
+	$(call run,6_final,INPUT_DB=$(BUILD_DIR)/6_3_route.odb OUTPUT_DB=$(BUILD_DIR)/6_final.odb.partial OUTPUT_DEF=$(BUILD_DIR)/6_final.def.partial $(TCL_OPENROAD) $(SCRIPTS)/final.tcl)
+	mv $(BUILD_DIR)/6_final.def.partial $(BUILD_DIR)/6_final.def
+	mv $(BUILD_DIR)/6_final.odb.partial $(BUILD_DIR)/6_final.odb
+	@cat $(REPORT_DIR)/6_final.txt
+
+$(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds
+	$(call run,6_gds,$(KLAYOUT) -zz -rd def_path=$(BUILD_DIR)/6_final.def -rd gds_path=$@.partial -rd picture=$(REPORT_DIR)/layout.png -r $(SCRIPTS)/gds.py)
+	mv $@.partial $@
+	@grep "^gds:" $(LOG_DIR)/6_gds.log

@@ -8,6 +8,11 @@ repair_design
 
 # legal placement
 detailed_placement
+
+# setup repair at the slow corner, then legal again
+estimate_parasitics -placement
+repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT)
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_power_grid -net VDD

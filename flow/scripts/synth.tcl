@@ -47,7 +47,11 @@ foreach file $::env(RTL_FILES) {
         lappend sources $file
     }
 }
-read_slang --top $top -D SYNTHESIS {*}$sources
+set parameters {}
+foreach setting $::env(SYNTH_PARAMETERS) {
+    lappend parameters -G $setting
+}
+read_slang --top $top {*}$parameters {*}$sources
 hierarchy -check -top $top
 
 # generic synthesis; registers are named inside their modules, then flattened

@@ -1,0 +1,126 @@
+source [file join [file dirname [info script]] load_corners.tcl]
+read_constraints $::env(FUNC_SDC)
+set block [ord::get_db_block]
+
+# The tree builder would give the 21 macros a tree of their own, clocked well apart from the registers that
+# drive their inputs. Their clock pins leave the clock nets here and join the register leaves after the tree.
+set macro_pins {}
+foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    foreach port [get_property $clock sources] {
+        set net [$block findNet [get_name $port]]
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend macro_pins [list $iterm $clock_name]
+                $iterm disconnect
+            }
+        }
+    }
+}
+puts "cts: [llength $macro_pins] macro clock pins held off the tree"
+
+# register tree: BUFx12 throughout, leaf clusters of about one register bank
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_$::env(PRIMARY_TAG) \
+    -buf_list BUFx12_ASAP7_75t_$::env(PRIMARY_TAG) \
+    -sink_clustering_enable \
+    -sink_clustering_size 20 \
+    -sink_clustering_max_diameter 30 \
+    -repair_clock_nets
+
+# Each macro gets a buffer of its own beside its clock pins, driven from the net above the nearest register leaf,
+# so that it is clocked at the registers' latency. The 25 fF of a macro clock pin would slow a shared leaf.
+proc clock_source {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return ""
+        }
+    }
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set master [[$driver getInst] getMaster]
+        if {![string match BUF* [$master getName]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    return ""
+}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaves [list $inst [clock_source [[$inst findITerm Y] getNet]]]
+    }
+}
+set pins_of {}
+foreach entry $macro_pins {
+    lassign $entry iterm clock_name
+    dict lappend pins_of [list [$iterm getInst] $clock_name] $iterm
+}
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$::env(PRIMARY_TAG)]
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+dict for {key iterms} $pins_of {
+    lassign $key macro clock_name
+    lassign [[lindex $iterms 0] getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf inst source
+        if {$source ne $clock_name} {
+            continue
+        }
+        set location [$inst getLocation]
+        set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no $clock_name register leaf for [$macro getName]"
+    }
+    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
+    set net [odb::dbNet_create $block macro_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s on macro_clock_buffer_%d, fed beside %s %.1f um away" [$macro getName] $index \
+        [$best getName] [expr {$best_distance / double($dbu)}]]
+    incr index
+}
+detailed_placement
+
+# port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints $::env(FUNC_SDC)
+report_clock_skew -setup
+report_clock_skew -hold
+
+# setup at the slow corner, then hold at both with a margin for routed parasitics
+repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT)
+repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# report
+set lines {}
+foreach clock {core_clk fabric_clk} {
+    foreach corner {slow fast} {
+        lappend lines [format "latency_%s_%s_ps %.1f" $clock $corner [mean_clock_arrival $clock $corner]]
+    }
+}
+write_stage_report 6_1_cts $lines
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+report_design_area
+write_db $::env(OUTPUT_DB)

@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] load_corners.tcl]
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+
+# detailed route on the global route's guides
+set violations_file [file join $::env(REPORT_DIR) 6_3_route_drc.rpt]
+detailed_route \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $violations_file \
+    -drc_report_iter_step 10 \
+    -verbose 1
+
+# the router's markers, counted by rule
+set rules {}
+set channel [open $violations_file]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*violation type:\s*(.*\S)} $line -> rule]} {
+        dict incr rules $rule
+    }
+}
+close $channel
+set violations [tcl::mathop::+ 0 {*}[dict values $rules]]
+set lines [list "drc_violations $violations"]
+dict for {rule count} $rules {
+    lappend lines "drc_rule $rule $count"
+}
+write_db $::env(OUTPUT_DB)
+
+# Extraction drops the router's patches from the database in memory, so it follows the write.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_stage_report 6_3_route $lines
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1

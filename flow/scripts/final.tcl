@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] load_corners.tcl]
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+
+# fill every gap in the rows; decap cells are left out, since added after routing they can break spacing to wires
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+
+# supplies of the fill and of every cell that repair added
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
+
+# timing on extracted wires; extraction drops the router's patches from the database in memory
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set lines {}
+set channel [open [file join $::env(REPORT_DIR) 6_3_route.txt]]
+foreach line [split [read $channel] \n] {
+    if {[string match drc_* $line]} {
+        lappend lines $line
+    }
+}
+close $channel
+write_stage_report 6_final $lines
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+report_design_area

@@ -1,0 +1,45 @@
+source [file join [file dirname [info script]] load_corners.tcl]
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+
+# Pin access on M2 is the densest part of the router's work, so M2 keeps more headroom than the layers above.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.25
+
+# global route, stopped on any overflow
+proc final_overflow {log} {
+    set totals [regexp -all -inline -line {^Total\s.*\s(\d+)\s*$} $log]
+    if {![llength $totals]} {
+        error "grt: the router printed no usage table"
+    }
+    return [lindex $totals end]
+}
+set congestion [file join $::env(REPORT_DIR) 6_2_congestion.rpt]
+tee -variable routing [list global_route -allow_congestion -congestion_iterations 50 -congestion_report_file $congestion -verbose]
+set overflow [final_overflow $routing]
+if {$overflow > 0} {
+    write_db [file rootname $::env(OUTPUT_DB)]-overflow.odb
+    error "grt: global route overflows on $overflow gcell edges, see $congestion"
+}
+
+# repair against the routed wires, then route the changed nets again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT)
+repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+detailed_placement
+tee -variable rerouting [list global_route -end_incremental -congestion_report_file $congestion -verbose]
+set overflow [final_overflow $rerouting]
+if {$overflow > 0} {
+    error "grt: global route overflows on $overflow gcell edges after repair, see $congestion"
+}
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# report
+write_stage_report 6_2_grt [list "overflow $overflow"]
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+report_design_area
+write_db $::env(OUTPUT_DB)
