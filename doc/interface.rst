@@ -414,7 +414,9 @@ Direction hints
 The hint for a block that issued in cycle *m* must be presented in cycle
 *m* + 2. It is registered and used in P3 (cycle *m* + 3) when its index equals
 the index of the block then in P3. A hint accepted with no matching block in
-P3 in the following cycle is dropped and counted as a dropped transfer. A
+P3 in the following cycle is dropped and counted as a dropped transfer. A hint
+that matches a P3 block which a redirect discards in that cycle is not
+counted. A
 block with no hint predicts each conditional branch that the BTB holds as
 taken. ``dp_hint_ready`` is high whenever the core domain is out of reset and
 out of a table flush.
@@ -446,7 +448,8 @@ A redirect names the queue index of the block holding the mispredicted branch,
 which the fetch unit has already read. Accepted at edge *k*:
 
 * the blocks in P0 to P3 in cycle *k* are discarded (a block may still show
-  ``dp_req_valid`` in cycle *k*, and is discarded with the others),
+  ``dp_req_valid`` in cycle *k*, and is discarded with the others without
+  changing the block address register or the speculative state),
 * every entry after the named one is discarded, the fetch side's read pointer
   moves to the entry after it, and ``fq_valid`` is low from cycle *k* + 1
   until new entries arrive,
@@ -590,8 +593,13 @@ low) until the core domain answers.
      - event counter *e* (0 to 7), read as 32 bits, cleared by any write
 
 Reads of ``EVENT`` registers and writes of ``FLUSH``, ``DEBUG_READ`` and
-``EVENT`` registers need the core domain. A write of ``FLUSH`` with bit 0 low
-completes at once. ``CTRL`` bits reach the core domain through two-stage
+``EVENT`` registers need the core domain, which starts the operation within 24
+core cycles of the transfer's address phase. Other registers answer with at
+most four wait states (one for a ``FLUSH`` write with bit 0 low, whose data
+arrives in the data phase, and three for the first transfer after a fabric
+reset). An AHB flush writes zero into the 16 table macros and clears the L0
+valid bits. It keeps the path history, the folds, the return stack and the
+replacement pointers, and the L0 buffer is not trained while it runs. ``CTRL`` bits reach the core domain through two-stage
 synchronizers and take effect within four core cycles.
 
 Macro numbers for ``DEBUG_READ``: 0 to 7 are the BTB macros, way *w* and bank
@@ -599,7 +607,11 @@ Macro numbers for ``DEBUG_READ``: 0 to 7 are the BTB macros, way *w* and bank
 3 for T4) and bank *k* at ``8 + 2t + k``. Entry formats are in the
 specification, section Tables.
 
-The event counters count in the core domain and wrap at 2\ :sup:`32`.
+The event counters count in the core domain and wrap at 2\ :sup:`32`. Each
+event is counted one cycle after it happens. Events 2 and 3 happen in the
+cycle after the accepting edge. A cycle with several dropped transfers counts
+once in event 6. Event 7 counts a cycle only when the queue's room is the one
+reason that stops issue, and not in the first cycle of a flush.
 
 .. list-table::
    :header-rows: 1
@@ -666,12 +678,16 @@ ERROR response. ``CTRL`` keeps its value. The refill pipeline is not
 affected.
 
 A fabric reset alone resets ``CTRL`` and the AHB subordinate. While
-``fabric_rst_n`` is low the subordinate returns ``ahb_hresp`` low, and from
-the first ``fabric_clk`` edge of the reset ``ahb_hreadyout`` high, and it
-ignores transfers. Its internal reset is released through a two-stage
-synchronizer, two ``fabric_clk`` edges after ``fabric_rst_n`` rises. A
-transfer presented in those two cycles is held with ``ahb_hreadyout`` low and
-carried out once the subordinate is out of reset. The reset is synchronized into the core domain, where it abandons
+``fabric_rst_n`` is low the manager drives IDLE, as AHB-Lite requires, and the
+subordinate returns ``ahb_hreadyout`` high from the first ``fabric_clk`` edge of
+the reset and ``ahb_hresp`` low. Its internal reset is released through a
+two-stage synchronizer, two ``fabric_clk`` edges after ``fabric_rst_n`` rises,
+and a transfer presented in those two cycles is held with ``ahb_hreadyout`` low
+and carried out once the subordinate is out of reset. The subordinate cannot
+tell those two cycles from the reset itself without using the raw reset as
+data, so a transfer presented while ``fabric_rst_n`` is low, against the
+protocol, is held in the same way for two cycles and then completes with OKAY
+and no effect. The reset is synchronized into the core domain, where it abandons
 any operation that the AHB side requested and clears the core half of the
 handshakes. A table flush already running completes. The enables return to
 their reset value 0x1F in the core domain within four core cycles. Prediction

@@ -471,7 +471,9 @@ as read when the block was predicted, was valid with the block's tag and the
 record's slot. Without such a way, it is the first way, searching upward
 from the BTB replacement pointer and wrapping, whose entry was not valid or
 had another tag, and otherwise the way at the pointer. The pointer (2 bits)
-advances by one after each write that used this search.
+advances by one after each write that used this search. The way choice uses
+the entries as read when the block was predicted, also while the BTB is
+disabled, and the indirect allocation likewise uses the useful bits as read.
 
 Indirect tables
 ~~~~~~~~~~~~~~~
