@@ -4,8 +4,9 @@ Ravenna-BPU design review
 The architecture in the specification was reviewed before design work against
 the block's requirements. Each finding below was shown with a concrete failing
 case worked through the design, and the architecture now carries the fix. The
-last column says which test or run covers the finding and whether it exists
-yet. The table is updated as the tests are written.
+last column says which test or run covers the finding and what it gave. Bench
+results are from sign-off's bench check at commit 7c6d34f, where all nine runs
+pass.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,7 @@ yet. The table is updated as the tests are written.
        order by a retire pointer.
      - ``test=queue``: 40 branch-free blocks then a branch, with progress
        checked, and a random mix with branch-free blocks that must leave the
-       queue empty when drained. Not yet written.
+       queue empty when drained. Passes.
    * - R2
      - Commit and redirect carry no block address. The only copy is in the
        payload, whose one read port serves fetch every cycle, so no BTB row,
@@ -34,10 +35,10 @@ yet. The table is updated as the tests are written.
        cannot push its return address.
      - high
      - Commit and redirect records carry the branch address VA[47:2].
-     - ``test=review``: a cold BTB miss on a taken branch, then a hit on the
-       second pass, with the model checking bank, row, way and tag of every
-       table write. ``test=redirects``: a mispredicted call followed by its
-       return. Both not yet written.
+     - ``test=directed``: a cold BTB miss on a taken jump, then a hit on the
+       next pass, every table write read back over AHB and compared with the
+       model's bank, row and word, and a mispredicted call whose return
+       predicts right from its second pass. Passes.
    * - R3
      - The provider's target is kept nowhere, and the 256x64 macro has no
        write mask. A confident provider that mispredicts once loses its
@@ -48,10 +49,10 @@ yet. The table is updated as the tests are written.
      - The commit record carries the predicted target, and the queue
        metadata keeps the target that was not chosen with a chosen bit, so
        both targets are known at commit in A0 and B0.
-     - ``test=review``: a site trained to confidence 2 on X, resolved once to
-       Y, then X, must predict X the third time, and on the B0 RTL the
-       alternate is chosen with the provider right and with it wrong. The B0
-       ECO run reports the cells added. Not yet written.
+     - ``test=directed``: an indirect site trained on X and resolved once to
+       Y predicts X in each of the next three predictions. Passes. The B0
+       cases (the alternate chosen with the provider right and with it wrong)
+       and the B0 ECO run are not yet written.
    * - R4
      - A return-stack checkpoint of pointers alone loses a live entry when a
        squashed path pops and then pushes (a return then a call on the wrong
@@ -59,9 +60,10 @@ yet. The table is updated as the tests are written.
      - medium
      - The return stack is linked, and the checkpoint holds the top and
        allocation pointers (10 bits).
-     - ``test=redirects``: a wrong-path return then call before the
-       redirect, the same under an override, and random call and return
-       traffic with injected mispredicts against the model. Not yet written.
+     - ``test=directed``: wrong-path returns and calls before redirects and
+       under overrides, where the return must not mispredict again, and
+       random call and return traffic with wrong hints against the model.
+       ``test=redirects`` adds redirects in every pipeline state. Both pass.
    * - R5
      - A ``lost_predict_cycles`` bound of 0 that counts the override bubbles
        and redirect restarts allowed by the requirements fails every correct
@@ -73,8 +75,9 @@ yet. The table is updated as the tests are written.
        and reset. Every override is held to three bubbles by a separate
        check.
      - ``test=workload``: the sustained workload with more taken branches in
-       its loop than L0 entries, where N is 0 while the override count is
-       not. Not yet written.
+       its loop than L0 entries. It prints ``lost_predict_cycles`` 0 with
+       overrides present, and checks that each override discards exactly the
+       three younger blocks. Passes.
    * - R6
      - Toggle handshakes lose step when one domain is reset alone. A
        two-cycle core reset during a flush lets the fabric side answer OKAY
@@ -88,7 +91,7 @@ yet. The table is updated as the tests are written.
      - ``test=core_reset``: a two-cycle core reset in mid-flush expects
        ERROR. ``test=fabric_reset``: a fabric reset after an odd number of
        accesses, then a debug read in its first cycle, checked against the
-       model, with no unrequested table operation. Both not yet written.
+       model, with no unrequested table operation. Both pass.
    * - R7
      - Refill beats in flight or arriving during a core reset are lost, and
        the bus has no ready to resend them.
@@ -96,8 +99,9 @@ yet. The table is updated as the tests are written.
      - The refill pipeline has no reset and keeps its two-cycle latency
        through a core reset.
      - ``test=refill``: a beat every cycle with a 10-cycle core reset
-       mid-stream, every beat out two cycles later. The four-state Icarus
-       simulation. Both not yet written.
+       mid-stream, every beat out two cycles later. Passes. The four-state
+       Icarus simulation (``make fourstate``) sees no unknown control output
+       after reset. Passes.
    * - R8
      - Without the per-column index registers as a stage of their own, the
        pipeline gives two bubbles and three cycles rather than three and four,
@@ -106,8 +110,9 @@ yet. The table is updated as the tests are written.
      - The hashes are computed in P0 into per-column index registers, and P1
        is the wire to the macros.
      - ``test=workload`` checks that every override costs exactly three
-       bubbles (not yet written). Signoff's timing checks cover the P0 hash
-       and P1 paths (installed, not yet run, no layout yet).
+       bubbles. Passes. Placed timing of the P0 hash and P1 paths met at the
+       slow corner with ideal clocks (run t2). Sign-off's timing check on the
+       routed layout has not run yet.
    * - R9
      - The tables hold unknown data at power-up, so the first predictions and
        the four-state check see unknown hits.
@@ -115,7 +120,7 @@ yet. The table is updated as the tests are written.
      - The core reset starts a flush of all 16 table macros (256 cycles)
        before the first prediction.
      - The four-state Icarus simulation, and ``test=core_reset`` checking the
-       first prediction after each core reset. Both not yet written.
+       first prediction after each core reset. Both pass.
    * - R10
      - After a core reset alone, the execution unit and the direction
        predictor can still hold commits, redirects and hints that name
@@ -124,7 +129,7 @@ yet. The table is updated as the tests are written.
      - Prediction starts at the first redirect after reset, and a commit or
        hint that names an entry not in the queue is dropped and counted.
      - ``test=core_reset``: a core reset alone with commits and hints pending
-       at the neighbours. Not yet written.
+       at the neighbours. Passes.
    * - R11
      - A commit of a block predicted before a flush rewrites a whole entry
        and makes a flushed entry valid again.
@@ -132,24 +137,27 @@ yet. The table is updated as the tests are written.
      - Each queue entry holds a flush epoch bit, and a commit from before the
        last flush writes no table.
      - ``test=ahb``: a flush with blocks in flight, then debug reads that
-       show the tables empty. Not yet written.
+       show the tables empty. Passes.
    * - R12
      - The kit's only asynchronous-reset flop has no scan version, so the
        reset synchronizers cannot be scan flops.
      - low
      - Synchronizer and reset-synchronizer flops are left out of scan.
-     - ``scripts/check_floorplan.py`` lists the flops outside scan and fails
-       on any other, and the scan shift simulation passes every chain. Both
-       not yet written.
+     - ``scripts/scan_chains.py`` lists the flops outside scan and fails on
+       any other (24 synchronizer flops on the placed database), and
+       ``scripts/scan_shift.py`` shifts a pattern through all 16 chains of
+       the placed netlist. Both pass there. The final netlist has not been
+       checked yet.
    * - R13
      - Channel rows narrower than 14 um get no taps, and the index registers
        in the channels rely on them.
      - low
      - Macro halos are at most 2 um on the channel side, which leaves 14 um
        of rows in an 18 um channel.
-     - Signoff's placement check for taps (installed, not yet run, no layout
-       yet). ``scripts/check_floorplan.py`` checks halos and channel widths
-       (not yet written).
+     - ``scripts/check_floorplan.py`` checks halos and channel row widths
+       and passes on the placed database (rows of 14.6 um). Sign-off's tap
+       rule passed in the early run on the placed database. Its full
+       placement check on the routed layout has not run yet.
    * - R14
      - The platform's macro models OR new data into the old word, and the
        register file's model ignores its mask, so a netlist simulation of any
@@ -158,14 +166,15 @@ yet. The table is updated as the tests are written.
      - The project writes its own models of both macros.
      - Gate-level runs of signoff's gatesim check, with the bench rewriting a
        queue entry (``test=queue``) and decrementing a confidence
-       (``test=review``). Check installed, bench runs not yet written.
+       (``test=directed``). The bench runs pass on the RTL. Gatesim has not run
+       yet.
    * - R15
      - Taking the whole 3% IR-drop limit at the block is right only if it is
        the block's share under the core's grid.
      - none
      - No change. The block is one flat level and the requirements give it
        3%.
-     - Signoff's ir check (installed, not yet run, no layout yet).
+     - Sign-off's ir check, not yet run.
    * - R16
      - The 92-bit fetch entry holds the block's start and next addresses
        only. A block that starts at slot 0 and ends in a taken jump at slot 2
@@ -177,8 +186,23 @@ yet. The table is updated as the tests are written.
        entry at 92 bits, which two 32x46 register files hold exactly. A wider
        payload would need a sixth macro, while the end slot costs 96 flops in
        the metadata.
-     - ``test=queue`` checks ``fq_end_slot`` with every entry read, and
-       ``test=workload`` with every block. Not yet written.
+     - Every run compares ``fq_end_slot`` with the model in every cycle.
+       Passes.
+   * - R17
+     - A manager that offers a transfer while ``fabric_rst_n`` is low cannot
+       be told from one in the first cycle after the release, because the
+       subordinate's reset is released through a two-stage synchronizer and
+       the raw reset may not be used as data. The interface first promised
+       ``ahb_hreadyout`` high for both, which no design can give.
+     - low
+     - The interface requires IDLE during the reset, as AHB-Lite does, and
+       states that a transfer offered against that is held two cycles and
+       completes with OKAY and no effect. A transfer in the first cycle
+       after the release is carried out.
+     - ``test=fabric_reset``: the bus idle through the reset with
+       ``ahb_hreadyout`` high and ``ahb_hresp`` low in every reset cycle,
+       then a debug read in the first cycle after it. Passes. A transfer
+       offered during the reset is not tested.
 
 Recomputed without finding a fault: the macro area (11,747 um2) and the
 outline of about 270 x 135 um at 48%, the row, channel, strip and queue
