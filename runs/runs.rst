@@ -1,0 +1,57 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is setup at the slow
+corner (SS, 0.63 V, 100 C) in mode ``func``, with 5% OCV on cells and nets,
+10% on the SRAM macros, the specification's uncertainties and ideal clocks
+before the clock tree. The SRAM views are typical only, so every slack through
+a macro is an estimate. Area is the standard-cell and macro area reported by
+OpenROAD. Cells count placed standard cells without taps and end caps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - utilization
+     - record
+   * - t1
+     - 6129155
+     - placement, no timing repair
+     - -297.4
+     - -323,814
+     - not run
+     - not run
+     - not run
+     - 51,790
+     - 48.6%
+     - :doc:`trial-placement`
+   * - t1r
+     - 6129155
+     - placement of t1 with setup repair
+     - -22.9
+     - -693
+     - not run
+     - not run
+     - not run
+     - not counted
+     - 49% (19,440 um2)
+     - :doc:`trial-placement`
+   * - t2
+     - 5b62fd9
+     - placement with setup repair
+     - +0.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 51,697
+     - 48.7%
+     - :doc:`trial-placement`
