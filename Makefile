@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/bpu.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help function early floorplan-check fourstate ci signoff
+.PHONY: help function early floorplan-check fourstate cell-targets ci signoff
 
 help:
 	@echo "make function     lock, design and bench checks of the sign-off tool"
@@ -17,6 +17,7 @@ help:
 	@echo "make early        the sign-off tool's early checks on the placed database"
 	@echo "make fourstate    four-state Icarus simulation of the RTL after reset"
 	@echo "make ci           what CI runs"
+	@echo "make signoff      the whole flow to GDS, the project's own checks and every sign-off check"
 
 # function checks of the RTL and bench
 FUNCTION_CHECKS ?= lock,design,bench
@@ -43,5 +44,20 @@ fourstate:
 	vvp -n $(FOURSTATE_DIR)/sim | tee $(FOURSTATE_DIR)/sim.log
 	grep -q "^FOURSTATE PASS" $(FOURSTATE_DIR)/sim.log
 
+# SLVT share and utilization of the final database
+cell-targets:
+	$(PYTHON_OPENROAD) scripts/cell_targets.py $(BUILD_DIR)/6_final.odb --report $(REPORT_DIR)/cell_targets.txt
+
 ci:
 	bash .ci/run
+
+# the whole run: every own check is run even when an earlier one fails, then the sign-off tool
+OWN_CHECKS = scan-chains "scan-shift DB=$(BUILD_DIR)/6_final.odb" fourstate cell-targets
+
+signoff: gds
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; failed=1; }; \
+	done; \
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/bpu || failed=1; \
+	exit $$failed
