@@ -539,7 +539,8 @@ AHB-Lite registers
 ------------------
 
 The subordinate responds to 32-bit accesses (``ahb_hsize`` = 2) at word
-addresses. Any other size, and any address not listed, gets an ERROR response.
+addresses. Whenever no transfer to it is in its data phase, ``ahb_hreadyout``
+is high and ``ahb_hresp`` low. Any other size, and any address not listed, gets an ERROR response.
 Registers that need the core domain stall the data phase (``ahb_hreadyout``
 low) until the core domain answers.
 

@@ -348,7 +348,9 @@ taken branch. The guess updates the speculative state as in the table above.
 P3 compares its prediction with the guess (taken, end slot, type and next
 address). When they differ the block overrides: the speculative state is set
 to the block's checkpointed state with the P3 prediction applied, the L0
-buffer is trained, and the younger blocks are squashed.
+buffer is trained, and the younger blocks are squashed. The guess of the block
+in P0 in the override cycle is squashed with it and leaves no trace in the
+speculative state.
 
 Tables
 ------

@@ -285,6 +285,8 @@ module bpu_tb;
   bit            ahb_busy;
   bit [4:0]      ctrl_fabric;
   bit            fabric_in_reset;
+  bit            ahb_judged;
+  bit            ahb_data_phase;
   int            ahb_accesses;
   int            writes_read_back;
 
@@ -292,6 +294,21 @@ module bpu_tb;
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
     $fatal(1);
   endfunction
+
+  // zero-wait OKAY outside this subordinate's transfers
+  // The bus is sampled half a nanosecond after the falling edge, once every driver in the bench has moved.
+  initial begin
+    forever begin
+      @(negedge fabric_clk);
+      #0.5;
+      if (ahb_judged && !ahb_data_phase && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        fail($sformatf("hreadyout %b hresp %b with no transfer in its data phase", ahb_hreadyout, ahb_hresp));
+      if (!fabric_rst_n)
+        ahb_data_phase = 0;
+      else if (ahb_hready)
+        ahb_data_phase = ahb_hsel && ahb_htrans[1];
+    end
+  end
 
   always @(posedge core_clk) begin
     cycle = cycle + 1;
@@ -1123,6 +1140,27 @@ module bpu_tb;
       fail($sformatf("STATUS read %h with the core domain %s", data, core_up ? "up" : "down"));
   endtask
 
+  // STATUS polled from the release of a core reset until the readies rise, which is after the start-up flush.
+  // A read within 30 ns of the reset edge is not judged, since STATUS reaches the fabric clock through synchronizers.
+  task automatic ahb_status_in_flush();
+    bit [31:0] data;
+    realtime a;
+    realtime d;
+    int judged;
+    judged = 0;
+    while (!core_up) begin
+      ahb_expect(0, 12'h004, 3'd2, 0, 0, FABRIC_WAITS, data, a, d);
+      if (!core_up && a - core_reset_time > 30.0) begin
+        if (data != 0)
+          fail($sformatf("STATUS read %h during the start-up flush", data));
+        judged++;
+      end
+      repeat (2) @(negedge fabric_clk);
+    end
+    if (judged < 8)
+      fail($sformatf("only %0d STATUS reads fell in the start-up flush", judged));
+  endtask
+
   // an event read may meet a core reset that the test started meanwhile, and then ends with ERROR
   task automatic ahb_event_read(int number);
     bit [31:0] data;
@@ -1326,7 +1364,8 @@ module bpu_tb;
     end
   endtask
 
-  // a fabric reset with the bus idle, as a manager in reset drives it; the first transfer after it goes out at once
+  // a fabric reset with the bus idle, as a manager in reset drives it; the first transfer after it goes out at once,
+  // or with follow 0 the subordinate gets IDLE transfers, which must each be a zero-wait OKAY
   task automatic fabric_reset(int fabric_cycles, int follow, int macro, int row);
     bit [63:0] value;
     bit [31:0] data;
@@ -1354,6 +1393,14 @@ module bpu_tb;
     fabric_in_reset = 0;
     ahb_busy = 0;
     case (follow)
+      0: begin
+        ahb_busy = 1;
+        ahb_hsel = 1;
+        ahb_htrans = 2'b00;
+        repeat (5) @(negedge fabric_clk);
+        ahb_idle();
+        ahb_busy = 0;
+      end
       1: begin
         ahb_transfer(0, 12'h010, 3'd2, 0, 1, FABRIC_WAITS, data, error, a, d);
         if (error || data != 0)
@@ -1615,6 +1662,7 @@ module bpu_tb;
     run_traffic(1200);
     for (int i = 0; i < 4; i++) begin
       core_reset(random_test.range(2, 20));
+      ahb_status_in_flush();
       wait_core_up(400);
       run_traffic(random_test.range(300, 900));
     end
@@ -1690,6 +1738,12 @@ module bpu_tb;
     run_traffic(200);
     fabric_reset(3, 3, 0, 0);
     run_traffic(600);
+
+    // a reset followed by IDLE transfers to the subordinate
+    fabric_reset(6, 0, 0, 0);
+    run_traffic(20);
+    ahb_read_ctrl();
+    run_traffic(200);
     for (int i = 0; i < 6; i++)
       ahb_debug_read(random_test.range(0, 15), random_test.range(0, 255), 0, value);
   endtask
@@ -1830,6 +1884,8 @@ module bpu_tb;
     foreign_wait = 0;
     ctrl_fabric = 5'h1F;
     fabric_in_reset = 1;
+    ahb_judged = 0;
+    ahb_data_phase = 0;
     ahb_accesses = 0;
     writes_read_back = 0;
     background_on = 0;
@@ -1928,6 +1984,7 @@ module bpu_tb;
     repeat (3) @(negedge fabric_clk);
     fabric_rst_n = 1;
     fabric_in_reset = 0;
+    ahb_judged = 1;
     fork
       ahb_background();
     join_none
