@@ -3,6 +3,7 @@ SHELL := bash
 
 include flow/flow.mk
 include flow/scan.mk
+include eco/eco.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/bpu.toml

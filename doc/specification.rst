@@ -848,24 +848,99 @@ stack, the path history and the event counters are clock gated.
 B0 change
 ---------
 
-The B0 stepping adds one rule to the indirect select. When the provider's
-confidence is below 2 and its useful bit is clear, the alternate prediction is
-used if a new 4-bit counter, trained on such cases, favours it. A0 ships
-without it. B0 is made by an ECO script on the routed A0 database, with the
-floorplan, macros, pins, clock tree and power grid frozen and at most 200 cells
-added and 800 moved, and the result is proved equivalent to the B0 RTL.
+The B0 stepping adds an alternate counter to the indirect select of section
+Prediction. A0 ships without it. B0 is made by an ECO script on the routed A0
+database, with the floorplan, macros, pins, clock tree and power grid frozen
+and at most 200 cells added and 800 moved, and the result is proved
+equivalent to the B0 RTL. The RTL and testbench changes are kept as patches in
+``eco/``, which make applies to a copy of the A0 sources. This section is
+normative for B0, and its select rule replaces the one in section Prediction.
 
-A0 is built so that the change is small. Its indirect select already chooses
-between provider and alternate with one select signal, and at commit it
-already knows both targets, the provider's confidence and useful bit, and
-which one was chosen, from ``pred_target`` and the queue metadata. B0
-therefore adds the counter (four flops on an existing clock leaf and scan
-chain), its training and one term of the select, about 60 cells (estimate).
-A0 leaves slack on the P3 select path for that term, and spare gates near the
-indirect select logic.
+Alternate counter
+~~~~~~~~~~~~~~~~~
 
-B0 is signed off with its own configuration, ``signoff/bpu_b0.toml``, which
-includes the same limits and adds the frozen items and its own targets.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 22 48
+
+   * - register
+     - bits
+     - reset value
+     - function
+   * - ``alternate_count``
+     - 4
+     - 8
+     - saturating count, which favours the alternate when it is 8 or more
+
+The block has one counter, in four flops. Its reset value favours the
+alternate, as A0 does for a new entry. The counter is reset by the core reset
+and by nothing else, so a table flush, a fabric reset and a write of ``CTRL``
+leave it unchanged. It is not visible at the ports or registers.
+
+Select
+~~~~~~
+
+With no provider the BTB target is used, as in A0. Otherwise the alternate
+prediction (the alternate's target, or the BTB target when no shorter table
+hits) is used when the provider's confidence is below 2, its useful bit is
+clear and the counter favours the alternate. The provider's target is used in
+every other case. The A0 rule, which takes the alternate whenever the
+provider's confidence is 0 and its useful bit clear, does not apply in B0. The
+chosen bit of the queue metadata records the B0 choice.
+
+Training
+~~~~~~~~
+
+A commit record moves the counter only when all of the following hold:
+
+* the record trains the tables (section Training) and is of an indirect type,
+* the block's prediction used the indirect tables for this branch and there
+  was a provider, which are the conditions of the provider's rewrite,
+* the provider's confidence was below 2 and its useful bit clear when the
+  block was predicted, as the queue metadata holds them,
+* the provider's and the alternate's targets differ.
+
+The counter then rises by one, saturating at 15, when the alternate's target
+equals the resolved target ``R``, and falls by one, saturating at 0, when the
+provider's target equals ``R``. The two targets are taken as for the
+provider's rewrite, from ``pred_target`` and the target that the select did
+not choose. A record that is dropped, that belongs to a block predicted
+before the last flush, or that arrives while training is disabled leaves the
+counter unchanged.
+
+The counter takes its new value at the end of the record's C2. Blocks that
+issue in the record's C1 cycle or later are predicted with the new value, and
+earlier blocks with the old one. A block that issues in the C1 cycle
+therefore sees the new count but reads the tables before the record's writes
+(interface manual, section Table writes and bubbles).
+
+What B0 takes from A0
+~~~~~~~~~~~~~~~~~~~~~
+
+B0 adds no metadata. The queue metadata of A0 already holds the provider's
+confidence and useful bit, the target that the select did not choose and the
+chosen bit, which with ``pred_target`` give both targets at commit.
+
+The select term is one three-input gate in the A0 netlist, whose inputs are
+the provider's two confidence bits and its useful bit. In B0 the counter's top
+bit, a flop output, takes the place of the low confidence bit, so the term
+keeps its depth and gains only a wire from the commit pipeline. In the placed
+A0 database of run t2 (slow corner, placement parasitics, ideal clocks), the
+worst path through the term runs from a T1 macro read to ``target_p3`` with
+41.8 ps of slack, an estimate that rests on the typical-only SRAM view. The
+low confidence bit reaches the term at 694 ps on that path, far later than a
+flop output, so B0 takes none of that slack beyond the load of the new wire.
+
+The counter and its training come to four flops and 31 gates. A full
+resynthesis of the B0 RTL gives 491 cells more than A0 (50,372 against
+49,881), because the mapper lays out unchanged logic differently, which is why
+B0 is made by an ECO and not by a new synthesis. The A0 flow places no spare
+cells, so the new cells go into free sites beside the commit pipeline and the
+indirect select, which the 48.7% utilization leaves, and the four flops join
+the nearest clock leaf and scan chain.
+
+B0 is signed off with its own configuration, which includes the same limits
+and adds the frozen items and its own targets.
 
 Size
 ----

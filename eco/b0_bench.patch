@@ -1,0 +1,486 @@
+diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
+--- a/model/bpu_model.sv
++++ b/model/bpu_model.sv
+@@ -70,6 +70,7 @@
+     prediction_t guess;
+     bit [63:0]   btb_read [4];
+     bit [63:0]   indirect_read [4];
++    bit          favour_alternate;
+   } block_t;
+ 
+   typedef struct {
+@@ -220,6 +221,8 @@
+       return 0;
+     if (a.l0_hit != b.l0_hit || a.l0_entry != b.l0_entry || a.guess != b.guess)
+       return 0;
++    if (a.favour_alternate != b.favour_alternate)
++      return 0;
+     for (int i = 0; i < 4; i++)
+       if (a.btb_read[i] != b.btb_read[i] || a.indirect_read[i] != b.indirect_read[i])
+         return 0;
+@@ -284,6 +287,9 @@
+     bit [63:0]   mem [16][256];
+     bit [1:0]    btb_pointer;
+ 
++    // alternate counter of the indirect select
++    bit [3:0]    alternate_count;
++
+     // queue and read side
+     entry_t      queue [QUEUE_ENTRIES];
+     bit [5:0]    read_index;
+@@ -337,12 +343,20 @@
+     table_write_t write_log [$];
+     int          table_writes;
+ 
++    // bench bookkeeping of the alternate counter
++    int          select_differs [2];
++    int          weak_chosen [2][2];
++    int          counter_moves [2];
++    int          counter_held [2];
++    int          counter_skipped [2];
++
+     function new();
+       ctrl = 5'h1F;
+       cycle = 0;
+       log_writes = 0;
+       verbose = 0;
+       table_writes = 0;
++      clear_select_figures();
+       foreach (op_started[i]) begin
+         op_started[i] = 0;
+         op_cycle[i] = 0;
+@@ -356,6 +370,17 @@
+       core_reset();
+     endfunction
+ 
++    function void clear_select_figures();
++      for (int i = 0; i < 2; i++) begin
++        select_differs[i] = 0;
++        weak_chosen[i][0] = 0;
++        weak_chosen[i][1] = 0;
++        counter_moves[i] = 0;
++        counter_held[i] = 0;
++        counter_skipped[i] = 0;
++      end
++    endfunction
++
+     function bpu_model clone();
+       bpu_model copy;
+       copy = new this;
+@@ -388,6 +413,7 @@
+       foreach (mem[m, r])
+         mem[m][r] = 0;
+       btb_pointer = 0;
++      alternate_count = 4'd8;
+       foreach (queue[i])
+         queue[i].valid = 0;
+       read_index = 0;
+@@ -602,6 +628,7 @@
+       bit [63:0] e;
+       bit taken;
+       bit hit [4];
++      bit [45:0] alternate_target;
+       block = b.pc[45:3];
+       p = not_taken(b.pc);
+       provider = -1;
+@@ -656,13 +683,18 @@
+         end
+       end
+       e = b.indirect_read[provider];
+-      if (e[48:47] == 0 && !e[46]) begin
++      alternate_target = alternate >= 0 ? b.indirect_read[alternate][45:0] : btb_target;
++      if (e[48:47] < 2 && !e[46] && b.favour_alternate) begin
+         chose_provider = 0;
+-        p.next = alternate >= 0 ? b.indirect_read[alternate][45:0] : btb_target;
++        p.next = alternate_target;
+       end else begin
+         chose_provider = 1;
+         p.next = e[45:0];
+       end
++
++      // bench bookkeeping: predictions in which the A0 select would give the other target
++      if (alternate_target != e[45:0] && chose_provider != (e[48:47] != 0 || e[46]))
++        select_differs[chose_provider]++;
+     endfunction
+ 
+     // L0 training at the end of the override cycle
+@@ -700,6 +732,35 @@
+       return 6'(offset) < used;
+     endfunction
+ 
++    // alternate counter step of a record: up when only the alternate's target was right, down when only the
++    // provider's was, for a provider with confidence below 2 and its useful bit clear
++    function int counter_step(record_t r, entry_t m);
++      bit [63:0] e;
++      bit [45:0] provider_target;
++      bit [45:0] alternate_target;
++      if (!is_indirect(r.kind) || m.provider < 0)
++        return 0;
++      if (!m.prediction.taken || m.prediction.slot != r.pc[2:0] || !is_indirect(m.prediction.kind))
++        return 0;
++      e = m.indirect_read[m.provider];
++      if (e[48:47] >= 2 || e[46])
++        return 0;
++      if (m.chose_provider) begin
++        provider_target = r.pred_target;
++        alternate_target = m.alternate >= 0 ? m.indirect_read[m.alternate][45:0] : m.btb_target;
++      end else begin
++        provider_target = e[45:0];
++        alternate_target = r.pred_target;
++      end
++      if (provider_target == alternate_target)
++        return 0;
++      if (alternate_target == r.target)
++        return 1;
++      if (provider_target == r.target)
++        return -1;
++      return 0;
++    endfunction
++
+     // C2: every table write of one record
+     function void form_writes(commit_t c, output table_write_t w [3]);
+       record_t r;
+@@ -720,10 +781,13 @@
+       bit [45:0] target;
+       int first;
+       int chosen;
++      int step;
+       foreach (w[i])
+         w[i] = '0;
+       r = c.record;
+       m = c.entry;
++      if (ctrl[ENABLE_TRAINING] && (!c.allocated || m.epoch != epoch) && counter_step(r, m) != 0)
++        counter_skipped[c.allocated]++;
+       if (!ctrl[ENABLE_TRAINING] || !c.allocated || m.epoch != epoch)
+         return;
+       block = r.pc[45:3];
+@@ -790,6 +854,24 @@
+         w[1].macro = 4'(8 + 2 * provider + int'(index[provider][0]));
+         w[1].row = index[provider][8:1];
+         w[1].data = indirect_word(tag[provider], confidence, useful, target);
++
++        // alternate counter, saturating at 0 and 15
++        step = counter_step(r, m);
++        if (step != 0)
++          weak_chosen[m.chose_provider][provider_target == r.target]++;
++        if (step > 0) begin
++          counter_moves[0]++;
++          if (alternate_count == 4'd15)
++            counter_held[0]++;
++          else
++            alternate_count++;
++        end else if (step < 0) begin
++          counter_moves[1]++;
++          if (alternate_count == 4'd0)
++            counter_held[1]++;
++          else
++            alternate_count--;
++        end
+       end
+       if (r.pred_target != r.target && provider != 3) begin
+         first = provider + 1;
+@@ -864,9 +946,11 @@
+       happened[EVENT_BUBBLE] = commit_bubble_q;
+       happened[EVENT_FULL] = full_stop_q;
+ 
+-      // table macros: P1 read and debug read of this cycle
++      // table macros: P1 read and debug read of this cycle; P2 takes the alternate counter of this cycle
+       if (stage[1].valid)
+         stage[1] = read_tables(stage[1]);
++      if (stage[2].valid)
++        stage[2].favour_alternate = alternate_count[3];
+       if (debug_read_next) begin
+         debug_data = mem[debug_macro][debug_row];
+         debug_done = cycle;
+@@ -1198,6 +1282,8 @@
+           s = {s, $sformatf(" L0 %0d", e)};
+       if (l0_pointer != other.l0_pointer || btb_pointer != other.btb_pointer)
+         s = {s, " replacement"};
++      if (alternate_count != other.alternate_count)
++        s = {s, " alternate counter"};
+       return s;
+     endfunction
+ 
+@@ -1221,6 +1307,8 @@
+         return 0;
+       if (btb_pointer != other.btb_pointer || l0_pointer != other.l0_pointer)
+         return 0;
++      if (alternate_count != other.alternate_count)
++        return 0;
+       if (!same_commit(commit_wait, other.commit_wait) || !same_commit(c1, other.c1) || !same_commit(c2, other.c2))
+         return 0;
+       for (int i = 0; i < 3; i++)
+diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
+--- a/tb/bpu_bench_pkg.sv
++++ b/tb/bpu_bench_pkg.sv
+@@ -325,6 +325,25 @@
+     p.reset_run();
+   endfunction
+ 
++  // an indirect jump whose two targets follow the given order; both targets hash alike into the path history
++  function automatic void build_select_program(program_model p, random_source r, int order [$]);
++    bit [45:0] loop;
++    bit [45:0] first;
++    bit [45:0] second;
++    bit [45:0] targets [$];
++    loop = {r.next()}[45:0] & ~46'h7;
++    first = loop + 46'h100;
++    second = first + 46'd16;
++    p.entry = loop;
++    targets.push_back(first);
++    targets.push_back(second);
++    p.add_indirect(loop + 46'd3, KIND_INDIRECT, targets, order);
++    p.add_direct(first + 46'd2, KIND_JUMP, loop);
++    p.add_direct(second + 46'd2, KIND_JUMP, loop);
++    p.max_gap = 300;
++    p.reset_run();
++  endfunction
++
+   // a conditional that leads to a return and then a call when it is taken, which it is at first and then no more
+   function automatic void build_return_program(program_model p, random_source r, output bit [45:0] branch_site,
+                                                output bit [45:0] return_site);
+@@ -421,6 +440,8 @@
+     bit           held_redirect;
+     bit           held_commit;
+     longint       next_back_to_back;
++    record_t      injected [$];
++    bit           injecting;
+ 
+     function new(program_model p, random_source r, knobs_t k);
+       code = p;
+@@ -434,6 +455,7 @@
+       start_pending = 0;
+       held_redirect = 0;
+       held_commit = 0;
++      injecting = 0;
+       redirect_kind = SEND_NONE;
+       commit_kind = SEND_NONE;
+       restart(p.entry, 0);
+@@ -664,6 +686,7 @@
+       commit_present = 0;
+       redirect_kind = SEND_NONE;
+       commit_kind = SEND_NONE;
++      injecting = 0;
+       redirect_block = null;
+ 
+       // start of prediction, with whatever was held through a core reset
+@@ -685,6 +708,14 @@
+         end
+         return;
+       end
++
++      // a record that the test injects goes ahead of the others, also while the unit holds
++      if (injected.size() > 0) begin
++        injecting = 1;
++        commit_present = 1;
++        commit_kind = SEND_BOGUS;
++        commit_out = injected[0];
++      end
+       if (hold)
+         return;
+ 
+@@ -726,7 +757,7 @@
+       end
+ 
+       // the next record in order
+-      if (blocks.size() > 0 && !commit_hold && !random.chance(knobs.commit_gap_percent)) begin
++      if (!injecting && blocks.size() > 0 && !commit_hold && !random.chance(knobs.commit_gap_percent)) begin
+         b = blocks[0];
+         if (now >= b.ready_cycle && b.sent < b.records.size()) begin
+           if (b.sent < b.records.size() - 1 || !b.needs_redirect || b.redirect_accepted)
+@@ -789,6 +820,8 @@
+       if (commit_taken) begin
+         if (commit_kind == SEND_HELD) begin
+           held_commit = 0;
++        end else if (commit_kind == SEND_BOGUS && injecting) begin
++          void'(injected.pop_front());
+         end else if (commit_kind == SEND_RECORD) begin
+           b = blocks[0];
+           b.sent++;
+diff -ruN a/tb/bpu_tb.sv b/tb/bpu_tb.sv
+--- a/tb/bpu_tb.sv
++++ b/tb/bpu_tb.sv
+@@ -1760,6 +1760,174 @@
+     run_traffic(800);
+   endtask
+ 
++  // an indirect site whose second target comes at every position where the order has a one
++  task automatic switch_to_select(bit [15:0] second_at);
++    program_model c;
++    int order [$];
++    for (int i = 0; i < 16; i++)
++      order.push_back(int'(second_at[i]));
++    c = new();
++    build_select_program(c, random_test, order);
++    switch_program(c);
++    foreach (candidates[i])
++      candidates[i].clear_select_figures();
++  endtask
++
++  function automatic void require(bit held, string what);
++    if (!held)
++      fail($sformatf("alternate counter: %s", what));
++  endfunction
++
++  function automatic void counter_summary(string phase);
++    bpu_model m;
++    m = candidates[0];
++    $display("alternate counter, %s: %0d up, %0d down, %0d held at 15, %0d at 0, %0d and %0d predictions unlike A0", phase,
++             m.counter_moves[0], m.counter_moves[1], m.counter_held[0], m.counter_held[1], m.select_differs[0],
++             m.select_differs[1]);
++    $display("alternate counter, %s: %0d dropped and %0d stale records left it", phase, m.counter_skipped[0],
++             m.counter_skipped[1]);
++  endfunction
++
++  // a record for the entry at index that would raise the count if it trained: the entry's block was predicted
++  // with a weak provider and an alternate of another target, and the record resolves to the alternate's
++  function automatic bit raising_record(bpu_model m, bit [5:0] index, output record_t r);
++    entry_t e;
++    bit [63:0] provider;
++    bit [45:0] alternate_target;
++    e = m.queue[index[4:0]];
++    if (e.index != index || !e.prediction.taken || !is_indirect(e.prediction.kind) || e.provider < 0)
++      return 0;
++    provider = e.indirect_read[e.provider];
++    alternate_target = e.alternate >= 0 ? e.indirect_read[e.alternate][45:0] : e.btb_target;
++    if (provider[48:47] >= 2 || provider[46] || provider[45:0] == alternate_target)
++      return 0;
++    r.index = index[4:0];
++    r.pc = {e.start[45:3], e.prediction.slot};
++    r.kind = e.prediction.kind;
++    r.taken = 1;
++    r.target = alternate_target;
++    r.pred_target = e.prediction.next;
++    r.mispredict = 0;
++    r.last = 0;
++    return 1;
++  endfunction
++
++  // raising records that name the entry just behind the retire pointer, so that they are dropped
++  task automatic inject_dropped(int count);
++    bpu_model m;
++    record_t r;
++    int waited;
++    waited = 0;
++    for (int sent = 0; sent < count; ) begin
++      wait_cycles(1);
++      waited++;
++      require(waited < 3000, "no retired entry to name in a dropped record");
++      m = candidates[0];
++      if (execution.injected.size() == 0 && 6'(m.issue_index - m.retire_index) < 6'd24
++          && raising_record(m, m.retire_index - 6'd1, r)) begin
++        execution.injected.push_back(r);
++        sent++;
++      end
++    end
++    while (execution.injected.size() > 0)
++      wait_cycles(1);
++  endtask
++
++  function automatic bit allocated_entry(bpu_model m, bit [5:0] index);
++    return 6'(index - m.retire_index) < 6'(m.issue_index - m.retire_index);
++  endfunction
++
++  // the youngest allocated entry for which a raising record exists
++  function automatic bit youngest_weak(bpu_model m, output bit [5:0] index);
++    record_t r;
++    bit found;
++    found = 0;
++    for (bit [5:0] x = m.retire_index; x != m.issue_index; x++) begin
++      if (raising_record(m, x, r)) begin
++        found = 1;
++        index = x;
++      end
++    end
++    return found;
++  endfunction
++
++  // raising records that name an entry from before a flush: the execution unit holds with a weak entry
++  // in the queue, the tables are flushed, and the entry is named while it is still allocated
++  task automatic inject_stale(int count);
++    record_t r;
++    bit [5:0] index;
++    bit held;
++    held = 0;
++    for (int attempt = 0; attempt < 50 && !held; attempt++) begin
++      wait_cycles(1);
++      if (youngest_weak(candidates[0], index)) begin
++        execution.hold = 1;
++        wait_cycles(8);
++        held = allocated_entry(candidates[0], index) && raising_record(candidates[0], index, r);
++        if (!held) begin
++          execution.hold = 0;
++          run_traffic(20);
++        end
++      end
++    end
++    require(held, "no weak entry held in the queue for the stale records");
++    ahb_flush(0);
++    require(allocated_entry(candidates[0], index) && candidates[0].queue[index[4:0]].epoch != candidates[0].epoch,
++            "the weak entry did not stay in the queue through the flush");
++    void'(raising_record(candidates[0], index, r));
++    for (int i = 0; i < count; i++)
++      execution.injected.push_back(r);
++    while (execution.injected.size() > 0)
++      wait_cycles(1);
++    execution.hold = 0;
++  endtask
++
++  // the alternate counter of the indirect select, through the predictions it steers
++  task automatic test_alternate_counter();
++    bpu_model m;
++    int differs_before;
++
++    // a rare second target: weak providers lose to their alternates, and the count rises to 15 and stays
++    switch_to_select(16'h8000);
++    run_traffic(600);
++    m = candidates[0];
++    require(m.counter_moves[0] >= 7 && m.counter_held[0] > 0, "the count did not rise to 15 and hold");
++    require(m.alternate_count == 4'd15, "the count is not 15 after the rare target");
++    require(m.weak_chosen[0][0] > 0, "no alternate chosen over a wrong provider");
++    counter_summary("rare target");
++
++    // eight of each target: weak providers win, and the count falls to 0 and stays
++    switch_to_select(16'hFF00);
++    run_traffic(1000);
++    m = candidates[0];
++    require(m.counter_moves[1] >= 8 && m.counter_held[1] > 0, "the count did not fall to 0 and hold");
++    require(m.select_differs[1] > 0, "no provider chosen where A0 chooses the alternate");
++
++    // records that would raise the count if they trained, dropped and then stale, which leave it low
++    inject_dropped(16);
++    differs_before = candidates[0].select_differs[1];
++    run_traffic(400);
++    require(candidates[0].select_differs[1] > differs_before, "no weak provider chosen after the dropped records");
++    require(candidates[0].alternate_count < 4'd8, "the count favours the alternate before the flush");
++    inject_stale(16);
++    differs_before = candidates[0].select_differs[1];
++    run_traffic(800);
++    m = candidates[0];
++    require(m.select_differs[1] > differs_before, "no weak provider chosen after the flush");
++    require(m.counter_skipped[0] >= 16 && m.counter_skipped[1] >= 16, "the injected records were not all dropped or stale");
++    counter_summary("eight of each");
++
++    // four of each target: the count moves both ways and the alternate wins over right and wrong providers
++    switch_to_select(16'hF0F0);
++    run_traffic(1500);
++    m = candidates[0];
++    require(m.select_differs[0] > 0, "no alternate chosen where A0 chooses the provider");
++    require(m.weak_chosen[0][1] > 0, "no alternate chosen over a right provider");
++    require(m.weak_chosen[0][0] > 0, "no alternate chosen over a wrong provider");
++    require(m.counter_moves[0] > 0 && m.counter_moves[1] > 0, "the count did not move both ways");
++    counter_summary("four of each");
++  endtask
++
+   task automatic test_directed();
+     program_model c;
+     bit [45:0] jump_site;
+@@ -1833,6 +2001,8 @@
+     knobs.hint_wrong_percent = 15;
+     run_traffic(2500);
+     knobs.hint_wrong_percent = 3;
++
++    test_alternate_counter();
+   endtask
+ 
+   // every counter once, which also settles candidates that differ in a count

@@ -1,0 +1,91 @@
+diff -ruN a/rtl/bpu_commit.sv b/rtl/bpu_commit.sv
+--- a/rtl/bpu_commit.sv
++++ b/rtl/bpu_commit.sv
+@@ -9,6 +9,7 @@
+   input  logic                              rst_n,
+   input  logic                              training_enable,
+   input  logic                              flushing,
++  output logic                              favour_alternate,
+ 
+   // record accepted at the port
+   input  logic                              accept,
+@@ -236,6 +237,30 @@
+     end
+   end
+ 
++  // alternate counter
++  // It moves only when exactly one of the two targets is right, which implies that they differ, so no target
++  // compare is needed.
++  logic       weak_provider;
++  logic       alternate_better;
++  logic       provider_better;
++  logic [3:0] alternate_count;
++
++  assign weak_provider = indirect & used & ~provider_confidence[1] & ~provider_useful;
++  assign alternate_better = weak_provider & alternate_right & ~provider_right;
++  assign provider_better = weak_provider & provider_right & ~alternate_right;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      alternate_count <= 4'd8;
++    end else if (alternate_better && alternate_count != 4'd15) begin
++      alternate_count <= alternate_count + 4'd1;
++    end else if (provider_better && alternate_count != 4'd0) begin
++      alternate_count <= alternate_count - 4'd1;
++    end
++  end
++
++  assign favour_alternate = alternate_count[3];
++
+   // allocation in a longer table
+   logic [IND_TABLES-1:0] longer;
+   logic [IND_TABLES-1:0] free;
+diff -ruN a/rtl/bpu_core.sv b/rtl/bpu_core.sv
+--- a/rtl/bpu_core.sv
++++ b/rtl/bpu_core.sv
+@@ -362,6 +362,7 @@
+   );
+ 
+   // commit
++  logic                          favour_alternate;
+   logic                          commit_valid;
+   logic                          commit_dropped;
+   logic [INDEX_BITS-1:0]         commit_read_index;
+@@ -382,6 +383,7 @@
+     .rst_n              (rst_n),
+     .training_enable    (training_enable),
+     .flushing           (flushing),
++    .favour_alternate   (favour_alternate),
+     .accept             (commit_accept),
+     .record_index       (ex_commit_index),
+     .record_pc          (ex_commit_pc),
+@@ -497,6 +499,7 @@
+     .clk                 (clk),
+     .rst_n               (rst_n),
+     .ras_enable          (ras_enable),
++    .favour_alternate    (favour_alternate),
+     .issue               (issue),
+     .issue_pc            (pc),
+     .issue_index         (issue_pointer),
+diff -ruN a/rtl/bpu_predict.sv b/rtl/bpu_predict.sv
+--- a/rtl/bpu_predict.sv
++++ b/rtl/bpu_predict.sv
+@@ -10,6 +10,7 @@
+   input  logic                              clk,
+   input  logic                              rst_n,
+   input  logic                              ras_enable,
++  input  logic                              favour_alternate,
+ 
+   // block issued in P0
+   input  logic                              issue,
+@@ -200,8 +201,8 @@
+     end
+   end
+ 
+-  // the one select term that the B0 stepping changes
+-  assign use_alternate = provider_confidence == 2'd0 && !provider_useful;
++  // a weak provider gives way when the counter favours the alternate
++  assign use_alternate = !provider_confidence[1] && !provider_useful && favour_alternate;
+ 
+   // P2: return stack top and sequential address
+   logic [PC_BITS-1:0] sequential_p2;
