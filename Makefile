@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/bpu.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help function early floorplan-check fourstate cell-targets ci signoff
+.PHONY: help function early floorplan-check fourstate cell-targets views ci signoff
 
 help:
 	@echo "make function     lock, design and bench checks of the sign-off tool"
@@ -18,6 +18,7 @@ help:
 	@echo "make early        the sign-off tool's early checks on the placed database"
 	@echo "make fourstate    four-state Icarus simulation of the RTL after reset"
 	@echo "make ci           what CI runs"
+	@echo "make views        hand-off views of the final database under build/bpu/views"
 	@echo "make signoff      the whole flow to GDS, the project's own checks and every sign-off check"
 
 # function checks of the RTL and bench
@@ -48,6 +49,18 @@ fourstate:
 # SLVT share and utilization of the final database
 cell-targets:
 	$(PYTHON_OPENROAD) scripts/cell_targets.py $(BUILD_DIR)/6_final.odb --report $(REPORT_DIR)/cell_targets.txt
+
+# hand-off views: netlist, LEF, SDC, and Liberty and SPEF for each corner in a session of its own
+VIEW_DIR := $(BUILD_DIR)/views
+
+views: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
+	mkdir -p $(VIEW_DIR)
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) INPUT_DB=$(BUILD_DIR)/6_final.odb \
+	    $(TCL_OPENROAD) flow/scripts/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(BUILD_DIR)/6_final.gds $(VIEW_DIR)/bpu.gds
+	ls $(VIEW_DIR)
 
 ci:
 	bash .ci/run
