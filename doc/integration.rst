@@ -263,7 +263,9 @@ Hand-off views
 --------------
 
 ``make views`` builds the hand-off views from the routed database and writes
-them under ``build/``.
+them under ``build/bpu/views``. Each corner's Liberty and SPEF come from an
+OpenROAD session of their own, so that no view mixes corners, and the timing
+model is written without the clock ports' driving cell.
 
 .. list-table::
    :header-rows: 1
@@ -276,12 +278,14 @@ them under ``build/``.
    * - LEF
      - the abstract, with the outline, pins and obstructions on M1 to M7
    * - Liberty
-     - the timing model of the ports, at the sign-off corners
+     - the timing model of the ports, at the slow (SS) and fast (FF) corners
    * - netlist
      - the final Verilog netlist
    * - SPEF
      - parasitics extracted from the final layout
    * - SDC
-     - the constraints, one file for each mode (``func``, ``shift``)
+     - the constraints of mode ``func`` as read by the timer, and the sources
+       of both modes in ``constraints/``
 
-None of the views has been built yet.
+The views have been written from the placed database only, to try the
+script. None has been built from a routed database yet.
