@@ -4,7 +4,7 @@ include $(FLOW_DIR)/config.mk
 # layout stages; the kit's SIMPLE_RVT fast view is one file under two names (211120 and 250407), so read it once
 FAST_LIBS := $(filter-out %_250407.lib.gz,$(call cell_libs,FF))
 CLOCK_ROUTING_LAYERS := M4-M7
-FILL_CELLS := FILLER_ASAP7_75t_$(PRIMARY_TAG) FILLERxp5_ASAP7_75t_$(PRIMARY_TAG)
+FILL_CELLS := $(foreach vt,$(VT_FLAVORS),FILLER_ASAP7_75t_$(VT_TAG.$(vt)) FILLERxp5_ASAP7_75t_$(VT_TAG.$(vt)))
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG.$(vt))_220121a.gds)
 

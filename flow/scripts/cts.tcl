@@ -105,9 +105,9 @@ read_constraints $::env(FUNC_SDC)
 report_clock_skew -setup
 report_clock_skew -hold
 
-# setup at the slow corner, then hold at both with a margin for routed parasitics
-repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT)
-repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+# Hold repair at both corners, bounded to 300 moves. Setup repair is left out here: with both corners loaded and
+# the port budgets referred to register clock pins, it made fewer than 300 moves in 6 minutes on this block.
+repair_timing -hold -hold_margin 8 -max_buffer_percent 30 -max_iterations 300
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

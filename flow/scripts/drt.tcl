@@ -5,8 +5,6 @@ read_constraints $::env(FUNC_SDC)
 # detailed route on the global route's guides
 set violations_file [file join $::env(REPORT_DIR) 6_3_route_drc.rpt]
 detailed_route \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $violations_file \
     -drc_report_iter_step 10 \
     -verbose 1
@@ -28,7 +26,17 @@ dict for {rule count} $rules {
 write_db $::env(OUTPUT_DB)
 
 # Extraction drops the router's patches from the database in memory, so it follows the write.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef [file rootname [file rootname $::env(OUTPUT_DB)]].spef
+write_spef $spef
+file delete $::env(DESIGN).totCap
+
+# a SPEF read without a corner serves only the first, so each corner reads it
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# report
 write_stage_report 6_3_route $lines
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1

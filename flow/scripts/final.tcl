@@ -17,7 +17,17 @@ write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
 
 # timing on extracted wires; extraction drops the router's patches from the database in memory
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef [file rootname [file rootname $::env(OUTPUT_DB)]].spef
+write_spef $spef
+file delete $::env(DESIGN).totCap
+
+# a SPEF read without a corner serves only the first, so each corner reads it
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# report, with the router's markers
 set lines {}
 set channel [open [file join $::env(REPORT_DIR) 6_3_route.txt]]
 foreach line [split [read $channel] \n] {

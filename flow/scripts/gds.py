@@ -58,15 +58,20 @@ if errors:
     for error in errors:
         print(f"gds: FAIL {error}")
     sys.exit(1)
-stream.write(gds_path)  # noqa: F821
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+stream.write(gds_path, save)  # noqa: F821
 print(f"gds: {gds_path} written, {sum(1 for _ in stream.each_cell())} cells")  # noqa: F821
 
-# layout picture: routing and cell outlines, without the cells' insides
+# layout picture: the routing and the cells one level down
 view = pya.LayoutView()
 view.load_layout(gds_path, True)  # noqa: F821
 view.load_layer_props(os.path.join(os.path.dirname(env["KLAYOUT_TECH"]), "asap7.lyp"))
+view.add_missing_layers()
+view.set_config("background-color", "#ffffff")
+view.set_config("text-visible", "false")
 view.min_hier_levels = 0
-view.max_hier_levels = 0
+view.max_hier_levels = 1
 view.zoom_fit()
 view.save_image(picture, 1800, 960)  # noqa: F821
 print(f"gds: {picture} drawn")  # noqa: F821

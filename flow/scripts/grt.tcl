@@ -18,16 +18,17 @@ set congestion [file join $::env(REPORT_DIR) 6_2_congestion.rpt]
 tee -variable routing [list global_route -allow_congestion -congestion_iterations 50 -congestion_report_file $congestion -verbose]
 set overflow [final_overflow $routing]
 if {$overflow > 0} {
-    write_db [file rootname $::env(OUTPUT_DB)]-overflow.odb
+    write_db [file rootname [file rootname $::env(OUTPUT_DB)]]_overflow.odb
     error "grt: global route overflows on $overflow gcell edges, see $congestion"
 }
 
-# repair against the routed wires, then route the changed nets again
+# Repair against the routed wires: a short setup pass on the worst paths, mostly threshold swaps, then hold at
+# both corners. Both are bounded; with 30% of the violating endpoints, 20 setup moves ran past 4 minutes here.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT)
-repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+repair_timing -setup -repair_tns 0 -skip_buffering -skip_gate_cloning -max_iterations 5
+repair_timing -hold -hold_margin 8 -max_buffer_percent 30 -max_iterations 100
 detailed_placement
 tee -variable rerouting [list global_route -end_incremental -congestion_report_file $congestion -verbose]
 set overflow [final_overflow $rerouting]
