@@ -32,7 +32,7 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - not run
      - 51,790
      - 48.6%
-     - :doc:`trial-placement`
+     - ``trial-placement.rst``
    * - t1r
      - 6129155
      - placement of t1 with setup repair
@@ -43,7 +43,7 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - not run
      - not counted
      - 49% (19,440 um2)
-     - :doc:`trial-placement`
+     - ``trial-placement.rst``
    * - t2
      - 5b62fd9
      - placement with setup repair
@@ -54,4 +54,26 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - not run
      - 51,697
      - 48.7%
-     - :doc:`trial-placement`
+     - ``trial-placement.rst``
+   * - be1
+     - 7cb2472
+     - clock tree
+     - -182.9
+     - -52,327
+     - -34.9 (FF)
+     - not run
+     - not run
+     - 57,451
+     - 50.1%
+     - ``clock-tree-and-global-route.rst``
+   * - be1
+     - 7cb2472
+     - global route
+     - -137.7
+     - -85,652
+     - -7.8 (FF)
+     - 0
+     - not run
+     - 58,949
+     - 50.4%
+     - ``clock-tree-and-global-route.rst``

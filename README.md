@@ -13,7 +13,7 @@ eight event counters. The block `bpu` is hardened flat in ASAP7 at 900 MHz with
 
 ![Placed block](runs/layout.png)
 
-The placed block of run t2, 284 x 147 um: macros grey, cells coloured by unit
+The placed block of run t2, 284 x 147 um die: macros grey, cells coloured by unit
 (queue blue, return stack teal, P3 prediction yellow, P0 next-block logic red,
 L0 buffer pink, path history green, indirect tables magenta, BTB orange,
 commit purple, refill pipeline dark blue, AHB subordinate white). The picture
@@ -21,30 +21,36 @@ is drawn by `scripts/layout_picture.py`.
 
 ## Targets and results
 
-Figures are from commit 5b62fd9 (placement, run t2) and commit 7c6d34f
-(testbench), as recorded in [runs/runs.rst](runs/runs.rst). Every slack that
-passes through an SRAM rests on the kit's typical-only SRAM views and is an
-estimate.
+Figures are from the runs in [runs/runs.rst](runs/runs.rst): placement from
+run t2 (commit 5b62fd9), clock tree and global route from run be1 (commit
+7cb2472), and the testbench from sign-off's checks at commit 7c2fd56. The RTL
+has not changed since commit 95752d1. Every slack that passes through an SRAM
+rests on the kit's typical-only SRAM views and is an estimate.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| setup at SS, func | met at 900 MHz | +0.4 ps WNS after placement, ideal clocks | placement only; no clock tree or routing yet |
-| hold at FF | met | not run | open |
-| SLVT share of cells | at most 35% | 5.1% after placement | met at placement |
-| global-route overflow in the macro channels | none | not run | open |
-| detailed route, every macro and boundary pin reached | clean | not run | open |
+| setup at SS, func | met at 900 MHz | +0.4 ps after placement (ideal clocks); -182.9 ps after the clock tree; -137.7 ps after global route | open |
+| hold at FF | met | -34.9 ps after the clock tree; -7.8 ps after global route | open |
+| SLVT share of cells | at most 35% | 5.1% after placement, 5.0% after global route | met so far |
+| global-route overflow in the macro channels | none | 0; channels at 43 to 53% of capacity | met at global route |
+| detailed route, every macro and boundary pin reached | clean | stopped at 30% of the first pass | open |
 | static IR drop | at most 3% per rail | not run | open |
-| lost prediction cycles in the sustained workload | 0 | 0 (`FIGURE lost_predict_cycles 0`) | met |
-| throughput of the workload | one block per cycle less allowed bubbles | 419 blocks per 1,000 cycles with fetch stalls and full queues | measured |
-| placed cells | about 50,000 | 51,697 (49,881 synthesized) | near plan |
-| utilization at the floorplan | 48% | 48.7% of a 279.9 x 142.6 um core | met |
-| coverage of lines and branches | 90% | passes sign-off's coverage check | met |
-| mutants caught | 26 of 30, 14 of 20 in control | passes sign-off's mutants check, 3 survivors | met, survivors open |
+| lost prediction cycles in the sustained workload | 0 | 0 | met |
+| throughput of the workload | one block per cycle less allowed bubbles | 419 blocks per 1,000 cycles, with fetch stalls and a full queue | measured |
+| placed cells | about 50,000 | 51,697 after placement (49,881 synthesized), 58,949 after the tree and hold repair | near plan |
+| utilization | 48% at the floorplan | 48.7% after placement of a 279.9 x 142.6 um core | met |
+| coverage of lines and branches | 90% | 100% of lines, 99.7% of branches | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the one survivor was shown equivalent at the ports by a Yosys proof | met |
 
-The block is **not signed off**. The sign-off tool has run only its lock,
-design, bench, coverage and mutants checks and its early checks on the placed
-database. The clock tree, routing, GDS, the B0 ECO and the whole sign-off run
-are open.
+The block is **not signed off**. Of the sign-off tool's checks, lock, design,
+bench, coverage and mutants pass on the RTL, gatesim passes on the synthesized
+netlist, and size, structure, crossings, equiv and rtl pass on the placed
+database. The early checks (sdc, constrained, exceptions, taps) pass on the
+placed database in CI. Timing is not closed after the clock tree, detailed
+routing has not finished, and no GDS or whole sign-off run exists yet;
+`signoff/pending` lists every check that a whole run would fail, with its
+figure. The B0 change exists as patches with passing bench runs, but its ECO
+script has not been written.
 
 ## Using the repository
 
@@ -62,8 +68,13 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make floorplan-check` | the floorplan and scan targets on the placed database |
 | `make scan-chains`, `make scan-shift DB=...` | chain reference and the scan shift simulation of a netlist |
 | `make fourstate` | four-state Icarus simulation after reset |
+| `make cts grt route final gds` | clock tree, global route, detailed route, fill and GDS |
+| `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/bpu/views` |
+| `make signoff` | the whole flow to GDS, the project's own checks and every sign-off check |
+| `make b0-bench`, `make b0-synth` | the B0 change applied to a copy of the sources: its bench, and its synthesis beside A0 |
 
-The test command is `bash .ci/run`.
+The test command is `bash .ci/run`. It takes about 22 minutes on 15 cores, most
+of it in global placement and the mutant runs.
 
 ## Documents
 
