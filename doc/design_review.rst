@@ -144,9 +144,10 @@ pass.
      - low
      - Synchronizer and reset-synchronizer flops are left out of scan.
      - ``scripts/scan_chains.py`` lists the flops outside scan and fails on
-       any other (24 synchronizer flops on the placed database), and
-       ``scripts/scan_shift.py`` shifts a pattern through all 16 chains of
-       the placed netlist. Both pass there. The final netlist has not been
+       any other (24 synchronizer flops), and ``scripts/scan_shift.py``
+       shifts a pattern through all 16 chains. Both pass on the placed
+       netlist of run t2 and on the netlist after the clock tree, hold
+       repair and global route of run be1. The final netlist has not been
        checked yet.
    * - R13
      - Channel rows narrower than 14 um get no taps, and the index registers

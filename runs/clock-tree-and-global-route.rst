@@ -80,6 +80,17 @@ Setup repair after the tree did not finish in 19 minutes when unbounded, so
 it is bounded (``-repair_tns 0``, five iterations) at global route, where it
 took WNS from -255 to -138 ps.
 
+Scan chains
+-----------
+
+After the tree, hold repair and global route, ``scripts/scan_shift.py``
+shifted a pattern through all 16 chains of the netlist (15 of 637 or 638
+flops on ``core_clk``, one of 148 on ``fabric_clk``) against the chains traced
+after stitching, and every flop held its expected bit::
+
+    chain 15 fabric_clk  148 flops: scan_out known from clock 148, 555/555 bits right, 148/148 flops right  pass
+    SCAN SHIFT PASS
+
 Not run
 -------
 
