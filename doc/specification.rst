@@ -23,7 +23,7 @@ counters. The 289-bit refill bus from the L2 to the instruction cache passes
 through the block with a fixed latency of two cycles.
 
 The block is hardened as one flat level in ASAP7 at 900 MHz, with 21 SRAM
-macros and about 50,000 placed cells (estimate). What is seen at the ports and
+macros and 51,697 placed cells (run t2). What is seen at the ports and
 registers, cycle by cycle, is given in the interface manual. The sections
 Prediction to Training below are normative for the RTL and the reference
 model.
@@ -661,11 +661,14 @@ first synthesis, and the outline is fixed at RTL freeze. The macros take
    16 x 16.72 um x 42.0 um + 5 x 6.08 um x 16.8 um = 11,236 um2 + 511 um2
    = 11,747 um2.
 
-With about 5,500 um2 of cells and taps (estimate, until the synthesized area
-replaces it) the core needs (11,747 + 5,500) / 0.48 = 35,930 um2, which is
-268 um x 134 um at 2:1. The outline is 270 um x 135 um (36,450 um2, 47.3% at
-the estimate). That is 500 placement rows of 0.27 um, and the width that the
-columns below add up to.
+The plan estimated 5,500 um2 of cells and taps, for a core of
+(11,747 + 5,500) / 0.48 = 35,930 um2, about 270 um x 135 um at 2:1. The first
+synthesis gave 6,520 um2 of logic, and 7,227 um2 with the scan flops swapped
+in, so the floorplan script sizes the core from the synthesized area at
+(11,747 + 7,227 + taps) / 0.48. The core is 279.936 um x 142.560 um (528
+placement rows of 0.27 um, a ratio of 1.96) and the die 284.256 um x 146.880 um,
+which the placement of run t2 filled to 48.7%. The columns below add up to
+less than that width, and the difference widens the east strip.
 
 Macro rows
 ~~~~~~~~~~
@@ -945,7 +948,11 @@ and adds the frozen items and its own targets.
 Size
 ----
 
-The size is an estimate until the first synthesis.
+The table is the plan's estimate by unit. Synthesis is flat, so only totals
+are measured: 49,881 synthesized cells (6,520 um2) with 9,731 flops, 8
+asynchronous-reset flops in the reset synchronizers and 88 clock gates, 51,697
+cells after placement with timing repair (run t2), and 58,949 after the clock
+tree and hold repair (run be1).
 
 .. list-table::
    :header-rows: 1
