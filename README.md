@@ -40,7 +40,7 @@ rests on the kit's typical-only SRAM views and is an estimate.
 | placed cells | about 50,000 | 51,697 after placement (49,881 synthesized), 58,949 after the tree and hold repair | near plan |
 | utilization | 48% at the floorplan | 48.7% after placement of a 279.9 x 142.6 um core | met |
 | coverage of lines and branches | 90% | 100% of lines, 99.7% of branches | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the one survivor was shown equivalent at the ports by a Yosys proof | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the one survivor changes the P0 guess update in a cycle where the override's restore takes precedence, and no port shows it | met |
 
 The block is **not signed off**. Of the sign-off tool's checks, lock, design,
 bench, coverage and mutants pass on the RTL, gatesim passes on the synthesized
