@@ -63,9 +63,11 @@ tree and 674 at global route.
 The worst setup paths after the tree end on the enables of the clock gates of
 the return-stack entries and path-history groups. The gates are clocked at
 about 207 ps while the registers behind them see 366 ps, so an enable path
-loses about 160 ps against a register path. This is the next thing to fix:
-either place the gates nearer the root of their leaves or give the enables a
-register stage of their own.
+loses about 160 ps against a register path. This is the next thing to fix. The
+enables are late because each one carries the P3 override decision. A gate
+enable formed from registered signals alone (any write to the return stack
+or the history possible in this cycle), with the exact per-entry choice left
+as a data select behind the gate, takes the override off the gate's path.
 
 Global route
 ------------
