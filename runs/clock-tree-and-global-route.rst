@@ -93,11 +93,27 @@ after stitching, and every flop held its expected bit::
     chain 15 fabric_clk  148 flops: scan_out known from clock 148, 555/555 bits right, 148/148 flops right  pass
     SCAN SHIFT PASS
 
+Detailed route
+--------------
+
+The first attempt was stopped at 30% of its first pass, with 4,543 violations
+open and 18.3 GB of memory in use while another run shared the machine. A
+second attempt on eight threads (``make route final gds THREADS=8``) finished
+its first pass in 45 minutes at a peak of 25.6 GB, with 602 mm of wire and
+684,640 vias, and left 21,255 violations, most of them on M2::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    EOL                  0   1062      0    177      0    116      0     12
+    Metal Spacing       67    425      0   1166      0    506      0    127
+    Recheck              7   3328      0   2287      0    750      0    146
+    Short                0   1366     63    501     14    473     23     95
+    eolKeepOut           0   6522      0    643      0    619      0     62
+
+The session ended during its later passes, so their count is not known here.
+
 Not run
 -------
 
-Detailed routing was stopped at 30% of its first pass, with 4,543 violations
-open at that point and 18.3 GB of memory in use while another run shared the
-machine. Fill ran on the global-routed database only. Extraction, the routed
-picture, the GDS with its vias and every sign-off check of the layout have not
-run on this run's data.
+Fill ran on the global-routed database only. Extraction, the routed picture,
+the GDS with its vias and every sign-off check of the layout have not run on
+this run's data.

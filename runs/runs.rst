@@ -77,3 +77,14 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - 58,949
      - 50.4%
      - ``clock-tree-and-global-route.rst``
+   * - be1
+     - 7cb2472
+     - detailed route, first pass of several
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 21,255
+     - 58,949
+     - 50.4%
+     - ``clock-tree-and-global-route.rst``

@@ -33,7 +33,7 @@ rests on the kit's typical-only SRAM views and is an estimate.
 | hold at FF | met | -34.9 ps after the clock tree; -7.8 ps after global route | open |
 | SLVT share of cells | at most 35% | 5.1% after placement, 5.0% after global route | met so far |
 | global-route overflow in the macro channels | none | 0; channels at 43 to 53% of capacity | met at global route |
-| detailed route, every macro and boundary pin reached | clean | stopped at 30% of the first pass | open |
+| detailed route, every macro and boundary pin reached | clean | 21,255 violations after the first pass, mostly on M2; later passes unfinished | open |
 | static IR drop | at most 3% per rail | not run | open |
 | lost prediction cycles in the sustained workload | 0 | 0 | met |
 | throughput of the workload | one block per cycle less allowed bubbles | 419 blocks per 1,000 cycles, with fetch stalls and a full queue | measured |
