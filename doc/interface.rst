@@ -122,6 +122,11 @@ Ports
      - 5
      - core
      - queue index of the entry
+   * - ``fq_flush``
+     - out
+     - 1
+     - core
+     - entries presented before this cycle precede a redirect
    * - ``dp_req_valid``
      - out
      - 1
@@ -340,7 +345,10 @@ until the next reset or table flush, except as the sections below state.
 Prediction does not start until the first redirect after the reset. That
 redirect gives only the start address, ``ex_redirect_target`` (its index,
 ``pc``, type and taken fields are ignored), and the first block takes queue
-index 0. Until then
+index 0. No checkpoint is restored for it, because the checkpoint memory
+keeps data from before the reset. The history and the return stack start
+empty, and the issue, read and retire pointers all start at 0, so the whole
+queue is free. Until then
 ``dp_req_valid`` stays low, ``dp_req_addr`` and ``dp_req_index`` are zero, and
 the queue is empty.
 
@@ -433,6 +441,16 @@ is always ready and the queue was empty, exactly in cycle *t* + 2. While
 ``fq_valid`` is low, ``fq_entry``, ``fq_end_slot`` and ``fq_index`` hold the
 last entry presented (zero after reset).
 
+A redirect accepted at edge *k* that is not dropped raises ``fq_flush`` for
+cycle *k* + 1 only, and ``fq_valid`` is low in that cycle. An entry presented
+in cycle *k* or earlier was predicted before the redirect, even when its index
+lies after the redirected one, and the fetch unit must discard every such
+entry that it holds after the execution unit's flush. Entries presented from
+cycle *k* + 2 on follow the redirect. An entry presented in cycle *k* and not
+taken is withdrawn at the flush, which is the only case in which ``fq_valid``
+falls without a transfer. The first redirect after a core reset also raises
+``fq_flush``.
+
 The entry carries the block's start ``pc`` in ``fq_entry[91:46]`` and the
 predicted ``pc`` of the next block in ``fq_entry[45:0]``. ``fq_end_slot`` is
 the slot of the taken branch that ends the block, or 7. A block that is not
@@ -451,8 +469,9 @@ which the fetch unit has already read. Accepted at edge *k*:
   ``dp_req_valid`` in cycle *k*, and is discarded with the others without
   changing the block address register or the speculative state),
 * every entry after the named one is discarded, the fetch side's read pointer
-  moves to the entry after it, and ``fq_valid`` is low from cycle *k* + 1
-  until new entries arrive,
+  moves to the entry after it, ``fq_valid`` is low from cycle *k* + 1
+  until new entries arrive, and ``fq_flush`` is high in cycle *k* + 1 (see
+  Queue read by the fetch unit),
 * the history and return stack are restored from the named block's checkpoint
   and the resolved branch is applied to them (a taken branch appends to the
   path history, a call pushes ``pc + 1``, a return pops),

@@ -433,10 +433,33 @@ Return stack
 
 The return stack is a linked stack of 32 entries, each a 46-bit return
 address and a 5-bit link, with a top pointer ``T`` and an allocation pointer
-``A``. A push of address *x* writes ``{x, T}`` into entry ``A``, sets ``T``
-to ``A`` and increments ``A``. A pop sets ``T`` to the link of entry ``T``.
-The top of the stack is the address in entry ``T``. A reset clears every
-entry and both pointers.
+``A``. A push of address *x* into entry *e* = ``A`` writes ``{x, T}`` into
+entry *e* and sets ``T`` to *e*. A pop sets ``T`` to the link of entry ``T``.
+The top of the stack is the address in entry ``T``.
+
+A pop leaves its entry in place, because a younger block may still be
+discarded and restored to a state that reads it. Entries are therefore not
+reused in stack order. Each entry has a held bit ``K``, set while the entry
+belongs to the committed stack, and the commit pipeline keeps ``AR``, the
+allocation pointer of the last committed record. The entries of blocks in
+flight then lie from ``AR`` up to ``A``, and no entry outside that range with
+a clear held bit is read again. After a push into entry *e*, ``A`` moves to
+the first entry in *e* + 1, *e* + 2, and so on modulo 32, before ``AR`` is
+reached, whose held bit is clear. The range is every entry but *e* when
+``AR`` equals *e*. When the range holds no such entry, ``A`` moves to
+*e* + 1, and a live entry may then be overwritten. This needs more than 32
+entries between the committed stack and the calls in flight.
+
+At the end of the C2 stage of an accepted, allocated commit record, with the
+return stack enabled, and using the ``T`` and ``A`` of the record's
+checkpoint:
+
+* a call sets ``K`` of entry ``A``,
+* a return clears ``K`` of entry ``T``,
+* every record sets ``AR`` to ``A``.
+
+While the return stack is disabled, every held bit is clear. A reset clears
+every entry, every held bit and the pointers ``T``, ``A`` and ``AR``.
 
 Checkpoints
 -----------

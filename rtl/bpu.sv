@@ -13,6 +13,7 @@ module bpu #(
   output logic [91:0]  fq_entry,
   output logic [2:0]   fq_end_slot,
   output logic [4:0]   fq_index,
+  output logic         fq_flush,
 
   // west: direction predictor
   output logic         dp_req_valid,
@@ -149,6 +150,7 @@ module bpu #(
     .fq_entry(fq_entry),
     .fq_end_slot(fq_end_slot),
     .fq_index(fq_index),
+    .fq_flush(fq_flush),
     .dp_req_valid(dp_req_valid),
     .dp_req_addr(dp_req_addr),
     .dp_req_index(dp_req_index),

@@ -13,6 +13,7 @@ module bpu_core
   output logic [ENTRY_BITS-1:0] fq_entry,
   output logic [2:0]            fq_end_slot,
   output logic [INDEX_BITS-1:0] fq_index,
+  output logic                  fq_flush,
 
   // direction predictor
   output logic                  dp_req_valid,
@@ -587,7 +588,8 @@ module bpu_core
     .fq_ready         (fq_ready),
     .fq_entry         (fq_entry),
     .fq_end_slot      (fq_end_slot),
-    .fq_index         (fq_index)
+    .fq_index         (fq_index),
+    .fq_flush         (fq_flush)
   );
 
   // event strobes

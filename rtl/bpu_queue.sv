@@ -35,7 +35,8 @@ module bpu_queue
   input  logic                          fq_ready,
   output logic [ENTRY_BITS-1:0]         fq_entry,
   output logic [2:0]                    fq_end_slot,
-  output logic [INDEX_BITS-1:0]         fq_index
+  output logic [INDEX_BITS-1:0]         fq_index,
+  output logic                          fq_flush
 );
 
   localparam int WORD_BITS = 46;
@@ -196,6 +197,15 @@ module bpu_queue
     end else begin
       count <= kept + arriving;
       fq_valid <= kept + arriving != 2'd0;
+    end
+  end
+
+  // an entry offered in the redirect's first cycle is withdrawn, and the pulse tells the fetch unit so
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fq_flush <= 1'b0;
+    end else begin
+      fq_flush <= rollback_valid;
     end
   end
 
