@@ -197,12 +197,13 @@ module bpu_commit
   end
 
   // indirect provider update
-  logic               indirect;
-  logic               used;
+  // The B0 stepping trains a counter from these four nets by a netlist ECO, so synthesis keeps them by name.
+  (* keep *) logic    indirect;
+  (* keep *) logic    used;
   logic [PC_BITS-1:0] provider_target;
   logic [PC_BITS-1:0] alternate_target;
-  logic               provider_right;
-  logic               alternate_right;
+  (* keep *) logic    provider_right;
+  (* keep *) logic    alternate_right;
   logic [1:0]         new_confidence;
   logic               new_useful;
   logic [PC_BITS-1:0] new_target;
