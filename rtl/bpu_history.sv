@@ -132,31 +132,48 @@ module bpu_history
     end
   end
 
+  // The path buffer write is registered and performed one cycle later, so that
+  // each group gate's enable is a decode of flops and not of the late select.
+  logic                 pending_valid;
+  logic [HEAD_BITS-1:0] pending_index;
+  logic [1:0]           pending_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= clear_valid || taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_index <= clear_valid ? clear_entry : base[HEAD_BITS-1:0] + 1'b1;
+    pending_data <= clear_valid ? 2'b00 : entry;
+  end
+
   // outgoing entries at the current head
   logic [HEAD_BITS-1:0] head;
 
   assign head = history[HEAD_BITS-1:0];
 
+  // A pending append always sits at the head, never at an outgoing position,
+  // but a pending start-up clear can, so a hit takes the pending data.
   for (genvar i = 0; i < IND_TABLES; i++) begin : g_outgoing
     logic [HEAD_BITS-1:0] position;
+    logic                 pending_hit;
 
     assign position = head - HEAD_BITS'(history_length(i) - 1);
-    assign outgoing[2*i +: 2] = path[2*position +: 2];
+    assign pending_hit = pending_valid && pending_index == position;
+    assign outgoing[2*i +: 2] = pending_hit ? pending_data : path[2*position +: 2];
   end
 
   // path buffer in clock-gated groups of eight
-  logic [HEAD_BITS-1:0] write_index;
-  logic [1:0]           write_data;
-
-  assign write_index = clear_valid ? clear_entry : base[HEAD_BITS-1:0] + 1'b1;
-  assign write_data = clear_valid ? 2'b00 : entry;
-
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic       group_write;
     logic       gated_clk;
     logic [15:0] stored;
 
-    assign group_write = (clear_valid || taken) && write_index[HEAD_BITS-1:3] == 5'(g);
+    assign group_write = pending_valid && pending_index[HEAD_BITS-1:3] == 5'(g);
 
     clock_gate u_gate (
       .clk         (clk),
@@ -167,8 +184,8 @@ module bpu_history
 
     always_ff @(posedge gated_clk) begin
       for (int j = 0; j < 8; j++) begin
-        if (write_index[2:0] == 3'(j)) begin
-          stored[2*j +: 2] <= write_data;
+        if (pending_index[2:0] == 3'(j)) begin
+          stored[2*j +: 2] <= pending_data;
         end
       end
     end
