@@ -28,8 +28,10 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 30 \
     -repair_clock_nets
 
-# Each macro gets a buffer of its own beside its clock pins, driven from the net above the nearest register leaf,
-# so that it is clocked at the registers' latency. The 25 fF of a macro clock pin would slow a shared leaf.
+# Each macro gets a buffer of its own beside its clock pins. Fed beside the nearest register leaf it was clocked
+# about 90 ps after the registers that capture its read data (run be1), so it is fed MACRO_FEED_LEVELS buffer
+# stages further up; that moves the macros' read paths from -63 to +55 ps and only shortens the index registers'
+# path into the macros, which has most of a cycle.
 proc clock_source {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -85,7 +87,15 @@ dict for {key iterms} $pins_of {
     set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
     set net [odb::dbNet_create $block macro_clock_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set feed [[$best findITerm A] getNet]
+    for {set level 0} {$level < $::env(MACRO_FEED_LEVELS)} {incr level} {
+        set driver [$feed getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set feed [[[$driver getInst] findITerm A] getNet]
+    }
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     foreach iterm $iterms {
         $iterm connect $net
