@@ -38,7 +38,7 @@ floorplan-check: $(BUILD_DIR)/4_gpl.odb
 # four-state simulation
 FOURSTATE_DIR := build/fourstate
 MACRO_MODELS := sim/fakeram_256x64.sv sim/fakeregfile_32x46.sv
-CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 fourstate:
 	mkdir -p $(FOURSTATE_DIR)

@@ -21,6 +21,7 @@
     "rtl/bpu_refill.sv",
     "rtl/bpu_table_port.sv",
     "rtl/clock_gate.sv",
+    "rtl/nor3_cell.sv",
     "rtl/regfile_32x46.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_256x64.sv",

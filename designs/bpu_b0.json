@@ -21,6 +21,7 @@
     "build/b0/rtl/bpu_refill.sv",
     "build/b0/rtl/bpu_table_port.sv",
     "build/b0/rtl/clock_gate.sv",
+    "build/b0/rtl/nor3_cell.sv",
     "build/b0/rtl/regfile_32x46.sv",
     "build/b0/rtl/reset_sync.sv",
     "build/b0/rtl/sram_256x64.sv",

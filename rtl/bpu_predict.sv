@@ -200,8 +200,14 @@ module bpu_predict
     end
   end
 
-  // the one select term that the B0 stepping changes
-  assign use_alternate = provider_confidence == 2'd0 && !provider_useful;
+  // The one select term that the B0 stepping changes is a single cell, so that its ECO moves one pin. Left to
+  // synthesis, the term was duplicated into the logic that reads it.
+  nor3_cell u_use_alternate (
+    .a(provider_confidence[1]),
+    .b(provider_confidence[0]),
+    .c(provider_useful),
+    .y(use_alternate)
+  );
 
   // P2: return stack top and sequential address
   logic [PC_BITS-1:0] sequential_p2;
