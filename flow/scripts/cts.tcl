@@ -115,9 +115,16 @@ read_constraints $::env(FUNC_SDC)
 report_clock_skew -setup
 report_clock_skew -hold
 
-# Hold repair at both corners, bounded to 300 moves. Setup repair is left out here: with both corners loaded and
-# the port budgets referred to register clock pins, it made fewer than 300 moves in 6 minutes on this block.
+# Setup repair against the built tree, bounded to 300 moves: with both corners loaded and the port budgets
+# referred to register clock pins it made fewer than 300 moves in 6 minutes on this block.
+repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -max_iterations 300
+
+# Hold repair at both corners, bounded to 300 moves. It may use the kit's delay cells, which the *xp* pattern of
+# DONT_USE bars. With BUFx2 alone it took 4,534 buffers after the tree and left -35 ps at FF (run be1); with the
+# delay cells hold closed at both corners.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 30 -max_iterations 300
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

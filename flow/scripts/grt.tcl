@@ -28,7 +28,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 0 -skip_buffering -skip_gate_cloning -max_iterations 5
+# Hold repair may use the kit's delay cells, which the *xp* pattern of DONT_USE bars. With BUFx2 alone it took
+# 4,534 buffers after the tree and left -35 ps at FF (run be1); with the delay cells hold closed at both corners.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 30 -max_iterations 100
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 tee -variable rerouting [list global_route -end_incremental -congestion_report_file $congestion -verbose]
 set overflow [final_overflow $rerouting]
