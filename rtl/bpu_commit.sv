@@ -44,7 +44,14 @@ module bpu_commit
   output logic [HISTORY_BITS-1:0]           table_history,
   output logic [IND_TABLES*2-1:0]           table_confidence,
   output logic [IND_TABLES-1:0]             table_useful,
-  output logic [IND_TABLES*PC_BITS-1:0]     table_target
+  output logic [IND_TABLES*PC_BITS-1:0]     table_target,
+
+  // C2: return stack pointers of the record's checkpoint
+  output logic                              stack_valid,
+  output logic                              stack_call,
+  output logic                              stack_return,
+  output logic [RAS_POINTER_BITS-1:0]       stack_top,
+  output logic [RAS_POINTER_BITS-1:0]       stack_alloc
 );
 
   // record register; a record waits one cycle when a redirect holds the checkpoint port
@@ -277,5 +284,12 @@ module bpu_commit
   end
 
   assign table_history = checkpoint[HISTORY_BITS-1:0];
+
+  // held bits of the return stack
+  assign stack_valid = valid_c2 & allocated_c2;
+  assign stack_call = is_call(type_c2);
+  assign stack_return = type_c2 == TYPE_RET;
+  assign stack_top = checkpoint[HISTORY_BITS +: RAS_POINTER_BITS];
+  assign stack_alloc = checkpoint[HISTORY_BITS + RAS_POINTER_BITS +: RAS_POINTER_BITS];
 
 endmodule

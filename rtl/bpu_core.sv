@@ -307,6 +307,11 @@ module bpu_core
   logic [PC_BITS-1:0]          override_return;
   logic [RAS_POINTER_BITS-1:0] ras_read_index;
   logic [RAS_ENTRY_BITS-1:0]   ras_read_entry;
+  logic                        stack_valid;
+  logic                        stack_call;
+  logic                        stack_return;
+  logic [RAS_POINTER_BITS-1:0] stack_top;
+  logic [RAS_POINTER_BITS-1:0] stack_alloc;
 
   bpu_history u_history (
     .clk               (clk),
@@ -337,6 +342,7 @@ module bpu_core
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
+    .enable             (ras_enable),
     .clear_valid        (clear_valid),
     .clear_entry        (clear_entry[RAS_POINTER_BITS-1:0]),
     .guess_push         (guess_taken & ras_enable & is_call(guess_type)),
@@ -355,6 +361,11 @@ module bpu_core
     .redirect_push      (repair_push),
     .redirect_pop       (repair_pop),
     .redirect_address   (repair_return),
+    .commit_valid       (stack_valid),
+    .commit_call        (stack_call),
+    .commit_return      (stack_return),
+    .commit_top         (stack_top),
+    .commit_alloc       (stack_alloc),
     .read_index         (ras_read_index),
     .read_entry         (ras_read_entry),
     .top                (ras_top),
@@ -410,7 +421,12 @@ module bpu_core
     .table_history      (table_history),
     .table_confidence   (table_write_confidence),
     .table_useful       (table_write_useful),
-    .table_target       (table_write_target)
+    .table_target       (table_write_target),
+    .stack_valid        (stack_valid),
+    .stack_call         (stack_call),
+    .stack_return       (stack_return),
+    .stack_top          (stack_top),
+    .stack_alloc        (stack_alloc)
   );
 
   // main BTB and indirect tables
