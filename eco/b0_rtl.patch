@@ -9,7 +9,7 @@ diff -ruN a/rtl/bpu_commit.sv b/rtl/bpu_commit.sv
  
    // record accepted at the port
    input  logic                              accept,
-@@ -236,6 +237,30 @@
+@@ -244,6 +245,30 @@
      end
    end
  
@@ -43,7 +43,7 @@ diff -ruN a/rtl/bpu_commit.sv b/rtl/bpu_commit.sv
 diff -ruN a/rtl/bpu_core.sv b/rtl/bpu_core.sv
 --- a/rtl/bpu_core.sv
 +++ b/rtl/bpu_core.sv
-@@ -362,6 +362,7 @@
+@@ -374,6 +374,7 @@
    );
  
    // commit
@@ -51,7 +51,7 @@ diff -ruN a/rtl/bpu_core.sv b/rtl/bpu_core.sv
    logic                          commit_valid;
    logic                          commit_dropped;
    logic [INDEX_BITS-1:0]         commit_read_index;
-@@ -382,6 +383,7 @@
+@@ -394,6 +395,7 @@
      .rst_n              (rst_n),
      .training_enable    (training_enable),
      .flushing           (flushing),
@@ -59,7 +59,7 @@ diff -ruN a/rtl/bpu_core.sv b/rtl/bpu_core.sv
      .accept             (commit_accept),
      .record_index       (ex_commit_index),
      .record_pc          (ex_commit_pc),
-@@ -497,6 +499,7 @@
+@@ -514,6 +516,7 @@
      .clk                 (clk),
      .rst_n               (rst_n),
      .ras_enable          (ras_enable),
@@ -78,14 +78,17 @@ diff -ruN a/rtl/bpu_predict.sv b/rtl/bpu_predict.sv
  
    // block issued in P0
    input  logic                              issue,
-@@ -200,8 +201,8 @@
+@@ -200,11 +201,10 @@
      end
    end
  
--  // the one select term that the B0 stepping changes
--  assign use_alternate = provider_confidence == 2'd0 && !provider_useful;
+-  // The one select term that the B0 stepping changes is a single cell, so that its ECO moves one pin. Left to
+-  // synthesis, the term was duplicated into the logic that reads it.
 +  // a weak provider gives way when the counter favours the alternate
-+  assign use_alternate = !provider_confidence[1] && !provider_useful && favour_alternate;
- 
-   // P2: return stack top and sequential address
-   logic [PC_BITS-1:0] sequential_p2;
+   nor3_cell u_use_alternate (
+     .a(provider_confidence[1]),
+-    .b(provider_confidence[0]),
++    .b(~favour_alternate),
+     .c(provider_useful),
+     .y(use_alternate)
+   );
