@@ -136,6 +136,7 @@ package bpu_model_pkg;
     bit [91:0] fq_entry;
     bit [2:0]  fq_end_slot;
     bit [4:0]  fq_index;
+    bit        fq_flush;
     bit        dp_req_valid;
     bit [45:0] dp_req_addr;
     bit [4:0]  dp_req_index;
@@ -268,6 +269,10 @@ package bpu_model_pkg;
     bit [1:0]    path [256];
     bit [45:0]   ras_addr [32];
     bit [4:0]    ras_link [32];
+    bit          ras_held [32];
+    bit [4:0]    ras_retired;
+    int          ras_skipped;
+    int          ras_overwrites;
 
     // L0 buffer
     bit          l0_valid [L0_ENTRIES];
@@ -335,7 +340,9 @@ package bpu_model_pkg;
     bit          log_writes;
     bit          verbose;
     table_write_t write_log [$];
+    int          write_stamp [$];
     int          table_writes;
+    int          row_written [16][256];
 
     function new();
       ctrl = 5'h1F;
@@ -343,6 +350,10 @@ package bpu_model_pkg;
       log_writes = 0;
       verbose = 0;
       table_writes = 0;
+      foreach (row_written[m, r])
+        row_written[m][r] = 0;
+      ras_skipped = 0;
+      ras_overwrites = 0;
       foreach (op_started[i]) begin
         op_started[i] = 0;
         op_cycle[i] = 0;
@@ -380,7 +391,9 @@ package bpu_model_pkg;
       foreach (ras_addr[i]) begin
         ras_addr[i] = 0;
         ras_link[i] = 0;
+        ras_held[i] = 0;
       end
+      ras_retired = 0;
       clear_l0();
       l0_pointer = 0;
       foreach (stage[s])
@@ -498,7 +511,40 @@ package bpu_model_pkg;
       ras_addr[s.alloc] = address;
       ras_link[s.alloc] = s.top;
       s.top = s.alloc;
-      s.alloc = s.alloc + 5'd1;
+      s.alloc = next_alloc(s.alloc);
+    endfunction
+
+    // the first free entry after e and before AR, or e + 1 when there is none
+    function bit [4:0] next_alloc(bit [4:0] e);
+      int span;
+      bit [4:0] x;
+      span = int'(5'(ras_retired - e - 5'd1));
+      for (int i = 1; i <= span; i++) begin
+        x = e + 5'(i);
+        if (!ras_held[x]) begin
+          if (i > 1)
+            ras_skipped++;
+          return x;
+        end
+      end
+      ras_overwrites++;
+      return e + 5'd1;
+    endfunction
+
+    // held bits and AR at the end of C2
+    function void retire_return_stack(commit_t c);
+      if (!ctrl[ENABLE_RAS]) begin
+        foreach (ras_held[i])
+          ras_held[i] = 0;
+        return;
+      end
+      if (!c.valid || !c.allocated)
+        return;
+      if (is_call(c.record.kind))
+        ras_held[c.entry.checkpoint.alloc] = 1;
+      else if (c.record.kind == KIND_RETURN)
+        ras_held[c.entry.checkpoint.top] = 0;
+      ras_retired = c.entry.checkpoint.alloc;
     endfunction
 
     function void pop_return(ref checkpoint_t s);
@@ -973,6 +1019,7 @@ package bpu_model_pkg;
       else
         foreach (writes[i])
           writes[i] = '0;
+      retire_return_stack(c2);
 
       // issue in the next cycle, judged on this cycle's state
       used = issue_index + 6'(issue) - retire_index;
@@ -986,7 +1033,8 @@ package bpu_model_pkg;
       stop_other = !running || redirect_q || commit_bubble || debug_bubble || cycle + 1 <= issue_stop_until;
 
       // read side of the queue
-      if (kill) begin
+      held.fq_flush = kill || first_redirect;
+      if (kill || first_redirect) begin
         held.fq_valid = 0;
       end else if (!o.fq_valid || in.fq_ready) begin
         if (queue[read_index[4:0]].valid && queue[read_index[4:0]].index == read_index) begin
@@ -1065,8 +1113,11 @@ package bpu_model_pkg;
         if (c3[i].valid) begin
           mem[c3[i].macro][c3[i].row] = c3[i].data;
           table_writes++;
-          if (log_writes)
+          row_written[c3[i].macro][c3[i].row] = table_writes;
+          if (log_writes) begin
             write_log.push_back(c3[i]);
+            write_stamp.push_back(table_writes);
+          end
         end
       end
       c3 = writes;
@@ -1173,6 +1224,11 @@ package bpu_model_pkg;
         s = {s, " queue pointers"};
       if (spec != other.spec)
         s = {s, " speculative state"};
+      if (ras_retired != other.ras_retired)
+        s = {s, " return stack AR"};
+      for (int i = 0; i < 32; i++)
+        if (ras_addr[i] != other.ras_addr[i] || ras_link[i] != other.ras_link[i] || ras_held[i] != other.ras_held[i])
+          s = {s, $sformatf(" return stack %0d", i)};
       if (debug_pending != other.debug_pending || debug_read_next != other.debug_read_next)
         s = {s, " debug pending"};
       if (debug_data != other.debug_data)
@@ -1246,8 +1302,10 @@ package bpu_model_pkg;
         if (path[i] != other.path[i])
           return 0;
       for (int i = 0; i < 32; i++)
-        if (ras_addr[i] != other.ras_addr[i] || ras_link[i] != other.ras_link[i])
+        if (ras_addr[i] != other.ras_addr[i] || ras_link[i] != other.ras_link[i] || ras_held[i] != other.ras_held[i])
           return 0;
+      if (ras_retired != other.ras_retired)
+        return 0;
       for (int i = 1; i < 4; i++)
         if (!same_block(stage[i], other.stage[i]))
           return 0;

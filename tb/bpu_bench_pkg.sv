@@ -348,6 +348,38 @@ package bpu_bench_pkg;
     p.reset_run();
   endfunction
 
+  // main calls f1, each f calls the next down to f at depth, and that one calls the leaf g in two loops of 25
+  // before it returns
+  function automatic void build_leaf_program(program_model p, random_source r, int depth,
+                                             output bit [45:0] outer_return, output bit [45:0] leaf_return);
+    bit [45:0] main;
+    bit [45:0] outer;
+    bit [45:0] leaf;
+    main = {r.next()}[45:0] & ~46'h7;
+    leaf = main + 46'h400 * 46'(depth + 1) + 46'(r.range(0, 7));
+    p.entry = main;
+    p.add_direct(main + 46'd1, KIND_CALL, main + 46'h400);
+    p.add_direct(main + 46'd3, KIND_JUMP, main);
+    for (int level = 1; level < depth; level++) begin
+      outer = main + 46'h400 * 46'(level);
+      p.add_direct(outer + 46'd1, KIND_CALL, outer + 46'h400);
+      p.add_direct(outer + 46'd9, KIND_RETURN, 0);
+    end
+
+    // two branches a block at most, so that the four BTB ways hold each block's branches
+    outer = main + 46'h400 * 46'(depth);
+    p.add_direct(outer + 46'd1, KIND_CALL, leaf);
+    p.add_conditional(outer + 46'd2, outer + 46'd1, 25, 32'h00FF_FFFF);
+    p.add_direct(outer + 46'd9, KIND_CALL, leaf);
+    p.add_conditional(outer + 46'd10, outer + 46'd9, 25, 32'h00FF_FFFF);
+    p.add_direct(outer + 46'd17, KIND_RETURN, 0);
+    p.add_direct(leaf + 46'd2, KIND_RETURN, 0);
+    outer_return = outer + 46'd17;
+    leaf_return = leaf + 46'd2;
+    p.max_gap = 32;
+    p.reset_run();
+  endfunction
+
   // a fetched block on the true path, waiting for its commit records to go out
   class pending_block;
     bit [4:0]  index;
@@ -398,9 +430,12 @@ package bpu_bench_pkg;
     bit [45:0]    true_pc;
     int           true_position;
     bit           waiting;
-    longint       stale_until;
     bit           hold;
     bit           commit_hold;
+    bit           redirect_hold;
+    bit           start_fixed;
+    int           returns_seen [bit [45:0]];
+    int           returns_missed [bit [45:0]];
     int           blocks_committed;
     int           mispredicts;
     int           site_mispredicts [bit [45:0]];
@@ -428,6 +463,8 @@ package bpu_bench_pkg;
       knobs = k;
       hold = 0;
       commit_hold = 0;
+      redirect_hold = 0;
+      start_fixed = 0;
       blocks_committed = 0;
       mispredicts = 0;
       watch_site = 0;
@@ -445,7 +482,6 @@ package bpu_bench_pkg;
       true_pc = pc;
       true_position = position;
       waiting = 0;
-      stale_until = -1;
       redirect_present = 0;
       commit_present = 0;
       redirect_kind = SEND_NONE;
@@ -481,7 +517,7 @@ package bpu_bench_pkg;
       bit [45:0] truth;
       start = entry[91:46];
       next_pc = entry[45:0];
-      if (waiting || now <= stale_until)
+      if (waiting)
         return;
       if (start != true_pc)
         $fatal(1, "BENCH FAIL cycle %0d: entry %0d starts at %h, the true path is at %h", now, index, start, true_pc);
@@ -516,6 +552,8 @@ package bpu_bench_pkg;
           watch_predicted.push_back(slot == int'(end_slot) ? next_pc : 46'd0);
           watch_true.push_back(truth);
         end
+        if (has_site && d.kind == KIND_RETURN)
+          count_return(x, slot == int'(end_slot) && next_pc == truth);
         if (slot < int'(end_slot) && !d.taken)
           continue;
         if (slot == int'(end_slot) && truth == next_pc)
@@ -544,6 +582,21 @@ package bpu_bench_pkg;
       if (b.needs_redirect)
         waiting = 1;
       blocks.push_back(b);
+    endfunction
+
+    function void count_return(bit [45:0] pc, bit right);
+      if (!returns_seen.exists(pc)) begin
+        returns_seen[pc] = 0;
+        returns_missed[pc] = 0;
+      end
+      returns_seen[pc]++;
+      if (!right)
+        returns_missed[pc]++;
+    endfunction
+
+    function void clear_returns();
+      returns_seen.delete();
+      returns_missed.delete();
     endfunction
 
     // one record per committed branch, the last one merged with the block end
@@ -675,6 +728,13 @@ package bpu_bench_pkg;
           redirect_out.taken = 1;
           redirect_out.target = start_pc;
         end
+
+        // fields that the start must ignore: a call that would push and append if it were applied
+        if (start_pending && !held_redirect && start_fixed) begin
+          redirect_out.index = 5'd7;
+          redirect_out.pc = start_pc ^ 46'h2A5;
+          redirect_out.kind = KIND_CALL;
+        end
         if (start_pending && (!hold || held_redirect)) begin
           redirect_present = 1;
           redirect_kind = SEND_START;
@@ -691,14 +751,14 @@ package bpu_bench_pkg;
       // a redirect that waits for its block
       foreach (blocks[i]) begin
         b = blocks[i];
-        if (b.needs_redirect && !b.redirect_accepted && now >= b.redirect_cycle) begin
+        if (!redirect_hold && b.needs_redirect && !b.redirect_accepted && now >= b.redirect_cycle) begin
           redirect_block = b;
           break;
         end
       end
 
       // a spurious redirect on a block that still holds its end record
-      if (redirect_block == null && blocks.size() > 0
+      if (redirect_block == null && blocks.size() > 0 && !redirect_hold
           && (random.chance(knobs.spurious_redirect_percent) || now == next_back_to_back)) begin
         foreach (blocks[i])
           if (blocks[i].sent < blocks[i].records.size() && !blocks[i].needs_redirect && now >= blocks[i].ready_cycle)
@@ -771,7 +831,6 @@ package bpu_bench_pkg;
             start_pending = 0;
             held_redirect = 0;
             waiting = 0;
-            stale_until = now + 1;
             true_pc = start_pc;
             true_position = start_position;
           end
@@ -779,7 +838,6 @@ package bpu_bench_pkg;
             redirect_block.redirect_accepted = 1;
             cut_after(redirect_block);
             waiting = 0;
-            stale_until = now + 1;
             if (random.chance(knobs.back_to_back_percent))
               next_back_to_back = now + 2;
           end
@@ -930,6 +988,13 @@ package bpu_bench_pkg;
     int           burst_left;
     bit           hold;
     bit           ready;
+    bit           flush_due;
+    int           old_taken;
+    bit [4:0]     old_index;
+    bit [45:0]    old_start;
+    bit           new_seen;
+    bit [4:0]     new_index;
+    bit [45:0]    new_start;
 
     function new(random_source r, knobs_t k);
       random = r;
@@ -938,6 +1003,36 @@ package bpu_bench_pkg;
       burst_left = 0;
       hold = 0;
       ready = 0;
+      flush_due = 0;
+      old_taken = 0;
+      new_seen = 0;
+    endfunction
+
+    // from a redirect's acceptance until fq_flush every entry taken precedes the redirect
+    function void redirected();
+      flush_due = 1;
+      old_taken = 0;
+      new_seen = 0;
+    endfunction
+
+    function void flushed();
+      flush_due = 0;
+    endfunction
+
+    // whether an entry taken now follows the last redirect
+    function bit take(bit [91:0] entry, bit [4:0] index);
+      if (flush_due) begin
+        old_taken++;
+        old_index = index;
+        old_start = entry[91:46];
+        return 0;
+      end
+      if (!new_seen) begin
+        new_seen = 1;
+        new_index = index;
+        new_start = entry[91:46];
+      end
+      return 1;
     endfunction
 
     function void decide();

@@ -18,6 +18,7 @@ module bpu_tb;
   logic [91:0]  fq_entry;
   logic [2:0]   fq_end_slot;
   logic [4:0]   fq_index;
+  logic         fq_flush;
 
   // west, direction predictor
   logic         dp_req_valid;
@@ -86,6 +87,7 @@ module bpu_tb;
     .fq_entry(fq_entry),
     .fq_end_slot(fq_end_slot),
     .fq_index(fq_index),
+    .fq_flush(fq_flush),
     .dp_req_valid(dp_req_valid),
     .dp_req_addr(dp_req_addr),
     .dp_req_index(dp_req_index),
@@ -262,6 +264,12 @@ module bpu_tb;
   bit            port_prev_issue;
   bit [5:0]      port_retire_before;
   bit [5:0]      port_redirect_named;
+  bit            port_offer_held;
+  bit [91:0]     port_offer_entry;
+  bit [2:0]      port_offer_slot;
+  bit [4:0]      port_offer_index;
+  int            port_withdrawals;
+  bit [5:0]      port_max_lag;
 
   // figures
   longint        lost_predict_cycles;
@@ -289,6 +297,7 @@ module bpu_tb;
   bit            ahb_data_phase;
   int            ahb_accesses;
   int            writes_read_back;
+  int            indirect_writes_read_back;
 
   function automatic void fail(string message);
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
@@ -336,6 +345,7 @@ module bpu_tb;
     o.fq_entry = fq_entry;
     o.fq_end_slot = fq_end_slot;
     o.fq_index = fq_index;
+    o.fq_flush = fq_flush;
     o.dp_req_valid = dp_req_valid;
     o.dp_req_addr = dp_req_addr;
     o.dp_req_index = dp_req_index;
@@ -361,6 +371,8 @@ module bpu_tb;
       s = {s, $sformatf(" fq_end_slot %0d/%0d", dut_value.fq_end_slot, model_value.fq_end_slot)};
     if (dut_value.fq_index != model_value.fq_index)
       s = {s, $sformatf(" fq_index %0d/%0d", dut_value.fq_index, model_value.fq_index)};
+    if (dut_value.fq_flush != model_value.fq_flush)
+      s = {s, $sformatf(" fq_flush %0d/%0d", dut_value.fq_flush, model_value.fq_flush)};
     if (dut_value.dp_req_valid != model_value.dp_req_valid)
       s = {s, $sformatf(" dp_req_valid %0d/%0d", dut_value.dp_req_valid, model_value.dp_req_valid)};
     if (dut_value.dp_req_addr != model_value.dp_req_addr)
@@ -580,6 +592,7 @@ module bpu_tb;
     port_prev_issue = 0;
     port_first_outcome = 1;
     port_first_issue = 0;
+    port_offer_held = 0;
   endfunction
 
   function automatic int tracker_count(int state);
@@ -598,6 +611,22 @@ module bpu_tb;
     bit readies;
     bit exempt;
     bit [5:0] used;
+    bit flush_due;
+
+    // fq_flush in the cycle after each redirect that is not dropped, and a withdrawal only with it
+    flush_due = port_redirect_pending && port_redirect_edge == cycle - 1 && (port_redirect_first || port_redirect_real);
+    if (o.fq_flush != flush_due)
+      fail($sformatf("fq_flush %0d, expected %0d", o.fq_flush, flush_due));
+    if (o.fq_flush && o.fq_valid)
+      fail("fq_valid high with fq_flush");
+    if (port_offer_held && !o.fq_valid) begin
+      if (!o.fq_flush)
+        fail($sformatf("entry %0d withdrawn without fq_flush", port_offer_index));
+      port_withdrawals++;
+    end
+    if (port_offer_held && o.fq_valid
+        && (o.fq_entry != port_offer_entry || o.fq_end_slot != port_offer_slot || o.fq_index != port_offer_index))
+      fail($sformatf("entry %0d changed to entry %0d while offered", port_offer_index, o.fq_index));
 
     // retire pointer at this edge
     if (port_retire_at.exists(cycle)) begin
@@ -722,6 +751,8 @@ module bpu_tb;
       else if (cycle >= measure_from && cycle < measure_to)
         lost_predict_cycles++;
     end
+    if (port_running && 6'(port_issue_index - port_retire) > port_max_lag)
+      port_max_lag = 6'(port_issue_index - port_retire);
     port_readies_prev = readies;
     port_prev_valid = port_running;
     port_prev_index = port_issue_index;
@@ -837,6 +868,7 @@ module bpu_tb;
       core_reset_time = $realtime;
       startup_pending = 1;
       execution.core_reset_seen();
+      fetch.flushed();
       tracker_reset();
     end
 
@@ -880,13 +912,17 @@ module bpu_tb;
 
     // fetch unit
     fetch.decide();
+    if (seen.fq_flush && !core_in_reset)
+      fetch.flushed();
     fq_take = seen.fq_valid && fetch.ready && !core_in_reset;
-    if (fq_take && compare_on) begin
-      // an entry read in the cycle a redirect takes effect is on the discarded path
-      if (!(port_redirect_edge == cycle && (port_redirect_real || port_redirect_first)))
-        tracker_fetch(seen);
+    if (fq_take && compare_on && fetch.take(seen.fq_entry, seen.fq_index)) begin
+      tracker_fetch(seen);
       execution.fetched(seen.fq_entry, seen.fq_end_slot, seen.fq_index, cycle);
     end
+    port_offer_held = compare_on && !core_in_reset && core_up && seen.fq_valid && !fetch.ready;
+    port_offer_entry = seen.fq_entry;
+    port_offer_slot = seen.fq_end_slot;
+    port_offer_index = seen.fq_index;
 
     // direction predictor
     if (!core_in_reset) begin
@@ -929,6 +965,8 @@ module bpu_tb;
     if (!core_in_reset)
       tracker_transfers(redirect_take, commit_take, execution.redirect_kind, execution.commit_kind,
                         execution.redirect_out, execution.commit_out);
+    if (redirect_take && (execution.redirect_kind == SEND_BLOCK || execution.redirect_kind == SEND_START))
+      fetch.redirected();
     execution.accepted(cycle, redirect_take, commit_take);
     direction.accepted(hint_take);
     if (seen.dp_out_valid || commit_take || redirect_take || core_in_reset || !port_running)
@@ -1431,18 +1469,30 @@ module bpu_tb;
   endtask
 
   // debug reads of every table write the model has logged
-  task automatic read_back_writes(int limit);
+  task automatic read_back_writes(int limit, bit indirect_only = 0);
     table_write_t w;
+    int stamp;
     bit [63:0] value;
     int n;
     n = 0;
     while (candidates[0].write_log.size() > 0 && n < limit) begin
       w = candidates[0].write_log.pop_front();
+      stamp = candidates[0].write_stamp.pop_front();
       foreach (candidates[i])
-        if (i > 0 && candidates[i].write_log.size() > 0)
+        if (i > 0 && candidates[i].write_log.size() > 0) begin
           void'(candidates[i].write_log.pop_front());
+          void'(candidates[i].write_stamp.pop_front());
+        end
+      if (indirect_only && w.macro < 4'd8)
+        continue;
+      if (w.macro >= 4'd8)
+        indirect_writes_read_back++;
       ahb_debug_read(int'(w.macro), int'(w.row), 0, value);
-      if (value != w.data && candidates[0].mem[w.macro][w.row] == w.data)
+
+      // A row written again meanwhile, even with the same data, may have been read on either side of that
+      // write, so only a row untouched since is held to this write; the debug data check covers the rest.
+      if (value != w.data && candidates[0].mem[w.macro][w.row] == w.data
+          && candidates[0].row_written[w.macro][w.row] == stamp)
         fail($sformatf("macro %0d row %0d reads %h, written with %h", w.macro, w.row, value, w.data));
       writes_read_back++;
       n++;
@@ -1499,6 +1549,151 @@ module bpu_tb;
       fail($sformatf("drain: %0d entries delivered, expected %0d", tracker_count(2), QUEUE_ENTRIES));
   endtask
 
+  // a redirect on the last block read while the next entry waits with fetch stalled; the fetch unit takes that
+  // entry in the redirect's first cycle or leaves it to be withdrawn, and the entry after fq_flush must be the
+  // corrected one with the same index
+  task automatic redirect_with_entry_offered(bit take_old);
+    int n;
+    int withdrawals;
+    bit [4:0] offered_index;
+    bit [45:0] offered_start;
+    bit [45:0] restart;
+    n = 0;
+    while (execution.waiting) begin
+      wait_cycles(1);
+      n++;
+      if (n > 3000)
+        fail("a redirect waits for ever");
+    end
+    execution.redirect_hold = 1;
+    while (!execution.waiting) begin
+      wait_cycles(1);
+      n++;
+      if (n > 3000)
+        fail("no mispredicted block was read");
+    end
+    fetch.hold = 1;
+    restart = execution.blocks[execution.blocks.size() - 1].true_next;
+    offered_index = execution.blocks[execution.blocks.size() - 1].index + 5'd1;
+    n = 0;
+    while (!(fq_valid && fq_index == offered_index)) begin
+      wait_cycles(1);
+      n++;
+      if (n > 200)
+        fail($sformatf("entry %0d was not offered after the mispredicted block", offered_index));
+    end
+    offered_start = fq_entry[91:46];
+
+    // the redirect goes out; its first cycle is the one after the accepting edge
+    withdrawals = port_withdrawals;
+    execution.redirect_hold = 0;
+    n = 0;
+    while (!fetch.flush_due) begin
+      wait_cycles(1);
+      n++;
+      if (n > 100)
+        fail("the redirect was not accepted");
+    end
+    if (take_old) begin
+      fetch.hold = 0;
+      fetch.stall_left = 0;
+      fetch.burst_left = 4;
+      wait_cycles(1);
+      if (fetch.old_taken != 1 || fetch.old_index != offered_index || fetch.old_start != offered_start)
+        fail($sformatf("entry %0d offered in the redirect's first cycle was not taken as an old entry", offered_index));
+    end else begin
+      wait_cycles(2);
+      if (port_withdrawals != withdrawals + 1)
+        fail($sformatf("entry %0d was not withdrawn at the flush", offered_index));
+      fetch.hold = 0;
+    end
+
+    // the corrected entry
+    n = 0;
+    while (!fetch.new_seen) begin
+      wait_cycles(1);
+      n++;
+      if (n > 200)
+        fail("no entry after the flush");
+    end
+    if (fetch.new_index != offered_index || fetch.new_start != restart)
+      fail($sformatf("first entry after the flush is %0d at %h, expected %0d at %h", fetch.new_index, fetch.new_start,
+                     offered_index, restart));
+    if (trace_on)
+      $display("%0d old entry %0d at %h, corrected entry at %h", cycle, offered_index, offered_start, restart);
+  endtask
+
+  // a core reset in traffic; the start redirect names entry 7 as a taken call, and none of that may act
+  task automatic first_redirect_after_reset();
+    int n;
+    int quiet;
+    int indirect_writes;
+    execution.hold = 1;
+    wait_cycles(2);
+    execution.start_fixed = 1;
+    execution.commit_hold = 1;
+    fetch.hold = 1;
+    core_reset(random_test.range(2, 20));
+    execution.hold = 0;
+    wait_core_up(400);
+
+    // with fetch stalled and no commit the whole queue fills from index 0, and then issue stops
+    n = 0;
+    quiet = 0;
+    while (quiet < 40) begin
+      wait_cycles(1);
+      n++;
+      if (n > 400)
+        fail("issue did not stop after the start with fetch stalled");
+      quiet = (port_running && !dp_req_valid && !dp_out_valid) ? quiet + 1 : 0;
+    end
+    if (tracker_count(1) != QUEUE_ENTRIES || 6'(port_issue_index - port_retire) != 6'd32)
+      fail($sformatf("the queue took %0d blocks after the start, issue index %0d", tracker_count(1), port_issue_index));
+    execution.start_fixed = 0;
+    execution.commit_hold = 0;
+
+    // indirect training from the empty history, each indirect table write read back
+    foreach (candidates[i])
+      candidates[i].log_writes = 1;
+    fetch.hold = 0;
+    indirect_writes = indirect_writes_read_back;
+    for (int i = 0; i < 30 && indirect_writes_read_back - indirect_writes < 8; i++) begin
+      run_traffic(100);
+      read_back_writes(6, 1);
+    end
+    foreach (candidates[i])
+      candidates[i].log_writes = 0;
+    read_back_writes(400, 1);
+    indirect_writes = indirect_writes_read_back - indirect_writes;
+    $display("start with fields to ignore: %0d indirect table writes read back", indirect_writes);
+    if (indirect_writes == 0 || candidates[0].write_log.size() != 0)
+      fail("too few indirect table writes after the start, or writes left unread");
+  endtask
+
+  // returns counted from now until f has returned calls times; with check, every one must have been predicted
+  task automatic count_returns(bit [45:0] outer_return, bit [45:0] leaf_return, int calls, bit check);
+    int n;
+    execution.clear_returns();
+    n = 0;
+    while (!execution.returns_seen.exists(outer_return) || execution.returns_seen[outer_return] < calls) begin
+      wait_cycles(1);
+      n++;
+      if (n > 20000)
+        fail("f does not return");
+    end
+    if (!check)
+      return;
+    $display("leaf loop: %0d returns of f and %0d of g, %0d and %0d mispredicted, queue lag up to %0d blocks",
+             execution.returns_seen[outer_return], execution.returns_seen[leaf_return],
+             execution.returns_missed[outer_return], execution.returns_missed[leaf_return], port_max_lag);
+    foreach (execution.returns_missed[pc])
+      if (execution.returns_missed[pc] != 0)
+        fail($sformatf("return at %h mispredicted %0d of %0d times", pc, execution.returns_missed[pc],
+                       execution.returns_seen[pc]));
+    if (execution.returns_seen[leaf_return] < 50 * (calls - 1))
+      fail($sformatf("g returned only %0d times", execution.returns_seen[leaf_return]));
+  endtask
+
   // tests
 
   function automatic void configure();
@@ -1517,6 +1712,9 @@ module bpu_tb;
         knobs.hint_wrong_percent = 2;
         knobs.hint_missing_percent = 2;
         knobs.hint_late_percent = 1;
+      end
+      "core_reset": begin
+        build_random_program(code, r, 7, 30, 70, 6, 25, 20);
       end
       "queue": begin
         build_straight_program(code, r, 40);
@@ -1570,8 +1768,18 @@ module bpu_tb;
       execution.commit_hold = 0;
       run_traffic(200);
     end
-    $display("redirects %0d: with a commit %0d, back to back %0d, queue full %0d, P1 to P3 empty %0d", redirects_accepted,
-             redirects_with_commit, redirects_back_to_back, redirects_queue_full, redirects_pipeline_empty);
+
+    // entries offered when a redirect is accepted, taken in its first cycle or withdrawn
+    knobs.bogus_redirect_percent = 0;
+    knobs.bogus_commit_percent = 0;
+    knobs.back_to_back_percent = 0;
+    for (int i = 0; i < 8; i++) begin
+      redirect_with_entry_offered(i % 2 == 0);
+      run_traffic(random_test.range(20, 80));
+    end
+    $display("redirects %0d: with a commit %0d, back to back %0d, queue full %0d, P1 to P3 empty %0d, withdrawn %0d",
+             redirects_accepted, redirects_with_commit, redirects_back_to_back, redirects_queue_full,
+             redirects_pipeline_empty, port_withdrawals);
     if (redirects_with_commit == 0 || redirects_back_to_back == 0 || redirects_queue_full == 0
         || redirects_pipeline_empty == 0)
       fail("a redirect case was not reached");
@@ -1666,6 +1874,8 @@ module bpu_tb;
       wait_core_up(400);
       run_traffic(random_test.range(300, 900));
     end
+    first_redirect_after_reset();
+    run_traffic(300);
 
     // accesses that need the core domain while it is in reset; STATUS low, CTRL kept
     write_ctrl_in_traffic(5'h1D);
@@ -1768,6 +1978,10 @@ module bpu_tb;
     bit [45:0] usual;
     bit [45:0] rare;
     bit [45:0] branch_site;
+    bit [45:0] outer_return;
+    bit [45:0] leaf_return;
+    int skipped;
+    int overwrites;
     int misses;
     int checked;
 
@@ -1825,6 +2039,42 @@ module bpu_tb;
     if (overrides < 20 || execution.mispredicts < 20)
       fail("the return test saw too few overrides or redirects");
     direction.flip_percent.delete();
+
+    // f calls a leaf 50 times per call, so the return stack must keep f's entry while it reuses the others
+    c = new();
+    build_leaf_program(c, random_test, 1, outer_return, leaf_return);
+    switch_program(c);
+    count_returns(outer_return, leaf_return, 1, 0);
+    port_max_lag = 0;
+    count_returns(outer_return, leaf_return, 3, 1);
+
+    // again with fetch stalls, so that commits trail prediction by most of the queue
+    knobs.fetch_long_stall_percent = 20;
+    knobs.fetch_long_stall_max = 150;
+    knobs.exec_latency_max = 12;
+    port_max_lag = 0;
+    count_returns(outer_return, leaf_return, 3, 1);
+    if (port_max_lag < 28)
+      fail($sformatf("commits trailed issue by at most %0d blocks", port_max_lag));
+    knobs.fetch_long_stall_percent = 0;
+    knobs.exec_latency_max = 6;
+
+    // 28 frames held, so that allocation skips them and, with commits trailing, runs out of free entries
+    c = new();
+    build_leaf_program(c, random_test, 28, outer_return, leaf_return);
+    switch_program(c);
+    knobs.fetch_long_stall_percent = 20;
+    knobs.exec_latency_max = 12;
+    skipped = candidates[0].ras_skipped;
+    overwrites = candidates[0].ras_overwrites;
+    count_returns(outer_return, leaf_return, 2, 0);
+    knobs.fetch_long_stall_percent = 0;
+    knobs.exec_latency_max = 6;
+    skipped = candidates[0].ras_skipped - skipped;
+    overwrites = candidates[0].ras_overwrites - overwrites;
+    $display("deep stack: %0d allocations skipped held entries, %0d found no free entry", skipped, overwrites);
+    if (skipped == 0 || overwrites == 0)
+      fail("the deep stack did not reach both allocation cases");
 
     // random calls and returns with wrong hints
     c = new();
@@ -1888,6 +2138,7 @@ module bpu_tb;
     ahb_data_phase = 0;
     ahb_accesses = 0;
     writes_read_back = 0;
+    indirect_writes_read_back = 0;
     background_on = 0;
     lost_predict_cycles = 0;
     measure_from = 0;
@@ -1905,6 +2156,8 @@ module bpu_tb;
     port_debug_until = 0;
     port_readies_prev = 0;
     port_retire_before = 0;
+    port_withdrawals = 0;
+    port_max_lag = 0;
     core_reset_request = 0;
     core_reset_left = 8;
     core_in_reset = 1;
