@@ -205,6 +205,64 @@ pass.
        then a debug read in the first cycle after it. Passes. A transfer
        offered during the reset is not tested.
 
+A second review of the plan gave three more cases, each worked through the
+design as it stood and then run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 24 28
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R18
+     - A redirect is accepted while an old-path entry waits in the output
+       buffer. Inputs and ``fq_valid`` are registered, so the entry is still
+       offered in the cycle after the acceptance edge, and a fetch unit that
+       execution has already flushed takes it. The corrected entry later
+       comes with the same index, and nothing on ``fq_`` tells the two
+       apart.
+     - high
+     - New output ``fq_flush``, high in the cycle in which the old entries
+       are gone. Entries presented before it precede the redirect, and an
+       entry offered and not taken is withdrawn with it, which the interface
+       now states as the only withdrawal.
+     - ``test=redirects``: eight redirects with an old-path entry offered,
+       taken in the acceptance cycle or withdrawn; the first entry after the
+       flush must carry the same index and the restart address. Passes from
+       commit 17db89f. Fails when the RTL never raises ``fq_flush`` or keeps
+       the entry offered.
+   * - R19
+     - The first redirect after a core reset alone names, say, entry 7. By
+       the redirect rule it would restore checkpoint 7, which the reset does
+       not clear, so stale folded histories stand beside an empty path
+       buffer and never leave, and the write pointer moves to 8 while the
+       retire pointer is at 0, so eight empty entries count as occupied.
+     - high
+     - Already handled in the RTL: the first redirect restores nothing and
+       all queue pointers start at 0. The interface now states it.
+     - ``test=core_reset``: a mid-traffic reset, then a start redirect
+       naming entry 7 as a taken call; exactly 32 blocks fill the queue from
+       index 0, then indirect training is read back through the debug
+       port. Passes. Fails on copies of the RTL that restore the stale
+       checkpoint, leave a phantom entry or start at the named index.
+   * - R20
+     - The linked return stack takes a new entry for every call and never
+       reuses one before the allocation pointer wraps. With main calling f
+       and f calling a leaf g in a loop, the 32nd call of g overwrites f's
+       entry at a depth of two, and f's return mispredicts.
+     - medium
+     - Held bits mark the entries of the committed stack, and the commit
+       pipeline keeps the allocation pointer of the last committed record.
+       A push takes the first entry after it that is neither held nor in
+       flight.
+     - ``test=directed``: f calls g 50 times, with and without commits
+       lagging 32 blocks behind, and every return is checked; a 28-deep
+       chain makes allocation skip held entries and run out of free ones.
+       Fails on the RTL before commit 8d24b75, passes after it.
+
 Recomputed without finding a fault: the macro area (11,747 um2) and the
 outline of about 270 x 135 um at 48%, the row, channel, strip and queue
 widths, pin escape at the channel mouths (278 nets against 375 M5 and 281 M7

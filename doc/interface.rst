@@ -443,9 +443,9 @@ last entry presented (zero after reset).
 
 A redirect accepted at edge *k* that is not dropped raises ``fq_flush`` for
 cycle *k* + 1 only, and ``fq_valid`` is low in that cycle. An entry presented
-in cycle *k* or earlier was predicted before the redirect, even when its index
-lies after the redirected one, and the fetch unit must discard every such
-entry that it holds after the execution unit's flush. Entries presented from
+in cycle *k* or earlier whose index lies after the named one is on the
+discarded path, and the fetch unit must discard every such entry that it
+holds, including one that it takes after the execution unit's flush. Entries presented from
 cycle *k* + 2 on follow the redirect. An entry presented in cycle *k* and not
 taken is withdrawn at the flush, which is the only case in which ``fq_valid``
 falls without a transfer. The first redirect after a core reset also raises

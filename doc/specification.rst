@@ -80,7 +80,9 @@ written by squashed blocks lie above the restored head. The oldest checkpoint
 needs 128 entries behind the head, and at most 36 blocks (32 in the queue and
 4 in the pipeline) lie ahead of it, which 256 entries cover. The return stack
 is linked, so a squashed pop and push never overwrite a live entry, and
-restoring its two pointers restores the stack.
+restoring its two pointers restores the stack. Committed calls and returns
+mark which entries the committed stack holds, so that freed entries are used
+again (section Return stack).
 
 P0 issues a block only when the queue has a free entry for it and for every
 block in P1 to P3. Queue indices are assigned at issue, in order, and an
@@ -175,7 +177,8 @@ Units and memories
    * - return stack
      - flops
      - 32 entries
-     - linked, 46-bit address and 5-bit link, pointers ``T`` and ``A``
+     - linked, 46-bit address and 5-bit link, pointers ``T`` and ``A``,
+       held bits ``K`` and pointer ``AR``
    * - path history
      - flops
      - 256 entries
@@ -444,22 +447,24 @@ belongs to the committed stack, and the commit pipeline keeps ``AR``, the
 allocation pointer of the last committed record. The entries of blocks in
 flight then lie from ``AR`` up to ``A``, and no entry outside that range with
 a clear held bit is read again. After a push into entry *e*, ``A`` moves to
-the first entry in *e* + 1, *e* + 2, and so on modulo 32, before ``AR`` is
-reached, whose held bit is clear. The range is every entry but *e* when
+the first entry in *e* + 1, *e* + 2, and so on modulo 32, up to but not
+including ``AR``, whose held bit is clear. The range is every entry but *e* when
 ``AR`` equals *e*. When the range holds no such entry, ``A`` moves to
 *e* + 1, and a live entry may then be overwritten. This needs more than 32
 entries between the committed stack and the calls in flight.
 
 At the end of the C2 stage of an accepted, allocated commit record, with the
 return stack enabled, and using the ``T`` and ``A`` of the record's
-checkpoint:
+checkpoint (the training enable and the flush epoch do not matter here):
 
 * a call sets ``K`` of entry ``A``,
 * a return clears ``K`` of entry ``T``,
 * every record sets ``AR`` to ``A``.
 
-While the return stack is disabled, every held bit is clear. A reset clears
-every entry, every held bit and the pointers ``T``, ``A`` and ``AR``.
+While the return stack is disabled, every held bit is clear and ``AR`` keeps
+its value. A table flush keeps the held bits and ``AR``, as it keeps the
+return stack. A reset clears every entry, every held bit and the pointers
+``T``, ``A`` and ``AR``.
 
 Checkpoints
 -----------
@@ -798,7 +803,7 @@ Pins and layers
      - M4, M6
    * - east
      - ``fq_``, beside the output registers
-     - 102
+     - 103
      - M4, M6
    * - north
      - ``rf_in_`` over the strip, ``ahb_``, ``fabric_clk`` and
