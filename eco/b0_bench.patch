@@ -9,7 +9,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
    } block_t;
  
    typedef struct {
-@@ -220,6 +221,8 @@
+@@ -221,6 +222,8 @@
        return 0;
      if (a.l0_hit != b.l0_hit || a.l0_entry != b.l0_entry || a.guess != b.guess)
        return 0;
@@ -18,7 +18,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
      for (int i = 0; i < 4; i++)
        if (a.btb_read[i] != b.btb_read[i] || a.indirect_read[i] != b.indirect_read[i])
          return 0;
-@@ -284,6 +287,9 @@
+@@ -289,6 +292,9 @@
      bit [63:0]   mem [16][256];
      bit [1:0]    btb_pointer;
  
@@ -28,9 +28,9 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
      // queue and read side
      entry_t      queue [QUEUE_ENTRIES];
      bit [5:0]    read_index;
-@@ -337,12 +343,20 @@
-     table_write_t write_log [$];
+@@ -344,12 +350,20 @@
      int          table_writes;
+     int          row_written [16][256];
  
 +    // bench bookkeeping of the alternate counter
 +    int          select_differs [2];
@@ -46,10 +46,10 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
        verbose = 0;
        table_writes = 0;
 +      clear_select_figures();
-       foreach (op_started[i]) begin
-         op_started[i] = 0;
-         op_cycle[i] = 0;
-@@ -356,6 +370,17 @@
+       foreach (row_written[m, r])
+         row_written[m][r] = 0;
+       ras_skipped = 0;
+@@ -367,6 +381,17 @@
        core_reset();
      endfunction
  
@@ -67,7 +67,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
      function bpu_model clone();
        bpu_model copy;
        copy = new this;
-@@ -388,6 +413,7 @@
+@@ -401,6 +426,7 @@
        foreach (mem[m, r])
          mem[m][r] = 0;
        btb_pointer = 0;
@@ -75,7 +75,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
        foreach (queue[i])
          queue[i].valid = 0;
        read_index = 0;
-@@ -602,6 +628,7 @@
+@@ -648,6 +674,7 @@
        bit [63:0] e;
        bit taken;
        bit hit [4];
@@ -83,7 +83,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
        block = b.pc[45:3];
        p = not_taken(b.pc);
        provider = -1;
-@@ -656,13 +683,18 @@
+@@ -702,13 +729,18 @@
          end
        end
        e = b.indirect_read[provider];
@@ -104,7 +104,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
      endfunction
  
      // L0 training at the end of the override cycle
-@@ -700,6 +732,35 @@
+@@ -746,6 +778,35 @@
        return 6'(offset) < used;
      endfunction
  
@@ -140,7 +140,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
      // C2: every table write of one record
      function void form_writes(commit_t c, output table_write_t w [3]);
        record_t r;
-@@ -720,10 +781,13 @@
+@@ -766,10 +827,13 @@
        bit [45:0] target;
        int first;
        int chosen;
@@ -154,7 +154,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
        if (!ctrl[ENABLE_TRAINING] || !c.allocated || m.epoch != epoch)
          return;
        block = r.pc[45:3];
-@@ -790,6 +854,24 @@
+@@ -836,6 +900,24 @@
          w[1].macro = 4'(8 + 2 * provider + int'(index[provider][0]));
          w[1].row = index[provider][8:1];
          w[1].data = indirect_word(tag[provider], confidence, useful, target);
@@ -179,7 +179,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
        end
        if (r.pred_target != r.target && provider != 3) begin
          first = provider + 1;
-@@ -864,9 +946,11 @@
+@@ -910,9 +992,11 @@
        happened[EVENT_BUBBLE] = commit_bubble_q;
        happened[EVENT_FULL] = full_stop_q;
  
@@ -192,7 +192,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
        if (debug_read_next) begin
          debug_data = mem[debug_macro][debug_row];
          debug_done = cycle;
-@@ -1198,6 +1282,8 @@
+@@ -1254,6 +1338,8 @@
            s = {s, $sformatf(" L0 %0d", e)};
        if (l0_pointer != other.l0_pointer || btb_pointer != other.btb_pointer)
          s = {s, " replacement"};
@@ -201,7 +201,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
        return s;
      endfunction
  
-@@ -1221,6 +1307,8 @@
+@@ -1277,6 +1363,8 @@
          return 0;
        if (btb_pointer != other.btb_pointer || l0_pointer != other.l0_pointer)
          return 0;
@@ -239,7 +239,7 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
    // a conditional that leads to a return and then a call when it is taken, which it is at first and then no more
    function automatic void build_return_program(program_model p, random_source r, output bit [45:0] branch_site,
                                                 output bit [45:0] return_site);
-@@ -421,6 +440,8 @@
+@@ -456,6 +475,8 @@
      bit           held_redirect;
      bit           held_commit;
      longint       next_back_to_back;
@@ -248,7 +248,7 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
  
      function new(program_model p, random_source r, knobs_t k);
        code = p;
-@@ -434,6 +455,7 @@
+@@ -471,6 +492,7 @@
        start_pending = 0;
        held_redirect = 0;
        held_commit = 0;
@@ -256,7 +256,7 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
        redirect_kind = SEND_NONE;
        commit_kind = SEND_NONE;
        restart(p.entry, 0);
-@@ -664,6 +686,7 @@
+@@ -717,6 +739,7 @@
        commit_present = 0;
        redirect_kind = SEND_NONE;
        commit_kind = SEND_NONE;
@@ -264,7 +264,7 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
        redirect_block = null;
  
        // start of prediction, with whatever was held through a core reset
-@@ -685,6 +708,14 @@
+@@ -745,6 +768,14 @@
          end
          return;
        end
@@ -279,7 +279,7 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
        if (hold)
          return;
  
-@@ -726,7 +757,7 @@
+@@ -786,7 +817,7 @@
        end
  
        // the next record in order
@@ -288,7 +288,7 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
          b = blocks[0];
          if (now >= b.ready_cycle && b.sent < b.records.size()) begin
            if (b.sent < b.records.size() - 1 || !b.needs_redirect || b.redirect_accepted)
-@@ -789,6 +820,8 @@
+@@ -847,6 +878,8 @@
        if (commit_taken) begin
          if (commit_kind == SEND_HELD) begin
            held_commit = 0;
@@ -300,7 +300,7 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
 diff -ruN a/tb/bpu_tb.sv b/tb/bpu_tb.sv
 --- a/tb/bpu_tb.sv
 +++ b/tb/bpu_tb.sv
-@@ -1760,6 +1760,174 @@
+@@ -1970,6 +1970,174 @@
      run_traffic(800);
    endtask
  
@@ -475,7 +475,7 @@ diff -ruN a/tb/bpu_tb.sv b/tb/bpu_tb.sv
    task automatic test_directed();
      program_model c;
      bit [45:0] jump_site;
-@@ -1833,6 +2001,8 @@
+@@ -2083,6 +2251,8 @@
      knobs.hint_wrong_percent = 15;
      run_traffic(2500);
      knobs.hint_wrong_percent = 3;
