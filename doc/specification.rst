@@ -28,6 +28,11 @@ registers, cycle by cycle, is given in the interface manual. The sections
 Prediction to Training below are normative for the RTL and the reference
 model.
 
+The RTL is frozen at commit 8d24b75, and the outline with it (section
+Floorplan). A later change to rtl/ needs a reason from a report, a review or
+a failing test, named in its commit message. The B0 stepping changes the RTL
+only through the patch in eco/.
+
 Pipeline
 --------
 
@@ -693,10 +698,11 @@ The plan estimated 5,500 um2 of cells and taps, for a core of
 (11,747 + 5,500) / 0.48 = 35,930 um2, about 270 um x 135 um at 2:1. The first
 synthesis gave 6,520 um2 of logic, and 7,227 um2 with the scan flops swapped
 in, so the floorplan script sizes the core from the synthesized area at
-(11,747 + 7,227 + taps) / 0.48. The core is 279.936 um x 142.560 um (528
-placement rows of 0.27 um, a ratio of 1.96) and the die 284.256 um x 146.880 um,
-which the placement of run t2 filled to 48.7%. The columns below add up to
-less than that width, and the difference widens the east strip.
+(11,747 + scan-swapped cells + taps) / 0.48. The frozen RTL gives 6,789 um2 of
+logic and 7,505 um2 with scan flops, for a core of 283.824 um x 142.560 um (528
+placement rows of 0.27 um, a ratio of 1.99) and a die of 288.144 um x
+146.880 um, which is the outline fixed at RTL freeze. The columns below add up
+to less than that width, and the difference widens the east strip.
 
 Macro rows
 ~~~~~~~~~~
