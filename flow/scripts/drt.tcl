@@ -2,11 +2,13 @@ source [file join [file dirname [info script]] load_corners.tcl]
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 
-# detailed route on the global route's guides
+# Detailed route on the global route's guides. Its first pass left 21,255 violations after 56 minutes on 8
+# threads (run be1) and the second took about 75 minutes, so the number of passes is bounded and what is left
+# is reported.
 set violations_file [file join $::env(REPORT_DIR) 6_3_route_drc.rpt]
 detailed_route \
     -output_drc $violations_file \
-    -drc_report_iter_step 10 \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) \
     -verbose 1
 
 # the router's markers, counted by rule
