@@ -1,9 +1,9 @@
 Ravenna-BPU integration notes
 =============================
 
-The block ``bpu`` is one hard macro for each core. It is a rectangle of about
-270 um x 135 um (estimate until the first synthesis, fixed at RTL freeze),
-with its long edges north and south. Its signals are routed on M1 to M7, and
+The block ``bpu`` is one hard macro for each core. Its outline, fixed at RTL
+freeze, is a die of 288.144 um x 146.880 um around a core of 283.824 um x
+142.560 um, with its long edges north and south. Its signals are routed on M1 to M7, and
 its supply pins are M7 straps, so M8 and M9 over the block belong to the
 core's grid. What the block does at its ports and registers is given in the
 interface manual, and its floorplan and clocking in the specification.
@@ -226,8 +226,9 @@ Scan
 In functional mode ``scan_en`` and ``scan_mode`` must be held low. In scan
 shift both are high and both clocks run at 100 MHz. The 16 chains are
 stitched by location, and no chain mixes the two clock domains. The
-synchronizer flops are not on any chain. Chain lengths are known after scan
-insertion.
+synchronizer flops are not on any chain. Chains 0 to 14 hold 644 or 645
+``core_clk`` flops each and chain 15 holds the 148 ``fabric_clk`` flops (run
+a0, placed database).
 
 Power
 -----
@@ -289,3 +290,19 @@ model is written without the clock ports' driving cell.
 
 The views have been written from the placed database only, to try the
 script. None has been built from a routed database yet.
+
+Sign-off
+--------
+
+The block is signed off by the installed ``signoff`` command with
+``signoff/bpu.toml``, and the B0 stepping with ``signoff/bpu_b0.toml``. The
+project's own scripts cover what that command does not measure: the scan
+shift through every chain (``scripts/scan_shift.py``), the chain reference
+and the list of non-scan flops (``scripts/scan_chains.py``), the four-state
+simulation after reset (``tests/fourstate_tb.v``), global-route overflow in
+the macro channels (``scripts/channel_overflow.py``), and utilization and the
+SLVT share of cells (``scripts/cell_targets.py``). Skew and insertion delay at
+the port registers are judged by the command's clock check, so the project
+has no script of its own for them. The block is one flat level, so no timing
+across levels is needed.
+
