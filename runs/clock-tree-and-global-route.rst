@@ -110,6 +110,13 @@ its first pass in 45 minutes at a peak of 25.6 GB, with 602 mm of wire and
     eolKeepOut           0   6522      0    643      0    619      0     62
 
 The session ended during its later passes, so their count is not known here.
+A third attempt from the same global route, on eight threads beside other
+runs, repeated the first pass exactly (21,255 violations, 56 minutes) and
+reached 3,320 after the second pass, which took 77 minutes at a peak of
+29.3 GB. Its third pass stood at 2,893 when it was stopped at 50%, because a
+second detailed route had started beside it and free memory fell to 4 GB.
+The router converges on this block, but slowly, so the flow now bounds it to
+four passes.
 
 Not run
 -------
