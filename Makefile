@@ -52,26 +52,29 @@ cell-targets:
 
 # hand-off views: netlist, LEF, SDC, and Liberty and SPEF for each corner in a session of its own
 VIEW_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := slow fast
+VIEW_FILES := bpu.v bpu.lef bpu.sdc bpu.gds $(foreach corner,$(VIEW_CORNERS),bpu_$(corner).lib bpu_$(corner).spef)
 
 views: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 	mkdir -p $(VIEW_DIR)
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) INPUT_DB=$(BUILD_DIR)/6_final.odb \
-	    $(TCL_OPENROAD) flow/scripts/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 || exit 1; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(call run,views_$$corner,VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) INPUT_DB=$(BUILD_DIR)/6_final.odb $(TCL_OPENROAD) $(SCRIPTS)/views.tcl); \
 	done
 	cp $(BUILD_DIR)/6_final.gds $(VIEW_DIR)/bpu.gds
-	ls $(VIEW_DIR)
+	cd $(VIEW_DIR) && ls -l $(VIEW_FILES)
 
 ci:
 	bash .ci/run
 
-# the whole run: every own check is run even when an earlier one fails, then the sign-off tool
-OWN_CHECKS = scan-chains "scan-shift DB=$(BUILD_DIR)/6_final.odb" fourstate cell-targets
+# The whole run: the views and every own check are run even when an earlier one fails, then the sign-off tool.
+# SIGNOFF_FLAGS passes options such as -j to it.
+OWN_STEPS = views scan-chains "scan-shift DB=$(BUILD_DIR)/6_final.odb" fourstate cell-targets
+SIGNOFF_FLAGS ?=
 
 signoff: gds
 	@failed=0; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; failed=1; }; \
+	for step in $(OWN_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "failed: $$step"; failed=1; }; \
 	done; \
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/bpu || failed=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpu || failed=1; \
 	exit $$failed

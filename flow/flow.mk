@@ -54,12 +54,14 @@ GRT_INPUTS := $(BUILD_DIR)/6_1_cts.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,lo
 GRT_SETTINGS := $(LAYOUT_SETTINGS)
 ROUTE_INPUTS := $(BUILD_DIR)/6_2_grt.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl drt.tcl)
 ROUTE_SETTINGS := $(LAYOUT_SETTINGS) ROUTE_ITERATIONS
+ECO_INPUTS := $(BUILD_DIR)/6_3_route.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl route_eco.tcl)
+ECO_SETTINGS := $(LAYOUT_SETTINGS) ROUTE_ITERATIONS
 FINAL_INPUTS := $(BUILD_DIR)/6_3_route.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl final.tcl)
 FINAL_SETTINGS := $(LAYOUT_SETTINGS) FILL_CELLS
 GDS_INPUTS := $(BUILD_DIR)/6_final.def $(SCRIPTS)/gds.py
 GDS_SETTINGS := KLAYOUT_TECH TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS
 
-.PHONY: synth floorplan pdn gpl place cts grt route final gds FORCE
+.PHONY: synth floorplan pdn gpl place cts grt route route_eco final gds FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -69,6 +71,7 @@ place: $(BUILD_DIR)/5_place.odb
 cts: $(BUILD_DIR)/6_1_cts.odb
 grt: $(BUILD_DIR)/6_2_grt.odb
 route: $(BUILD_DIR)/6_3_route.odb
+route_eco: $(BUILD_DIR)/6_4_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -90,6 +93,7 @@ $(eval $(call stamp,place,$(PLACE_INPUTS),$(OPENROAD) -version,$(PLACE_SETTINGS)
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(OPENROAD) -version,$(CTS_SETTINGS)))
 $(eval $(call stamp,grt,$(GRT_INPUTS),$(OPENROAD) -version,$(GRT_SETTINGS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS),$(OPENROAD) -version,$(ROUTE_SETTINGS)))
+$(eval $(call stamp,route_eco,$(ECO_INPUTS),$(OPENROAD) -version,$(ECO_SETTINGS)))
 $(eval $(call stamp,final,$(FINAL_INPUTS),$(OPENROAD) -version,$(FINAL_SETTINGS)))
 $(eval $(call stamp,gds,$(GDS_INPUTS),$(KLAYOUT) -v,$(GDS_SETTINGS)))
 
@@ -145,6 +149,12 @@ $(BUILD_DIR)/6_3_route.odb: $(STAMP_DIR)/route
 	$(call run,6_3_route,INPUT_DB=$(BUILD_DIR)/6_2_grt.odb OUTPUT_DB=$@.partial $(TCL_OPENROAD) $(SCRIPTS)/drt.tcl)
 	mv $@.partial $@
 	@cat $(REPORT_DIR)/6_3_route.txt
+
+# timing repair on the routed database and a detailed route of the nets that it touched
+$(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/route_eco
+	$(call run,6_4_eco,INPUT_DB=$(BUILD_DIR)/6_3_route.odb INPUT_SPEF=$(BUILD_DIR)/6_3_route.spef OUTPUT_DB=$@.partial $(TCL_OPENROAD) $(SCRIPTS)/route_eco.tcl)
+	mv $@.partial $@
+	@cat $(REPORT_DIR)/6_4_eco.txt
 
 # fill, supplies and the hand-off database with its DEF
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def &: $(STAMP_DIR)/final

@@ -27,9 +27,9 @@ file delete $::env(DESIGN).totCap
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
-# report, with the router's markers
+# report, with the markers of the stage that routed the input
 set lines {}
-set channel [open [file join $::env(REPORT_DIR) 6_3_route.txt]]
+set channel [open [file join $::env(REPORT_DIR) [file rootname [file tail $::env(INPUT_DB)]].txt]]
 foreach line [split [read $channel] \n] {
     if {[string match drc_* $line]} {
         lappend lines $line

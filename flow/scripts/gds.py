@@ -42,12 +42,13 @@ for cell in stream.each_cell():
         errors.append(f"cell {cell.name} is placed nowhere")
 
 # The signal routing's vias are the technology LEF's (VIA12 to VIA67); without the LEF they vanish with only a
-# warning, while the grid's own vias, which the DEF defines, stay. So each of them must be placed.
+# warning, while the grid's own vias, which the DEF defines, stay. So each of them must be placed. The grid's vias
+# come in as VIA_VIA23_1_3_36_36 and the like, and only the exact LEF names count here.
 counts = dict.fromkeys(("VIA12", "VIA23", "VIA34", "VIA45", "VIA56", "VIA67"), 0)
 for instance in top.each_inst():
     name = instance.cell.name
     for via in counts:
-        if name == f"VIA_{via}" or name.startswith(f"VIA_{via}_"):
+        if name == f"VIA_{via}":
             counts[via] += instance.size()
 for via, count in counts.items():
     print(f"gds: {count} {via} placed")

@@ -1,0 +1,149 @@
+source [file join [file dirname [info script]] load_corners.tcl]
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set block [ord::get_db_block]
+
+# The incremental global router works only on routes that it holds in memory, and without them its end does
+# nothing, so the design is routed globally once more with the stage's settings. Detailed wires stay as they are.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.25
+global_route -congestion_iterations 50
+
+# Parasitics come from the routed layout's SPEF, read after the global route, which replaces them. Extracting
+# here would drop the router's patches from the database that this stage writes. Placement estimates go first,
+# so that the nets which repair changes get an estimate; without one they are timed with wire load models
+# (EST-0027), which the kit does not have.
+estimate_parasitics -placement
+read_spef -corner slow $::env(INPUT_SPEF)
+read_spef -corner fast $::env(INPUT_SPEF)
+proc slack_figures {stage} {
+    set lines {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        lappend lines [format "%s_wns_setup_%s_ps %.1f" $stage $corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+        lappend lines [format "%s_wns_hold_%s_ps %.1f" $stage $corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    }
+    return $lines
+}
+set lines [slack_figures before]
+puts [join $lines \n]
+
+# each cell's master and each net's pins before repair
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_of {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_of [$net getName] [net_pins $net]
+    }
+}
+
+# Repair on the routed wires: slew and capacitance, the worst setup paths, then hold at both corners. The
+# global router follows every change, so that the touched nets get new guides.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 0 -skip_gate_cloning -max_iterations 20
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10 -max_iterations 100
+
+# Cells that repair left alone are LOCKED while the new and resized ones are legalized, so that only those move.
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The router keeps a net's old wires, so every net whose pins changed, or whose cells were resized or moved,
+# loses them here and is routed again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_of $name] || [dict get $pins_of $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+set rerouted 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+puts "route_eco: [dict size $touched] nets touched, $rerouted of them had wires, $added cells added"
+lappend lines "eco_nets_touched [dict size $touched]" "eco_cells_added $added"
+
+global_route -end_incremental -congestion_report_file [file join $::env(REPORT_DIR) 6_4_eco_congestion.rpt]
+
+# detailed route of the touched nets beside the wires that stay, bounded as in the route stage
+set violations_file [file join $::env(REPORT_DIR) 6_4_eco_drc.rpt]
+detailed_route \
+    -output_drc $violations_file \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -verbose 1
+
+# the router's markers, counted by rule
+set rules {}
+set channel [open $violations_file]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*violation type:\s*(.*\S)} $line -> rule]} {
+        dict incr rules $rule
+    }
+}
+close $channel
+lappend lines "drc_violations [tcl::mathop::+ 0 {*}[dict values $rules]]"
+dict for {rule count} $rules {
+    lappend lines "drc_rule $rule $count"
+}
+write_db $::env(OUTPUT_DB)
+
+# extracted again from the new wires, after the write
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef [file rootname [file rootname $::env(OUTPUT_DB)]].spef
+write_spef $spef
+file delete $::env(DESIGN).totCap
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# report
+write_stage_report 6_4_eco $lines
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+report_design_area
