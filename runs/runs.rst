@@ -79,12 +79,45 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - ``clock-tree-and-global-route.rst``
    * - be1
      - 7cb2472
-     - detailed route, first pass of several
+     - detailed route, two passes, stopped in the third
      - not timed
      - not timed
      - not timed
      - 0
-     - 21,255
+     - 3,320 after the second pass
      - 58,949
      - 50.4%
-     - ``clock-tree-and-global-route.rst``
+     - ``clock-tree-and-global-route.rst``, ``timing-after-the-tree.rst``
+   * - a0
+     - db10833 (RTL 8d24b75)
+     - placement
+     - -30.6
+     - -110.4
+     - not run
+     - not run
+     - not run
+     - 54,021
+     - 48.6%
+     - ``first-full-pass.rst``
+   * - a0
+     - db10833
+     - clock tree
+     - -20.1
+     - -67.2
+     - -15.3 (FF)
+     - not run
+     - not run
+     - 58,005
+     - 49.9%
+     - ``first-full-pass.rst``
+   * - a0
+     - db10833
+     - global route
+     - -59.6
+     - -257.3
+     - -2.1 (FF)
+     - 0
+     - not run
+     - 58,422
+     - 50.0%
+     - ``first-full-pass.rst``
