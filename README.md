@@ -21,36 +21,47 @@ is drawn by `scripts/layout_picture.py`.
 
 ## Targets and results
 
-Figures are from the runs in [runs/runs.rst](runs/runs.rst): placement from
-run t2 (commit 5b62fd9), clock tree and global route from run be1 (commit
-7cb2472), and the testbench from sign-off's checks at commit 7c2fd56. The RTL
-has not changed since commit 95752d1. Every slack that passes through an SRAM
-rests on the kit's typical-only SRAM views and is an estimate.
+The RTL is frozen at commit 8d24b75. Layout figures are from run a0, which
+built that RTL from a fresh clone (records in [runs/runs.rst](runs/runs.rst),
+mainly [runs/first-full-pass.rst](runs/first-full-pass.rst)); the testbench
+figures are from sign-off's checks in CI on commit db10833. Every slack that
+passes through an SRAM rests on the kit's typical-only SRAM views and is an
+estimate.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| setup at SS, func | met at 900 MHz | +0.4 ps after placement (ideal clocks); -182.9 ps after the clock tree; -137.7 ps after global route | open |
-| hold at FF | met | -34.9 ps after the clock tree; -7.8 ps after global route | open |
-| SLVT share of cells | at most 35% | 5.1% after placement, 5.0% after global route | met so far |
-| global-route overflow in the macro channels | none | 0; channels at 43 to 53% of capacity | met at global route |
-| detailed route, every macro and boundary pin reached | clean | 21,255 violations after the first pass, mostly on M2; later passes unfinished | open |
-| static IR drop | at most 3% per rail | not run | open |
+| setup at SS, func | met at 900 MHz | -30.6 ps after placement (ideal clocks); -20.1 ps after the clock tree; -59.6 ps (TNS -257 ps) after global route | open |
+| hold at SS and FF | met | +15.3 / -15.3 ps after the clock tree; +10.9 / -2.1 ps after global route | open |
+| SLVT share of cells | at most 35% | 6.1% after placement | met so far |
+| global-route overflow in the macro channels | none | 0; every channel under 54% of capacity | met at global route |
+| detailed route, every macro and boundary pin reached | clean | 23,079 violations after the first of four detailed-route passes of run a0; the route is still running | open |
+| static IR drop | at most 3% per rail | not run yet | open |
 | lost prediction cycles in the sustained workload | 0 | 0 | met |
 | throughput of the workload | one block per cycle less allowed bubbles | 419 blocks per 1,000 cycles, with fetch stalls and a full queue | measured |
-| placed cells | about 50,000 | 51,697 after placement (49,881 synthesized), 58,949 after the tree and hold repair | near plan |
-| utilization | 48% at the floorplan | 48.7% after placement of a 279.9 x 142.6 um core | met |
+| placed cells | about 50,000 | 54,021 after placement (52,439 synthesized), 58,422 after the tree, hold repair and global route | near plan |
+| utilization | 48% at the floorplan | 48.6% after placement, 50.0% after global route, of a 283.8 x 142.6 um core | met |
 | coverage of lines and branches | 90% | 100% of lines, 99.7% of branches | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; the one survivor changes the P0 guess update in a cycle where the override's restore takes precedence, and no port shows it | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control; the survivors are listed below | met |
+| B0 change | at most 200 cells added, 800 moved | the ECO script adds 35 cells (4 flops) and moves none on run a0's global-route database, where sign-off's equiv and frozen checks pass; not yet run on the routed block | open |
 
 The block is **not signed off**. Of the sign-off tool's checks, lock, design,
-bench, coverage and mutants pass on the RTL, gatesim passes on the synthesized
-netlist, and size, structure, crossings, equiv and rtl pass on the placed
-database. The early checks (sdc, constrained, exceptions, taps) pass on the
-placed database in CI. Timing is not closed after the clock tree, detailed
-routing has not finished, and no GDS or whole sign-off run exists yet;
+bench, coverage and mutants pass on the frozen RTL in CI, gatesim passes every
+run on its synthesized netlist, and the early checks (sdc, constrained,
+exceptions, taps) pass on its placed database. The whole `make signoff` run
+has not finished: run a0's detailed route, bounded to four passes, is still
+running, so there is no final database, GDS or whole sign-off verdict yet.
 `signoff/pending` lists every check that a whole run would fail, with its
-figure. The B0 change exists as patches with passing bench runs, but its ECO
-script has not been written.
+figure.
+
+The two surviving mutants change nothing that the ports show, by reading of
+the RTL (neither proof finished): `~override` stuck at 1 in the P0 guess
+update, which only feeds branches that the override's own restore takes
+first, and the reset value of the path history's pending write, which the
+start-up flush overwrites before any prediction.
+
+Skew and insertion delay at the port registers are judged by the sign-off
+tool's clock check, so the project has no script of its own for them; the
+block is one flat level, so no timing across levels is needed.
 
 ## Using the repository
 
