@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/bpu.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help function early floorplan-check fourstate cell-targets views ci signoff
+.PHONY: help function early floorplan-check fourstate cell-targets views ci signoff own-steps signoff-tool
 
 help:
 	@echo "make function     lock, design and bench checks of the sign-off tool"
@@ -66,15 +66,21 @@ views: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 ci:
 	bash .ci/run
 
-# The whole run: the views and every own check are run even when an earlier one fails, then the sign-off tool.
-# SIGNOFF_FLAGS passes options such as -j to it.
+# The whole run: the views and every own check run one after another, even when an earlier one fails, beside the
+# sign-off tool, which reads only the final database, GDS and netlist. SIGNOFF_FLAGS passes options such as -j to it.
 OWN_STEPS = views scan-chains "scan-shift DB=$(BUILD_DIR)/6_final.odb" fourstate cell-targets
 SIGNOFF_FLAGS ?=
 
+
 signoff: gds
+	$(MAKE) --no-print-directory -k -j 2 own-steps signoff-tool
+
+own-steps:
 	@failed=0; \
 	for step in $(OWN_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "failed: $$step"; failed=1; }; \
 	done; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpu || failed=1; \
 	exit $$failed
+
+signoff-tool:
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpu
