@@ -12,7 +12,7 @@ B0_CONFIG := signoff/bpu_b0_function.toml
 B0_SIGNOFF_OUT ?= build/signoff/b0_function
 B0_SYNTH_DIR := $(B0_DIR)/synth
 
-.PHONY: b0-sources b0-bench b0-synth
+.PHONY: b0-sources b0-bench b0-synth b0-eco b0-signoff b0-scan-chains b0-scan-shift
 
 # patched copy of the A0 sources; a hunk that does not apply exactly stops the build
 b0-sources:
@@ -43,3 +43,65 @@ b0-synth: b0-sources
 	@a0=$(call synth_cells,a0); b0=$(call synth_cells,b0); \
 	  if [ -z "$$a0" ] || [ -z "$$b0" ]; then echo "b0-synth: no cell count in a synthesis report"; exit 1; fi; \
 	  echo "synthesized cells: A0 $$a0, B0 $$b0, B0 adds $$((b0 - a0))"
+
+# the B0 netlist alone, for the ECO
+B0_NETLIST := $(B0_SYNTH_DIR)/b0/1_synth.v
+
+$(B0_NETLIST): $(B0_PATCHES) $(RTL_FILES) $(SCRIPTS)/synth.tcl
+	$(MAKE) --no-print-directory b0-sources
+	$(call b0_synthesis,b0,$(addprefix $(B0_DIR)/,$(RTL_FILES)))
+
+# B0 from the routed A0 database: netlist change, placement of the new cells and a routing round
+B0_BUILD_DIR := build/bpu_b0
+B0_LOG_DIR := $(B0_BUILD_DIR)/logs
+B0_REPORT_DIR := $(B0_BUILD_DIR)/reports
+
+b0-eco: $(B0_BUILD_DIR)/6_final.gds
+
+# A0's synthesis netlist names the nets that placement took off with its buffers. A0_BUILD_DIR may name a
+# finished A0 build outside BUILD_DIR, whose files are then taken as they are.
+A0_BUILD_DIR := $(BUILD_DIR)
+B0_ECO_INPUTS := $(A0_BUILD_DIR)/6_final.odb $(A0_BUILD_DIR)/1_synth.v $(B0_NETLIST)
+
+$(B0_BUILD_DIR)/6_final.odb $(B0_BUILD_DIR)/6_final.def &: $(B0_ECO_INPUTS) eco/b0_eco.py
+	mkdir -p $(B0_LOG_DIR) $(B0_REPORT_DIR)
+	$(PYTHON_OPENROAD) eco/b0_eco.py $(B0_ECO_INPUTS) $(B0_BUILD_DIR)/6_final.odb.partial \
+	  --def $(B0_BUILD_DIR)/6_final.def.partial > $(B0_LOG_DIR)/6_eco.log 2>&1 || { tail -40 $(B0_LOG_DIR)/6_eco.log; exit 1; }
+	mv $(B0_BUILD_DIR)/6_final.def.partial $(B0_BUILD_DIR)/6_final.def
+	mv $(B0_BUILD_DIR)/6_final.odb.partial $(B0_BUILD_DIR)/6_final.odb
+	@grep -e "^b0_eco: cells" -e "^b0_eco: fill" -e "violations left" $(B0_LOG_DIR)/6_eco.log
+
+$(B0_BUILD_DIR)/6_final.gds: $(B0_BUILD_DIR)/6_final.def $(SCRIPTS)/gds.py
+	$(KLAYOUT) -zz -rd def_path=$< -rd gds_path=$@.partial -rd picture=$(B0_REPORT_DIR)/layout.png \
+	  -r $(SCRIPTS)/gds.py > $(B0_LOG_DIR)/6_gds.log 2>&1 || { tail -40 $(B0_LOG_DIR)/6_gds.log; exit 1; }
+	mv $@.partial $@
+	@grep "^gds:" $(B0_LOG_DIR)/6_gds.log
+
+# B0's chains are those of A0 with the counter flops inserted in one of them, and shift like them
+B0_SCAN_REFERENCE := $(B0_REPORT_DIR)/scan_chains.txt
+
+b0-scan-chains: $(B0_BUILD_DIR)/6_final.odb
+	mkdir -p $(B0_REPORT_DIR)
+	$(PYTHON_OPENROAD) scripts/scan_chains.py $(A0_BUILD_DIR)/4_gpl.odb $(B0_REPORT_DIR)/scan_chains_a0.txt
+	$(PYTHON_OPENROAD) scripts/scan_chains.py $(B0_BUILD_DIR)/6_final.odb $(B0_SCAN_REFERENCE)
+	grep -v "^chain" $(B0_REPORT_DIR)/scan_chains_a0.txt > $(B0_REPORT_DIR)/scan_flops_a0.txt
+	grep -v -e "^chain" -e "alternate_count" $(B0_SCAN_REFERENCE) > $(B0_REPORT_DIR)/scan_flops_b0.txt
+	diff $(B0_REPORT_DIR)/scan_flops_a0.txt $(B0_REPORT_DIR)/scan_flops_b0.txt
+	@added=$$(grep -c "alternate_count" $(B0_SCAN_REFERENCE)); \
+	  if [ "$$added" -ne 4 ]; then echo "b0-scan-chains: $$added counter flops on the chains, not 4"; exit 1; fi; \
+	  echo "b0-scan-chains: the B0 chains are A0's with the 4 counter flops added"
+
+b0-scan-shift: $(B0_BUILD_DIR)/6_final.odb
+	python3 scripts/scan_shift.py $< --reference $(B0_SCAN_REFERENCE) --work $(B0_BUILD_DIR)/scan_shift
+
+# every own check runs even when an earlier one fails, then the sign-off tool
+B0_OWN_CHECKS := b0-scan-chains b0-scan-shift
+
+b0-signoff: $(B0_BUILD_DIR)/6_final.gds
+	@failed=0; \
+	for check in $(B0_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; failed=1; }; \
+	done; \
+	$(SIGNOFF) run signoff/bpu_b0.toml -D a0_build=$(A0_BUILD_DIR) -D b0_netlist=$(B0_NETLIST) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/bpu_b0 || failed=1; \
+	exit $$failed
