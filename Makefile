@@ -67,13 +67,13 @@ ci:
 	bash .ci/run
 
 # The whole run: the views and every own check run one after another, even when an earlier one fails, beside the
-# sign-off tool, which reads only the final database, GDS and netlist. SIGNOFF_FLAGS passes options such as -j to it.
+# sign-off tool, which reads only the final database, GDS and netlist, and beside the B0 ECO on the final database
+# with its own checks and sign-off. SIGNOFF_FLAGS passes options such as -j to the sign-off tool.
 OWN_STEPS = views scan-chains "scan-shift DB=$(BUILD_DIR)/6_final.odb" fourstate cell-targets
 SIGNOFF_FLAGS ?=
 
-
 signoff: gds
-	$(MAKE) --no-print-directory -k -j 2 own-steps signoff-tool
+	$(MAKE) --no-print-directory -k -j 3 own-steps signoff-tool b0-signoff
 
 own-steps:
 	@failed=0; \
