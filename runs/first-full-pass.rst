@@ -3,8 +3,9 @@ First full pass
 
 Run a0 built the frozen RTL (commit 8d24b75) from a fresh clone of commit
 db10833 with ``make route THREADS=8``. Its detailed route was started again
-from the saved global route at commit 6bd800b, which bounds the router to four
-passes, on 12 threads. Setup is at SS and hold at SS and FF, with
+from the saved global route at commit 6bd800b, which ends the router after
+its pass numbered 4 (five passes in all), on 12 threads. ``make signoff`` then
+continued from the saved stages at commit 9b6baf5. Setup is at SS and hold at SS and FF, with
 the specification's uncertainties, 5% OCV and 10% on the SRAMs, whose views
 are typical only, so every slack through a macro is an estimate. Placement is
 timed with ideal clocks, the later stages with the built tree.
@@ -57,6 +58,15 @@ timed with ideal clocks, the later stages with the built tree.
      - 0
      - 58,422
      - 50.0%
+   * - detailed route
+     - 10:39
+     - -55.9
+     - -328.6
+     - -3.0
+     - -14.2
+     - 0
+     - 58,422
+     - 50.0%
 
 Against run be1, which had the same flow before the fixes in the record
 Timing after the tree, setup after the tree moved from -182.9 to -20.1 ps and
@@ -71,3 +81,26 @@ write of the same cycle, into the 46-bit compare of ``agree_p3`` (40 cells,
 1,083 ps of data path). The
 global-route stage's setup repair is bounded to five passes of threshold
 swaps and did not reach it.
+
+Detailed route
+--------------
+
+The router took 3 h 33 min on 12 threads at a peak of 30.8 GB, for 617 mm of
+wire and 684,454 vias. Its passes left these violations::
+
+    pass         0        1       2      3      4
+    left    23,079    3,420   2,437    112     35
+
+The first three passes took about an hour each and the last two 25 and 11
+minutes. The 35 left are on M2 to M4::
+
+    Viol/Layer          M2     M3     M4
+    EOL                  1      0      0
+    Metal Spacing        1      0      0
+    Recheck             12     16      2
+    eolKeepOut           3      0      0
+
+Timing above is with the router's own extraction at the end of the stage.
+Setup at SS is -55.9 ps (TNS -328.6 ps) and hold -3.0 ps at SS and -14.2 ps
+at FF; no repair ran after the route. The post-route repair stage
+(``route_eco``) exists but has not run on this database.

@@ -121,3 +121,14 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - 58,422
      - 50.0%
      - ``first-full-pass.rst``
+   * - a0
+     - 6bd800b
+     - detailed route, five passes
+     - -55.9
+     - -328.6
+     - -14.2 (FF)
+     - 0
+     - 35
+     - 58,422
+     - 50.0%
+     - ``first-full-pass.rst``
