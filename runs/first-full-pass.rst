@@ -91,8 +91,8 @@ wire and 684,454 vias. Its passes left these violations::
     pass         0        1       2      3      4
     left    23,079    3,420   2,437    112     35
 
-The first three passes took about an hour each and the last two 25 and 11
-minutes. The 35 left are on M2 to M4::
+The passes took 47, 64, 57, 35 and 11 minutes, with pin access before them.
+The 35 left are on M2 to M4::
 
     Viol/Layer          M2     M3     M4
     EOL                  1      0      0
