@@ -30,11 +30,11 @@ estimate.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| setup at SS, func | met at 900 MHz | -30.6 ps after placement (ideal clocks); -20.1 ps after the clock tree; -59.6 ps (TNS -257 ps) after global route | open |
-| hold at SS and FF | met | +15.3 / -15.3 ps after the clock tree; +10.9 / -2.1 ps after global route | open |
+| setup at SS, func | met at 900 MHz | -30.6 ps after placement (ideal clocks); -20.1 ps after the clock tree; -59.6 ps after global route; -55.9 ps (TNS -329 ps) after detailed route | open |
+| hold at SS and FF | met | +15.3 / -15.3 ps after the clock tree; +10.9 / -2.1 ps after global route; -3.0 / -14.2 ps after detailed route | open |
 | SLVT share of cells | at most 35% | 6.1% after placement | met so far |
 | global-route overflow in the macro channels | none | 0; every channel under 54% of capacity | met at global route |
-| detailed route, every macro and boundary pin reached | clean | 23,079 violations after the first of four detailed-route passes of run a0; the route is still running | open |
+| detailed route, every macro and boundary pin reached | clean | 35 violations (M2 to M4) after five passes of the detailed router, from 23,079 after the first | open |
 | static IR drop | at most 3% per rail | not run yet | open |
 | lost prediction cycles in the sustained workload | 0 | 0 | met |
 | throughput of the workload | one block per cycle less allowed bubbles | 419 blocks per 1,000 cycles, with fetch stalls and a full queue | measured |
@@ -48,8 +48,9 @@ The block is **not signed off**. Of the sign-off tool's checks, lock, design,
 bench, coverage and mutants pass on the frozen RTL in CI, gatesim passes every
 run on its synthesized netlist, and the early checks (sdc, constrained,
 exceptions, taps) pass on its placed database. The whole `make signoff` run
-has not finished: run a0's detailed route, bounded to four passes, is still
-running, so there is no final database, GDS or whole sign-off verdict yet.
+has not finished: run a0's detailed route ended at 10:39 with 35 violations,
+and its fill, GDS, views, own checks and sign-off run were still running when
+this was written, so there is no whole sign-off verdict yet.
 `signoff/pending` lists every check that a whole run would fail, with its
 figure.
 
