@@ -3,8 +3,8 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 
 # Detailed route on the global route's guides. Its first pass left 21,255 violations after 56 minutes on 8
-# threads (run be1) and the second took about 75 minutes, so the number of passes is bounded and what is left
-# is reported.
+# threads (run be1) and the second took about 75 minutes, so the router ends after the pass numbered
+# ROUTE_ITERATIONS (the first is 0) and what is left is reported. Run a0 left 35 after pass 4.
 set violations_file [file join $::env(REPORT_DIR) 6_3_route_drc.rpt]
 detailed_route \
     -output_drc $violations_file \
