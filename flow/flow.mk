@@ -76,12 +76,14 @@ final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
 # A stage's stamp holds the hashes of its input files and the values of its settings. It is rewritten only
-# when that content changes, so a stage reruns on a changed input and never on a newer date alone.
+# when that content changes, so a stage reruns on a changed input and never on a newer date alone. The new
+# content goes to a file of its own, because make signoff checks the stamps from parallel makes.
 define stamp
 $(STAMP_DIR)/$(1): $(filter $(BUILD_DIR)/%,$(2)) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) && $(3) && printf '%s\n' $(foreach name,$(4),'$(name)=$$($(name))'); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX); \
+	{ sha256sum $(2) && $(3) && printf '%s\n' $(foreach name,$(4),'$(name)=$$($(name))'); } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(YOSYS) -V,$(SYNTH_SETTINGS)))
