@@ -11,13 +11,13 @@ the fabric clock holds the enables, the table flush, debug table reads and
 eight event counters. The block `bpu` is hardened flat in ASAP7 at 900 MHz with
 16 fakeram_256x64 and 5 fakeregfile_32x46 macros.
 
-![Placed block](runs/layout.png)
+![Routed block](runs/layout.png)
 
-The placed block of run t2, 284 x 147 um die: macros grey, cells coloured by unit
-(queue blue, return stack teal, P3 prediction yellow, P0 next-block logic red,
-L0 buffer pink, path history green, indirect tables magenta, BTB orange,
-commit purple, refill pipeline dark blue, AHB subordinate white). The picture
-is drawn by `scripts/layout_picture.py`.
+The routed block of run a0 (final database, 288 x 147 um die): macros grey,
+cells coloured by unit (queue blue, return stack teal, P3 prediction yellow,
+P0 next-block logic red, L0 buffer pink, path history green, indirect tables
+magenta, BTB orange, commit purple, refill pipeline dark blue, AHB subordinate
+white). The picture is drawn by `scripts/layout_picture.py`.
 
 ## Targets and results
 
