@@ -2,9 +2,13 @@ source [file join [file dirname [info script]] load.tcl]
 read_constraints $::env(FUNC_SDC)
 estimate_parasitics -placement
 
-# port buffers, then slew, capacitance and fanout
+# Port buffers, then slew, capacitance and fanout. The resizer leaves constant nets alone, so with scan_en and
+# scan_mode held by case analysis the 9,700 scan enables were never buffered and sign-off found their slew at 281 ns
+# (run a0). The case analysis is lifted for this step only.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # legal placement
 detailed_placement
