@@ -104,3 +104,64 @@ Timing above is with the router's own extraction at the end of the stage.
 Setup at SS is -55.9 ps (TNS -328.6 ps) and hold -3.0 ps at SS and -14.2 ps
 at FF; no repair ran after the route. The post-route repair stage
 (``route_eco``) exists but has not run on this database.
+
+Sign-off
+--------
+
+``make signoff THREADS=4 SIGNOFF_FLAGS="--record -j 10"`` continued from the
+saved stages at commit 9b6baf5: fill, GDS (vias VIA12 to VIA67 all placed),
+then the views and the project's own checks beside the sign-off tool. Its
+B0 half stopped at once on a clash of two makes over one stamp file, which
+commit d5dbc54 fixes; B0 was then started by hand (below). These checks of
+the sign-off tool had given a verdict on the final database when this record
+was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figure or cause
+   * - lock, design, size, bench, coverage
+     - pass
+     - 46,653 cells counted against the 100,000 ceiling
+   * - structure, crossings, equiv, rtl, gatesim
+     - pass
+     - equiv and rtl compare with ``scan_en`` and ``scan_mode`` at 0
+   * - placement, grid, macros, parasitics, corners, power, lvs, antenna
+     - pass
+     - lvs traces metal to pins (the kit has no LVS deck); the kit has no
+       antenna rules; power and IR rest on the macros' planning figures
+   * - electrical
+     - fail
+     - 9,924 scan-enable pins over the 0.32 ns slew limit, worst 281 ns: the
+       flow held ``scan_en`` at 0 and the resizer never buffered the net
+   * - slack
+     - fail
+     - func setup -55.9 ps at SS (15 endpoints, TNS -329 ps); hold -1.4,
+       -6.7 and -11.4 ps at SS, TT and FF on one refill input; shift output
+       setup -3.29 ns from ``fabric_rst_n`` to ``ahb_hresp`` through the
+       reset bypass
+   * - ir
+     - fail
+     - 6.88% on VDD and 6.67% on VSS, worst at a checkpoint register file,
+       with ideal supplies on the 27 M7 pins
+
+The own checks passed: the scan shift through all 16 chains on the final
+database, the chain reference, the four-state simulation, and the cell
+targets (SLVT 8.5% of 58,422 cells, utilization 50.0%).
+
+The placement stage now buffers ``scan_en`` with its case analysis lifted
+(commit d810bb2). On run a0's placed database that inserts 418 buffers
+(+0.7% area) and leaves no slew or capacitance violation; the later stages
+have not been run with it.
+
+B0
+--
+
+``make b0-signoff`` in the same build, started at 10:49, ran the ECO script on
+run a0's final database: 35 new cells (the four counter flops, each on the
+nearest ``core_clk`` leaf, and 31 gates), pin A of the NOR3 select cell (pins
+swapped by timing repair) moved from ``provider_confidence[0]`` to the
+counter's inverted output, the four flops inserted in one scan chain, and no
+A0 cell moved. Its routing round was running when this record was written.
