@@ -32,27 +32,32 @@ estimate.
 |---|---|---|---|
 | setup at SS, func | met at 900 MHz | -30.6 ps after placement (ideal clocks); -20.1 ps after the clock tree; -59.6 ps after global route; -55.9 ps (TNS -329 ps) after detailed route | open |
 | hold at SS and FF | met | +15.3 / -15.3 ps after the clock tree; +10.9 / -2.1 ps after global route; -3.0 / -14.2 ps after detailed route | open |
-| SLVT share of cells | at most 35% | 6.1% after placement | met so far |
+| SLVT share of cells | at most 35% | 6.1% after placement, 8.5% of 58,422 cells in the final database | met |
 | global-route overflow in the macro channels | none | 0; every channel under 54% of capacity | met at global route |
 | detailed route, every macro and boundary pin reached | clean | 35 violations (M2 to M4) after five passes of the detailed router, from 23,079 after the first | open |
-| static IR drop | at most 3% per rail | not run yet | open |
+| static IR drop | at most 3% per rail | 6.88% on VDD, 6.67% on VSS, worst at a checkpoint register file (an estimate: macro power is the plan's figure) | open |
 | lost prediction cycles in the sustained workload | 0 | 0 | met |
 | throughput of the workload | one block per cycle less allowed bubbles | 419 blocks per 1,000 cycles, with fetch stalls and a full queue | measured |
 | placed cells | about 50,000 | 54,021 after placement (52,439 synthesized), 58,422 after the tree, hold repair and global route | near plan |
 | utilization | 48% at the floorplan | 48.6% after placement, 50.0% after global route, of a 283.8 x 142.6 um core | met |
 | coverage of lines and branches | 90% | 100% of lines, 99.7% of branches | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control; the survivors are listed below | met |
-| B0 change | at most 200 cells added, 800 moved | the ECO script adds 35 cells (4 flops) and moves none on run a0's global-route database, where sign-off's equiv and frozen checks pass; not yet run on the routed block | open |
+| B0 change | at most 200 cells added, 800 moved | 35 cells added (4 flops), none moved, on run a0's final database; on its global-route database sign-off's equiv and frozen checks pass | open |
 
-The block is **not signed off**. Of the sign-off tool's checks, lock, design,
-bench, coverage and mutants pass on the frozen RTL in CI, gatesim passes every
-run on its synthesized netlist, and the early checks (sdc, constrained,
-exceptions, taps) pass on its placed database. The whole `make signoff` run
-has not finished: run a0's detailed route ended at 10:39 with 35 violations,
-and its fill, GDS, views, own checks and sign-off run were still running when
-this was written, so there is no whole sign-off verdict yet.
-`signoff/pending` lists every check that a whole run would fail, with its
-figure.
+The block is **not signed off**. `make signoff` ran on run a0's routed block
+(commit 9b6baf5, continuing a fresh clone's saved stages). On its final
+database the sign-off tool passes lock, design, size, bench, coverage,
+structure, crossings, equiv, rtl, gatesim, placement, grid, macros,
+parasitics, corners, power, lvs and antenna, and fails electrical (the
+scan-enable net was never buffered: 9,924 pins at up to 281 ns of slew), slack
+(setup -55.9 ps at SS, hold -11.4 ps at FF, a 3.3 ns reset path in shift mode)
+and IR drop (6.9% against 3%). The project's own checks pass: scan shift
+through all 16 chains, the chain reference, the four-state simulation and the
+cell targets. The remaining checks had not finished when this was written.
+`signoff/pending` lists every miss with its figure, and
+[runs/first-full-pass.rst](runs/first-full-pass.rst) records the run. The B0
+ECO script has run on the final database (35 cells added, none moved); its
+routing round and B0's sign-off had not finished.
 
 The two surviving mutants change nothing that the ports show, by reading of
 the RTL (neither proof finished): `~override` stuck at 1 in the P0 guess
