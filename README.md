@@ -87,8 +87,10 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make fourstate` | four-state Icarus simulation after reset |
 | `make cts grt route final gds` | clock tree, global route, detailed route, fill and GDS |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/bpu/views` |
-| `make signoff` | the whole flow to GDS, the project's own checks and every sign-off check |
+| `make signoff` | the whole flow to GDS, the views, the project's own checks and every sign-off check, and the same for B0 |
 | `make b0-bench`, `make b0-synth` | the B0 change applied to a copy of the sources: its bench, and its synthesis beside A0 |
+| `make b0-eco`, `make b0-signoff` | the B0 ECO script on the final A0 database, then B0's scan checks and sign-off (`signoff/bpu_b0.toml`) |
+| `make route_eco` | repair on the routed database and a detailed route of the touched nets (drafted, not yet run on a routed block) |
 
 The test command is `bash .ci/run`. It takes about 22 minutes on 15 cores, most
 of it in global placement and the mutant runs.
