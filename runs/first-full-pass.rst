@@ -132,6 +132,14 @@ was written:
      - pass
      - lvs traces metal to pins (the kit has no LVS deck); the kit has no
        antenna rules; power and IR rest on the macros' planning figures
+   * - mutants, drc, sdc, constrained, exceptions
+     - pass
+     - drc ran the deck on 87 of the die's 435 windows and did not judge
+       41,875 markers in 16 rules that stock blocks break too
+   * - clocks
+     - fail
+     - clock-pin slew at TT 115.8 ps against 60 on 53 of 9,845 pins, behind
+       one return-stack entry gate; skew at the port registers passes
    * - electrical
      - fail
      - 9,924 scan-enable pins over the 0.32 ns slew limit, worst 281 ns: the

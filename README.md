@@ -47,11 +47,13 @@ estimate.
 The block is **not signed off**. `make signoff` ran on run a0's routed block
 (commit 9b6baf5, continuing a fresh clone's saved stages). On its final
 database the sign-off tool passes lock, design, size, bench, coverage,
-structure, crossings, equiv, rtl, gatesim, placement, grid, macros,
-parasitics, corners, power, lvs and antenna, and fails electrical (the
-scan-enable net was never buffered: 9,924 pins at up to 281 ns of slew), slack
-(setup -55.9 ps at SS, hold -11.4 ps at FF, a 3.3 ns reset path in shift mode)
-and IR drop (6.9% against 3%). The project's own checks pass: scan shift
+mutants, structure, crossings, equiv, rtl, gatesim, placement, grid, macros,
+parasitics, corners, power, lvs, antenna, drc, sdc, constrained and
+exceptions, and fails electrical (the scan-enable net was never buffered:
+9,924 pins at up to 281 ns of slew), slack (setup -55.9 ps at SS, hold
+-11.4 ps at FF, a 3.3 ns reset path in shift mode), clocks (clock-pin slew of
+115.8 ps against 60 behind one return-stack gate) and IR drop (6.9% against
+3%). The project's own checks pass: scan shift
 through all 16 chains, the chain reference, the four-state simulation and the
 cell targets. The remaining checks had not finished when this was written.
 `signoff/pending` lists every miss with its figure, and
