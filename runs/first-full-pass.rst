@@ -112,9 +112,10 @@ Sign-off
 saved stages at commit 9b6baf5: fill, GDS (vias VIA12 to VIA67 all placed),
 then the views and the project's own checks beside the sign-off tool. Its
 B0 half stopped at once on a clash of two makes over one stamp file, which
-commit d5dbc54 fixes; B0 was then started by hand (below). These checks of
-the sign-off tool had given a verdict on the final database when this record
-was written:
+commit d5dbc54 fixes; B0 was then started by hand (below). The run
+took 50 minutes. The sign-off tool's verdict was SIGNOFF FAIL: beside the five
+checks below that miss, its failures were pending rows for checks that now
+pass, which the pending list has since dropped.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +151,14 @@ was written:
        -6.7 and -11.4 ps at SS, TT and FF on one refill input; shift output
        setup -3.29 ns from ``fabric_rst_n`` to ``ahb_hresp`` through the
        reset bypass
+   * - routing
+     - fail
+     - 5 violations on M2 (3 Lef58EolKeepOut, 1 Lef58SpacingEndOfLine, 1
+       metal spacing), all at the pins of one indirect table macro
+   * - record
+     - written
+     - ``runs/signoff.csv`` holds the run's 17 figures, written by the tool
+       with ``--record``
    * - ir
      - fail
      - 6.88% on VDD and 6.67% on VSS, worst at a checkpoint register file,

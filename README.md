@@ -34,10 +34,10 @@ estimate.
 | hold at SS and FF | met | +15.3 / -15.3 ps after the clock tree; +10.9 / -2.1 ps after global route; -3.0 / -14.2 ps after detailed route | open |
 | SLVT share of cells | at most 35% | 6.1% after placement, 8.5% of 58,422 cells in the final database | met |
 | global-route overflow in the macro channels | none | 0; every channel under 54% of capacity | met at global route |
-| detailed route, every macro and boundary pin reached | clean | 35 violations (M2 to M4) after five passes of the detailed router, from 23,079 after the first | open |
+| detailed route, every macro and boundary pin reached | clean | sign-off finds 5 violations on M2, all at one indirect table macro's pins; the router reported 35 after five passes, from 23,079 after the first | open |
 | static IR drop | at most 3% per rail | 6.88% on VDD, 6.67% on VSS, worst at a checkpoint register file (an estimate: macro power is the plan's figure) | open |
 | lost prediction cycles in the sustained workload | 0 | 0 | met |
-| throughput of the workload | one block per cycle less allowed bubbles | 419 blocks per 1,000 cycles, with fetch stalls and a full queue | measured |
+| throughput of the workload | one block per cycle less allowed bubbles | 416 blocks per 1,000 cycles, with fetch stalls and a full queue (run a0's sign-off) | measured |
 | placed cells | about 50,000 | 54,021 after placement (52,439 synthesized), 58,422 after the tree, hold repair and global route | near plan |
 | utilization | 48% at the floorplan | 48.6% after placement, 50.0% after global route, of a 283.8 x 142.6 um core | met |
 | coverage of lines and branches | 90% | 100% of lines, 99.7% of branches | met |
@@ -49,13 +49,13 @@ The block is **not signed off**. `make signoff` ran on run a0's routed block
 database the sign-off tool passes lock, design, size, bench, coverage,
 mutants, structure, crossings, equiv, rtl, gatesim, placement, grid, macros,
 parasitics, corners, power, lvs, antenna, drc, sdc, constrained and
-exceptions, and fails electrical (the scan-enable net was never buffered:
+exceptions, and fails routing (5 violations at one macro's pins), electrical (the scan-enable net was never buffered:
 9,924 pins at up to 281 ns of slew), slack (setup -55.9 ps at SS, hold
 -11.4 ps at FF, a 3.3 ns reset path in shift mode), clocks (clock-pin slew of
 115.8 ps against 60 behind one return-stack gate) and IR drop (6.9% against
 3%). The project's own checks pass: scan shift
 through all 16 chains, the chain reference, the four-state simulation and the
-cell targets. The remaining checks had not finished when this was written.
+cell targets. The tool's figures are in `runs/signoff.csv`.
 `signoff/pending` lists every miss with its figure, and
 [runs/first-full-pass.rst](runs/first-full-pass.rst) records the run. The B0
 ECO script has run on the final database (35 cells added, none moved); its
