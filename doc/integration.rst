@@ -288,21 +288,6 @@ model is written without the clock ports' driving cell.
      - the constraints of mode ``func`` as read by the timer, and the sources
        of both modes in ``constraints/``
 
-The views have been written from the placed database only, to try the
-script. None has been built from a routed database yet.
-
-Sign-off
---------
-
-The block is signed off by the installed ``signoff`` command with
-``signoff/bpu.toml``, and the B0 stepping with ``signoff/bpu_b0.toml``. The
-project's own scripts cover what that command does not measure: the scan
-shift through every chain (``scripts/scan_shift.py``), the chain reference
-and the list of non-scan flops (``scripts/scan_chains.py``), the four-state
-simulation after reset (``tests/fourstate_tb.v``), global-route overflow in
-the macro channels (``scripts/channel_overflow.py``), and utilization and the
-SLVT share of cells (``scripts/cell_targets.py``). Skew and insertion delay at
-the port registers are judged by the command's clock check, so the project
-has no script of its own for them. The block is one flat level, so no timing
-across levels is needed.
-
+``make signoff`` built all eight views from the final database of run a0
+(the GDS, LEF, netlist, SDC, and Liberty and SPEF at both corners). Their
+timing rests on the kit's typical-only SRAM views and is an estimate.
