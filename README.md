@@ -31,7 +31,7 @@ estimate.
 | target | specification | measured | status |
 |---|---|---|---|
 | setup at SS, func | met at 900 MHz | -30.6 ps after placement (ideal clocks); -20.1 ps after the clock tree; -59.6 ps after global route; -55.9 ps (TNS -329 ps) after detailed route | open |
-| hold at SS and FF | met | +15.3 / -15.3 ps after the clock tree; +10.9 / -2.1 ps after global route; -3.0 / -14.2 ps after detailed route | open |
+| hold at SS and FF | met | +15.3 / -15.3 ps after the clock tree; +10.9 / -2.1 ps after global route; -3.0 / -14.2 ps after detailed route; -1.4 / -11.4 ps in sign-off, on one refill input | open |
 | SLVT share of cells | at most 35% | 6.1% after placement, 8.5% of 58,422 cells in the final database | met |
 | global-route overflow in the macro channels | none | 0; every channel under 54% of capacity | met at global route |
 | detailed route, every macro and boundary pin reached | clean | sign-off finds 5 violations on M2, all at one indirect table macro's pins; the router reported 35 after five passes, from 23,079 after the first | open |
@@ -49,12 +49,11 @@ The block is **not signed off**. `make signoff` ran on run a0's routed block
 database the sign-off tool passes lock, design, size, bench, coverage,
 mutants, structure, crossings, equiv, rtl, gatesim, placement, grid, macros,
 parasitics, corners, power, lvs, antenna, drc, sdc, constrained and
-exceptions, and fails routing (5 violations at one macro's pins), electrical (the scan-enable net was never buffered:
-9,924 pins at up to 281 ns of slew), slack (setup -55.9 ps at SS, hold
+exceptions, and fails routing (5 violations at one macro's pins),
+electrical (the scan-enable net was never buffered: 9,924 pins at up to 281 ns of slew), slack (setup -55.9 ps at SS, hold
 -11.4 ps at FF, a 3.3 ns reset path in shift mode), clocks (clock-pin slew of
 115.8 ps against 60 behind one return-stack gate) and IR drop (6.9% against
-3%). The project's own checks pass: scan shift
-through all 16 chains, the chain reference, the four-state simulation and the
+3%). The project's own checks pass: scan shift through all 16 chains, the chain reference, the four-state simulation and the
 cell targets. The tool's figures are in `runs/signoff.csv`.
 `signoff/pending` lists every miss with its figure, and
 [runs/first-full-pass.rst](runs/first-full-pass.rst) records the run. The B0
