@@ -31,7 +31,9 @@ model.
 The RTL is frozen at commit 8d24b75, and the outline with it (section
 Floorplan). A later change to rtl/ needs a reason from a report, a review or
 a failing test, named in its commit message. The B0 stepping changes the RTL
-only through the patch in eco/.
+only through the patch in eco/. One change has been made since the freeze:
+the return-stack read described at the end of section Return stack, which
+took the L0 lookup out of the worst setup path of run a0.
 
 Pipeline
 --------
@@ -55,12 +57,13 @@ Prediction takes four stages on ``core_clk``.
      - index registers drive the macro pins across the floorplan
      - macro input latch
    * - P2
-     - macro read, tag compare for each BTB way and each indirect table
+     - macro read, tag compare for each BTB way and each indirect table,
+       return-stack read of the block's top entry
      - compare registers
    * - P3
      - first taken branch over the four ways with the direction hint,
-       provider and alternate indirect prediction, final prediction, compare
-       with the P0 guess, override
+       provider and alternate indirect prediction, return-stack target,
+       final prediction, compare with the P0 guess, override
      - queue write, ``pc``
 
 The next-block loop is P0 alone. The block address, the L0 partial-tag compare
@@ -470,6 +473,17 @@ While the return stack is disabled, every held bit is clear and ``AR`` keeps
 its value. A table flush keeps the held bits and ``AR``, as it keeps the
 return stack. A reset clears every entry, every held bit and the pointers
 ``T``, ``A`` and ``AR``.
+
+A block reads its top entry in P2 and uses it in P3, where the entry must
+hold every push made up to the cycle before. An entry is written one cycle
+after its push, so that the entry clock gates are enabled from flops, and a
+read of an entry with a write pending takes the pending data. A push that the
+P0 guess makes in the same cycle into the entry read in P2 is kept only as a
+flag beside the read, and P3 then takes the entry from the pending write. The
+L0 lookup therefore ends at that flag, and the returned address is compared
+with the guess in P3. Such a push needs ``T`` of the block in P2 to equal
+``A``, which happens only when entry ``T`` is free, at the bottom of the stack
+or after allocation has found no free entry.
 
 Checkpoints
 -----------

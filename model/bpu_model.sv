@@ -273,6 +273,9 @@ package bpu_model_pkg;
     bit [4:0]    ras_retired;
     int          ras_skipped;
     int          ras_overwrites;
+    bit [4:0]    ras_pushed_entry;
+    longint      ras_pushed_cycle;
+    int          ras_fresh_returns;
 
     // L0 buffer
     bit          l0_valid [L0_ENTRIES];
@@ -354,6 +357,8 @@ package bpu_model_pkg;
         row_written[m][r] = 0;
       ras_skipped = 0;
       ras_overwrites = 0;
+      ras_pushed_cycle = -1;
+      ras_fresh_returns = 0;
       foreach (op_started[i]) begin
         op_started[i] = 0;
         op_cycle[i] = 0;
@@ -510,6 +515,8 @@ package bpu_model_pkg;
     function void push_return(ref checkpoint_t s, input bit [45:0] address);
       ras_addr[s.alloc] = address;
       ras_link[s.alloc] = s.top;
+      ras_pushed_entry = s.alloc;
+      ras_pushed_cycle = cycle;
       s.top = s.alloc;
       s.alloc = next_alloc(s.alloc);
     endfunction
@@ -951,6 +958,11 @@ package bpu_model_pkg;
       if (write_p3) begin
         predict(p3, hint_use, hint_taken_q, p, provider, alternate, chose_provider, btb_target);
         overriding = p != p3.guess;
+
+        // bench bookkeeping: a return whose top entry a guess pushed while the return was in P2
+        if (p.kind == KIND_RETURN && ctrl[ENABLE_RAS] && ras_pushed_cycle == cycle - 1
+            && ras_pushed_entry == p3.checkpoint.top)
+          ras_fresh_returns++;
         if (verbose)
           $display("%0d model P3 index %0d pc %h kind %0d slot %0d next %h guess %0d/%h provider %0d alternate %0d chose %0d top %0d/%h ctrl %h",
                    cycle, p3.index, p3.pc, p.kind, p.slot, p.next, p3.guess.taken, p3.guess.next, provider, alternate,

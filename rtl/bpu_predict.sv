@@ -28,7 +28,7 @@ module bpu_predict
   input  logic                              redirect_kill,
   input  logic                              flush_start,
 
-  // P2
+  // P2, and the return-stack entry that it reads, given in P3
   output logic [PC_BITS-1:0]                guess_next_p2,
   output logic [RAS_POINTER_BITS-1:0]       ras_read_index,
   input  logic [RAS_ENTRY_BITS-1:0]         ras_read_entry,
@@ -209,9 +209,8 @@ module bpu_predict
     .y(use_alternate)
   );
 
-  // P2: return stack top and sequential address
+  // P2: return stack read and sequential address
   logic [PC_BITS-1:0] sequential_p2;
-  logic               ras_equal;
 
   assign guess_next_p2 = block_p2.guess_next;
   assign ras_read_index = block_p2.top;
@@ -225,7 +224,6 @@ module bpu_predict
   );
 
   assign sequential_p2 = {next_block_p2, 3'b000};
-  assign ras_equal = ras_read_entry[PC_BITS-1:0] == block_p2.guess_next;
 
   // P2: each way's next address and its agreement with the guess, as if that way ends the block
   logic [BTB_WAYS-1:0]         agree_p2;
@@ -251,10 +249,11 @@ module bpu_predict
     assign indirect_target = !has_provider ? base_target : use_alternate ? fallback_target : provider_target;
     assign indirect_equal = !has_provider ? btb_equal[w] : use_alternate ? fallback_equal : provider_equal;
 
+    // a return takes its target and compare from the return stack in P3
     always_comb begin
       if (ras_enable && kind == TYPE_RET) begin
-        final_target = ras_read_entry[PC_BITS-1:0];
-        final_equal = ras_equal;
+        final_target = base_target;
+        final_equal = 1'b1;
       end else if (is_indirect(kind)) begin
         final_target = indirect_target;
         final_equal = indirect_equal;
@@ -274,13 +273,13 @@ module bpu_predict
   logic [BTB_WAYS-1:0]          hit_p3;
   logic [BTB_WAYS-1:0]          match_p3;
   logic [BTB_WAYS-1:0]          conditional_p3;
+  logic [BTB_WAYS-1:0]          return_p3;
   logic [BTB_WAYS*3-1:0]        slot_p3;
   logic [BTB_WAYS*3-1:0]        kind_p3;
   logic [BTB_WAYS*BTB_WAYS-1:0] order_p3;
   logic [BTB_WAYS-1:0]          agree_p3;
   logic [BTB_WAYS*PC_BITS-1:0]  target_p3;
   logic [BTB_WAYS*PC_BITS-1:0]  other_p3;
-  logic [RAS_ENTRY_BITS-1:0]    ras_entry_p3;
   logic [PC_BITS-1:0]           sequential_p3;
   logic [IND_TABLES-1:0]        useful_p3;
   logic                         has_provider_p3;
@@ -294,6 +293,7 @@ module bpu_predict
     match_p3 <= btb_match;
     for (int w = 0; w < BTB_WAYS; w++) begin
       conditional_p3[w] <= btb_kind[3*w +: 3] == TYPE_COND;
+      return_p3[w] <= ras_enable && btb_kind[3*w +: 3] == TYPE_RET;
     end
     slot_p3 <= btb_slot;
     kind_p3 <= btb_kind;
@@ -301,7 +301,6 @@ module bpu_predict
     agree_p3 <= agree_p2;
     target_p3 <= final_target_p2;
     other_p3 <= other_target_p2;
-    ras_entry_p3 <= ras_read_entry;
     sequential_p3 <= sequential_p2;
     useful_p3 <= table_useful;
     has_provider_p3 <= has_provider;
@@ -334,6 +333,19 @@ module bpu_predict
 
   assign hint_use = hint_valid & valid_p3 & (hint_block == block_p3.index[INDEX_BITS-1:0]);
   assign hint_dropped = hint_valid & ~hint_use;
+
+  // P3: return stack top in the ways that end in a return
+  logic                        ras_equal;
+  logic [BTB_WAYS-1:0]         agree_way;
+  logic [BTB_WAYS*PC_BITS-1:0] target_way;
+
+  assign ras_equal = ras_read_entry[PC_BITS-1:0] == block_p3.guess_next;
+
+  for (genvar w = 0; w < BTB_WAYS; w++) begin : g_return
+    assign agree_way[w] = agree_p3[w] & (~return_p3[w] | ras_equal);
+    assign target_way[PC_BITS*w +: PC_BITS] = return_p3[w] ? ras_read_entry[PC_BITS-1:0]
+                                                            : target_p3[PC_BITS*w +: PC_BITS];
+  end
 
   // P3: first taken way
   logic [BTB_WAYS-1:0] way_taken;
@@ -372,9 +384,9 @@ module bpu_predict
     for (int w = 0; w < BTB_WAYS; w++) begin
       way_slot = way_slot | ({3{way_first[w]}} & slot_p3[3*w +: 3]);
       way_type = way_type | ({3{way_first[w]}} & kind_p3[3*w +: 3]);
-      way_target = way_target | ({PC_BITS{way_first[w]}} & target_p3[PC_BITS*w +: PC_BITS]);
+      way_target = way_target | ({PC_BITS{way_first[w]}} & target_way[PC_BITS*w +: PC_BITS]);
       other_target = other_target | ({PC_BITS{way_first[w]}} & other_p3[PC_BITS*w +: PC_BITS]);
-      agree = agree | (way_first[w] & agree_p3[w]);
+      agree = agree | (way_first[w] & agree_way[w]);
     end
   end
 
@@ -402,7 +414,7 @@ module bpu_predict
   assign override_target_low = way_target[2:1];
   assign override_top = block_p3.top;
   assign override_alloc = block_p3.alloc;
-  assign override_top_entry = ras_entry_p3;
+  assign override_top_entry = ras_read_entry;
   assign override_push = ras_enable & taken & is_call(way_type);
   assign override_pop = ras_enable & taken & (way_type == TYPE_RET);
   assign override_return = (way_slot == 3'd7) ? sequential_p3 : {block_p3.pc[PC_BITS-1:3], way_slot + 3'd1};

@@ -42,7 +42,7 @@ module bpu_ras
   input  logic [RAS_POINTER_BITS-1:0]   commit_top,
   input  logic [RAS_POINTER_BITS-1:0]   commit_alloc,
 
-  // entry read for the block in P2, as it will be in P3
+  // entry read for the block in P2, given in P3 as it stands then
   input  logic [RAS_POINTER_BITS-1:0]   read_index,
   output logic [RAS_ENTRY_BITS-1:0]     read_entry,
 
@@ -247,8 +247,18 @@ module bpu_ras
     end
   end
 
-  // the block in P2 reads the entry as it stands after this edge
-  assign read_entry = (write && base_alloc == read_index) ? write_data : shared_entry;
+  // The block in P2 must see a push that the guess in P0 makes into its entry in the same cycle. The read
+  // keeps only a flag of that push, and the push's data is taken from the pending write in P3, so that the
+  // L0 lookup ends at a flop here and not in the compare of the returned address.
+  logic                      read_written;
+  logic [RAS_ENTRY_BITS-1:0] read_stored;
+
+  always_ff @(posedge clk) begin
+    read_written <= write && base_alloc == read_index;
+    read_stored <= shared_entry;
+  end
+
+  assign read_entry = read_written ? pending_data : read_stored;
 
   // pending write
   always_ff @(posedge clk) begin

@@ -380,6 +380,20 @@ package bpu_bench_pkg;
     p.reset_run();
   endfunction
 
+  // main at address 0 calls f from its second block and jumps back from its third, and f is 40 blocks of
+  // straight code before its return. With the return stack enabled in f after a reset, the return's guess takes
+  // the cleared entry 0 to address 0, so that the call follows two blocks behind it with both pointers at 0.
+  function automatic void build_bottom_program(program_model p, random_source r);
+    bit [45:0] f;
+    f = 46'h1000 * 46'(r.range(1, 64));
+    p.entry = 0;
+    p.add_direct(46'd10, KIND_CALL, f);
+    p.add_direct(46'd16, KIND_JUMP, 0);
+    p.add_direct(f + 46'd322, KIND_RETURN, 0);
+    p.max_gap = 330;
+    p.reset_run();
+  endfunction
+
   // a fetched block on the true path, waiting for its commit records to go out
   class pending_block;
     bit [4:0]  index;

@@ -1982,6 +1982,8 @@ module bpu_tb;
     bit [45:0] leaf_return;
     int skipped;
     int overwrites;
+    int fresh;
+    int stalls;
     int misses;
     int checked;
 
@@ -2075,6 +2077,27 @@ module bpu_tb;
     $display("deep stack: %0d allocations skipped held entries, %0d found no free entry", skipped, overwrites);
     if (skipped == 0 || overwrites == 0)
       fail("the deep stack did not reach both allocation cases");
+
+    // After a reset with the return stack disabled, both pointers stay at entry 0 until it is enabled inside f.
+    // The return of f then reads entry 0 in P2 in the cycle in which the call two blocks behind it pushes there,
+    // and its P3 prediction must take that push.
+    c = new();
+    build_bottom_program(c, random_test);
+    stalls = knobs.fetch_stall_percent;
+    knobs.fetch_stall_percent = 0;
+    fresh = candidates[0].ras_fresh_returns;
+    for (int i = 0; i < 3; i++) begin
+      write_ctrl_in_traffic(5'h17);
+      switch_program(c);
+      run_traffic(300);
+      write_ctrl_in_traffic(5'h1F);
+      run_traffic(200);
+    end
+    knobs.fetch_stall_percent = stalls;
+    fresh = candidates[0].ras_fresh_returns - fresh;
+    $display("bottom of the stack: %0d returns took a push made while they were in P2", fresh);
+    if (fresh == 0)
+      fail("no return took a push made while it was in P2");
 
     // random calls and returns with wrong hints
     c = new();
