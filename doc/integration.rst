@@ -234,8 +234,9 @@ Power
 -----
 
 The supply nets are ``VDD`` and ``VSS``. Their pins are vertical M7 straps,
-and the core's M8 and M9 grid must land on them. Inside, M5 and M6 straps
-cover the cells and the macros.
+one pair every 10.8 um and one more pair over the queue's register file
+column, and the core's M8 and M9 grid must land on them. Inside, M5 and M6
+straps cover the cells and the macros.
 
 .. list-table::
    :header-rows: 1

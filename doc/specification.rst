@@ -843,7 +843,52 @@ Power grid
 
 M1 and M2 rails follow the rows. Vertical M5 and horizontal M6 straps cover
 the core and the macros, whose supply pins are M4 stripes. Vertical M7 straps
-carry the block's supply pins, where the core's M8 and M9 grid lands.
+carry the block's supply pins, where the core's M8 and M9 grid lands. Each
+pitch in the table below holds one ``VDD`` and one ``VSS`` strap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 14 42
+
+   * - layer
+     - direction
+     - width
+     - pitch
+     - covers
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um
+     - the rows
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - the core and the SRAMs
+   * - M5
+     - vertical
+     - 0.12 um
+     - 1.08 um
+     - the register files
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - the core
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - the core, with one more pair over the register file column
+
+The five register files stand in one column and draw more current for their
+area than any other part of the block. At the core's pitch each got one or two
+M5 straps for each net, which missed some of its M4 stripes and met the M6
+straps in as few as two vias, and the static drop at the middle checkpoint file
+came to 6.9%. Their M5 straps therefore stand five times closer and reach
+every stripe, and the extra pair of M7 pins over the column takes their current
+without a detour along M6. The grid script finds the column from the placed
+register files.
 
 .. list-table::
    :header-rows: 1
