@@ -11,6 +11,10 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk}]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# The tester holds both resets high while it shifts. With SE high every scan flop takes its chain input, so a
+# reset in shift would reach only the reset synchronizers and, through the bypass, the bus outputs.
+set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n}]
+
 source [file join [file dirname [info script]] common.tcl]
 
 source /opt/signoff/sdc.tcl

@@ -224,7 +224,9 @@ Scan
      - chain outputs
 
 In functional mode ``scan_en`` and ``scan_mode`` must be held low. In scan
-shift both are high and both clocks run at 100 MHz. The 16 chains are
+shift both are high, both clocks run at 100 MHz and the tester must hold
+``core_rst_n`` and ``fabric_rst_n`` high, because the shift constraints time
+no path from either reset. The 16 chains are
 stitched by location, and no chain mixes the two clock domains. The
 synchronizer flops are not on any chain. Chains 0 to 14 hold 644 or 645
 ``core_clk`` flops each and chain 15 holds the 148 ``fabric_clk`` flops (run

@@ -28,6 +28,78 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 30 \
     -repair_clock_nets
 
+# The tree builder does not cluster the small trees behind clock gates, and a return-stack entry's 51 registers
+# lie beside their bits' read logic across the whole stack, so one leaf buffer there drove registers up to 47 um
+# apart and the far ones saw 86 ps of clock slew at TT on estimated wires (run a0's sign-off found 115.8 ps on
+# its routed leaves, against 60). Every leaf whose far register sees more than 35 ps at the slow corner is cut
+# in two across its longer side, and the second half gets a copy of the leaf buffer; both sit at their half's
+# centre, on the same parent net, so the registers keep their buffer depth. The limit is low because that leaf
+# read 1.7 times its placement estimate after global route (148 against 86 ps).
+set leaf_slew_limit 35
+set split_index 0
+estimate_parasitics -placement
+set leaf_slew {}
+foreach pin [sta::all_registers -clock_pins] {
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set net [$iterm getNet]
+    set slew [get_property $pin slew_max]
+    if {$slew > $leaf_slew_limit && (![dict exists $leaf_slew $net] || [dict get $leaf_slew $net] < $slew)} {
+        dict set leaf_slew $net $slew
+    }
+}
+dict for {net slew} $leaf_slew {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set leaf [$driver getInst]
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $sinks] < 2} {
+        continue
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sinks [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set twin [odb::dbInst_create $block [$leaf getMaster] clock_split_buffer_$split_index]
+    set twin_net [odb::dbNet_create $block clock_split_$split_index]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach entry [lrange $sinks $half end] {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    foreach {inst group} [list $leaf [lrange $sinks 0 [expr {$half - 1}]] $twin [lrange $sinks $half end]] {
+        set x 0
+        set y 0
+        foreach entry $group {
+            incr x [lindex $entry 1]
+            incr y [lindex $entry 2]
+        }
+        $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $inst setPlacementStatus PLACED
+    }
+    puts [format "cts: leaf %s at %.1f ps split, %d registers moved to clock_split_buffer_%d" \
+        [$net getName] $slew [expr {[llength $sinks] - $half}] $split_index]
+    incr split_index
+}
+puts "cts: $split_index leaves split"
+
 # Each macro gets a buffer of its own beside its clock pins. Fed beside the nearest register leaf it was clocked
 # about 90 ps after the registers that capture its read data (run be1), so it is fed MACRO_FEED_LEVELS buffer
 # stages further up; that moves the macros' read paths from -63 to +55 ps and only shortens the index registers'

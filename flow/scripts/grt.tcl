@@ -32,6 +32,36 @@ repair_timing -setup -repair_tns 0 -skip_buffering -skip_gate_cloning -max_itera
 # 4,534 buffers after the tree and left -35 ps at FF (run be1); with the delay cells hold closed at both corners.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 30 -max_iterations 100
+
+# Inputs keep a wider hold margin than the rest. An input's hold check compares its capture register with the
+# register at the mean clock arrival, often across the die (the refill registers are clocked about 54 ps after it
+# at SS), and refill inputs ended at -11.4 ps at FF in run a0's sign-off, where this stage repairs hold to 8 ps.
+# Each register pin that an input reaches with less than 30 ps of hold slack gets a delay cell in front of it,
+# where its setup slack can spare the cell. The cells are the kit's RVT ones, the slowest flavor.
+set input_hold_margin 30
+set input_hold_cells 0
+foreach cell {HB2xp67 HB2xp67 HB1xp67} {
+    set pins {}
+    foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max $input_hold_margin \
+                          -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend pins [$path_end pin]
+    }
+    set short {}
+    foreach pin $pins {
+        if {[get_property $pin slack_max] > 3 * $input_hold_margin} {
+            lappend short $pin
+        }
+    }
+    if {![llength $short]} {
+        break
+    }
+    foreach pin $short {
+        insert_buffer -buffer_cell ${cell}_ASAP7_75t_R -net [get_nets -of_objects $pin] \
+            -load_pins $pin -buffer_name input_hold_$input_hold_cells -net_name input_hold_$input_hold_cells
+        incr input_hold_cells
+    }
+}
+puts "grt: $input_hold_cells delay cells on input hold paths"
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 tee -variable rerouting [list global_route -end_incremental -congestion_report_file $congestion -verbose]
