@@ -70,7 +70,9 @@
       "+test=fabric_reset +seed=6",
       "+test=refill +seed=7",
       "+test=directed +seed=8",
-      "+test=enables +seed=9"
+      "+test=enables +seed=9",
+      "+test=core_reset +seed=2",
+      "+test=directed +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

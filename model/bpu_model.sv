@@ -325,6 +325,7 @@ package bpu_model_pkg;
     longint      debug_from;
     bit [3:0]    debug_macro;
     bit [7:0]    debug_row;
+    bit          debug_read_issued;
     bit          debug_read_next;
     bit [63:0]   debug_data;
     longint      debug_done;
@@ -422,6 +423,7 @@ package bpu_model_pkg;
       commit_bubble_q = 0;
       full_stop_q = 0;
       debug_pending = 0;
+      debug_read_issued = 0;
       debug_read_next = 0;
       foreach (events[e]) begin
         events[e] = 0;
@@ -926,6 +928,10 @@ package bpu_model_pkg;
         debug_read_next = 0;
       end
 
+      // The debug read reads in the P1 slot that its bubble empties, after the writes of a commit bubble just before.
+      debug_read_next = debug_read_issued;
+      debug_read_issued = 0;
+
       // redirect registered at the last edge
       kill = 0;
       drop_redirect = 0;
@@ -1040,7 +1046,7 @@ package bpu_model_pkg;
       if (debug_pending && cycle >= debug_from && !commit_bubble && flush_left == 0) begin
         debug_bubble = 1;
         debug_pending = 0;
-        debug_read_next = 1;
+        debug_read_issued = 1;
       end
       stop_other = !running || redirect_q || commit_bubble || debug_bubble || cycle + 1 <= issue_stop_until;
 
@@ -1241,7 +1247,8 @@ package bpu_model_pkg;
       for (int i = 0; i < 32; i++)
         if (ras_addr[i] != other.ras_addr[i] || ras_link[i] != other.ras_link[i] || ras_held[i] != other.ras_held[i])
           s = {s, $sformatf(" return stack %0d", i)};
-      if (debug_pending != other.debug_pending || debug_read_next != other.debug_read_next)
+      if (debug_pending != other.debug_pending || debug_read_issued != other.debug_read_issued
+          || debug_read_next != other.debug_read_next)
         s = {s, " debug pending"};
       if (debug_data != other.debug_data)
         s = {s, " debug data"};
@@ -1283,7 +1290,8 @@ package bpu_model_pkg;
         return 0;
       if (redirect_r != other.redirect_r || restart_q != other.restart_q || hint_q != other.hint_q)
         return 0;
-      if (debug_pending != other.debug_pending || debug_read_next != other.debug_read_next)
+      if (debug_pending != other.debug_pending || debug_read_issued != other.debug_read_issued
+          || debug_read_next != other.debug_read_next)
         return 0;
       if (debug_data != other.debug_data)
         return 0;

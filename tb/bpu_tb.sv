@@ -299,9 +299,36 @@ module bpu_tb;
   int            writes_read_back;
   int            indirect_writes_read_back;
 
+  // provider of each watched indirect prediction
+  bit            watch_confident [$];
+  bit [45:0]     watch_provider_target [$];
+
   function automatic void fail(string message);
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
     $fatal(1);
+  endfunction
+
+  // whether every model predicted the fetched block from an indirect provider of one target at confidence 1 or more
+  function automatic bit confident_provider(bit [91:0] fetched, bit [4:0] index, output bit [45:0] target);
+    entry_t e;
+    bit [63:0] word;
+    bit confident;
+    confident = 1;
+    target = 0;
+    foreach (candidates[i]) begin
+      e = candidates[i].queue[index];
+      if (e.index[4:0] != index || {e.start, e.prediction.next} != fetched)
+        fail($sformatf("no model holds the block fetched from entry %0d", index));
+      if (!e.prediction.taken || !is_indirect(e.prediction.kind) || e.provider < 0) begin
+        confident = 0;
+      end else begin
+        word = e.indirect_read[e.provider];
+        if (word[48:47] == 0 || (i > 0 && word[45:0] != target))
+          confident = 0;
+        target = word[45:0];
+      end
+    end
+    return confident;
   endfunction
 
   // zero-wait OKAY outside this subordinate's transfers
@@ -852,6 +879,8 @@ module bpu_tb;
     bit commit_take;
     bit hint_take;
     bit readies;
+    int watched;
+    bit [45:0] provider_target;
     string why;
 
     seen = sample();
@@ -917,7 +946,12 @@ module bpu_tb;
     fq_take = seen.fq_valid && fetch.ready && !core_in_reset;
     if (fq_take && compare_on && fetch.take(seen.fq_entry, seen.fq_index)) begin
       tracker_fetch(seen);
+      watched = execution.watch_true.size();
       execution.fetched(seen.fq_entry, seen.fq_end_slot, seen.fq_index, cycle);
+      if (execution.watch_true.size() > watched) begin
+        watch_confident.push_back(confident_provider(seen.fq_entry, seen.fq_index, provider_target));
+        watch_provider_target.push_back(provider_target);
+      end
     end
     port_offer_held = compare_on && !core_in_reset && core_up && seen.fq_valid && !fetch.ready;
     port_offer_entry = seen.fq_entry;
@@ -1696,6 +1730,16 @@ module bpu_tb;
 
   // tests
 
+  // whether the first branches of a program's path hold an indirect one
+  function automatic bit reaches_indirect(program_model p, int branches);
+    bit found;
+    found = 0;
+    for (int i = 0; i < branches && !found; i++)
+      found = is_indirect(p.at(i).kind);
+    p.reset_run();
+    return found;
+  endfunction
+
   function automatic void configure();
     random_source r;
     r = new(64'(seed) * 64'd7919 + 64'd17);
@@ -1714,7 +1758,13 @@ module bpu_tb;
         knobs.hint_late_percent = 1;
       end
       "core_reset": begin
+        // The start after a reset trains the indirect tables, so a program whose path meets no indirect branch is
+        // drawn again.
         build_random_program(code, r, 7, 30, 70, 6, 25, 20);
+        while (!reaches_indirect(code, 400)) begin
+          code = new();
+          build_random_program(code, r, 7, 30, 70, 6, 25, 20);
+        end
       end
       "queue": begin
         build_straight_program(code, r, 40);
@@ -1986,6 +2036,7 @@ module bpu_tb;
     int stalls;
     int misses;
     int checked;
+    int left_out;
 
     // cold BTB miss on a jump, a hit on the next pass, a mispredicted call and its return; every write read back
     c = new();
@@ -2008,22 +2059,31 @@ module bpu_tb;
     if (!execution.site_mispredicts.exists(return_site) || execution.site_mispredicts[return_site] != 1)
       fail("the return is mispredicted again after its first pass");
 
-    // an indirect site trained on one target keeps it after a single other target
+    // An indirect site trained on one target keeps it after a single other target, when the provider that predicted
+    // the other target held the usual one at confidence 1 or more. A provider at confidence 0 takes the other target
+    // in place of the usual one, and whether the confidence is 0 then depends on how far commits trail prediction.
     c = new();
     build_indirect_program(c, random_test, site, usual, rare);
     switch_program(c);
     execution.watch_site = site;
     run_traffic(3000);
     checked = 0;
+    left_out = 0;
     for (int i = 24; i + 3 < execution.watch_true.size(); i++) begin
       if (execution.watch_true[i] != rare)
         continue;
+      if (!watch_confident[i] || watch_provider_target[i] != usual) begin
+        left_out++;
+        continue;
+      end
       for (int k = 1; k <= 3; k++) begin
         if (execution.watch_predicted[i + k] != usual)
           fail($sformatf("prediction %0d after the rare target is %h, not %h", k, execution.watch_predicted[i + k], usual));
         checked++;
       end
     end
+    $display("indirect site: %0d predictions after the rare target checked, %0d rare targets left out without a confident provider",
+             checked, left_out);
     if (checked < 6)
       fail("the indirect site was not seen often enough");
     execution.watch_site = 0;
