@@ -18,7 +18,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
      for (int i = 0; i < 4; i++)
        if (a.btb_read[i] != b.btb_read[i] || a.indirect_read[i] != b.indirect_read[i])
          return 0;
-@@ -289,6 +292,9 @@
+@@ -292,6 +295,9 @@
      bit [63:0]   mem [16][256];
      bit [1:0]    btb_pointer;
  
@@ -28,7 +28,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
      // queue and read side
      entry_t      queue [QUEUE_ENTRIES];
      bit [5:0]    read_index;
-@@ -344,12 +350,20 @@
+@@ -348,12 +354,20 @@
      int          table_writes;
      int          row_written [16][256];
  
@@ -49,7 +49,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
        foreach (row_written[m, r])
          row_written[m][r] = 0;
        ras_skipped = 0;
-@@ -367,6 +381,17 @@
+@@ -373,6 +387,17 @@
        core_reset();
      endfunction
  
@@ -67,7 +67,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
      function bpu_model clone();
        bpu_model copy;
        copy = new this;
-@@ -401,6 +426,7 @@
+@@ -407,6 +432,7 @@
        foreach (mem[m, r])
          mem[m][r] = 0;
        btb_pointer = 0;
@@ -75,7 +75,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
        foreach (queue[i])
          queue[i].valid = 0;
        read_index = 0;
-@@ -648,6 +674,7 @@
+@@ -657,6 +683,7 @@
        bit [63:0] e;
        bit taken;
        bit hit [4];
@@ -83,7 +83,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
        block = b.pc[45:3];
        p = not_taken(b.pc);
        provider = -1;
-@@ -702,13 +729,18 @@
+@@ -711,13 +738,18 @@
          end
        end
        e = b.indirect_read[provider];
@@ -104,7 +104,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
      endfunction
  
      // L0 training at the end of the override cycle
-@@ -746,6 +778,35 @@
+@@ -755,6 +787,35 @@
        return 6'(offset) < used;
      endfunction
  
@@ -140,7 +140,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
      // C2: every table write of one record
      function void form_writes(commit_t c, output table_write_t w [3]);
        record_t r;
-@@ -766,10 +827,13 @@
+@@ -775,10 +836,13 @@
        bit [45:0] target;
        int first;
        int chosen;
@@ -154,7 +154,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
        if (!ctrl[ENABLE_TRAINING] || !c.allocated || m.epoch != epoch)
          return;
        block = r.pc[45:3];
-@@ -836,6 +900,24 @@
+@@ -845,6 +909,24 @@
          w[1].macro = 4'(8 + 2 * provider + int'(index[provider][0]));
          w[1].row = index[provider][8:1];
          w[1].data = indirect_word(tag[provider], confidence, useful, target);
@@ -179,7 +179,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
        end
        if (r.pred_target != r.target && provider != 3) begin
          first = provider + 1;
-@@ -910,9 +992,11 @@
+@@ -919,9 +1001,11 @@
        happened[EVENT_BUBBLE] = commit_bubble_q;
        happened[EVENT_FULL] = full_stop_q;
  
@@ -192,7 +192,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
        if (debug_read_next) begin
          debug_data = mem[debug_macro][debug_row];
          debug_done = cycle;
-@@ -1254,6 +1338,8 @@
+@@ -1273,6 +1357,8 @@
            s = {s, $sformatf(" L0 %0d", e)};
        if (l0_pointer != other.l0_pointer || btb_pointer != other.btb_pointer)
          s = {s, " replacement"};
@@ -201,7 +201,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
        return s;
      endfunction
  
-@@ -1277,6 +1363,8 @@
+@@ -1297,6 +1383,8 @@
          return 0;
        if (btb_pointer != other.btb_pointer || l0_pointer != other.l0_pointer)
          return 0;
@@ -239,7 +239,7 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
    // a conditional that leads to a return and then a call when it is taken, which it is at first and then no more
    function automatic void build_return_program(program_model p, random_source r, output bit [45:0] branch_site,
                                                 output bit [45:0] return_site);
-@@ -456,6 +475,8 @@
+@@ -470,6 +489,8 @@
      bit           held_redirect;
      bit           held_commit;
      longint       next_back_to_back;
@@ -248,7 +248,7 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
  
      function new(program_model p, random_source r, knobs_t k);
        code = p;
-@@ -471,6 +492,7 @@
+@@ -485,6 +506,7 @@
        start_pending = 0;
        held_redirect = 0;
        held_commit = 0;
@@ -256,7 +256,7 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
        redirect_kind = SEND_NONE;
        commit_kind = SEND_NONE;
        restart(p.entry, 0);
-@@ -717,6 +739,7 @@
+@@ -731,6 +753,7 @@
        commit_present = 0;
        redirect_kind = SEND_NONE;
        commit_kind = SEND_NONE;
@@ -264,7 +264,7 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
        redirect_block = null;
  
        // start of prediction, with whatever was held through a core reset
-@@ -745,6 +768,14 @@
+@@ -759,6 +782,14 @@
          end
          return;
        end
@@ -279,7 +279,7 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
        if (hold)
          return;
  
-@@ -786,7 +817,7 @@
+@@ -800,7 +831,7 @@
        end
  
        // the next record in order
@@ -288,7 +288,7 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
          b = blocks[0];
          if (now >= b.ready_cycle && b.sent < b.records.size()) begin
            if (b.sent < b.records.size() - 1 || !b.needs_redirect || b.redirect_accepted)
-@@ -847,6 +878,8 @@
+@@ -861,6 +892,8 @@
        if (commit_taken) begin
          if (commit_kind == SEND_HELD) begin
            held_commit = 0;
@@ -300,7 +300,7 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
 diff -ruN a/tb/bpu_tb.sv b/tb/bpu_tb.sv
 --- a/tb/bpu_tb.sv
 +++ b/tb/bpu_tb.sv
-@@ -1970,6 +1970,174 @@
+@@ -2020,6 +2020,183 @@
      run_traffic(800);
    endtask
  
@@ -430,6 +430,7 @@ diff -ruN a/tb/bpu_tb.sv b/tb/bpu_tb.sv
 +  task automatic test_alternate_counter();
 +    bpu_model m;
 +    int differs_before;
++    int sites;
 +
 +    // a rare second target: weak providers lose to their alternates, and the count rises to 15 and stays
 +    switch_to_select(16'h8000);
@@ -461,21 +462,29 @@ diff -ruN a/tb/bpu_tb.sv b/tb/bpu_tb.sv
 +    require(m.counter_skipped[0] >= 16 && m.counter_skipped[1] >= 16, "the injected records were not all dropped or stale");
 +    counter_summary("eight of each");
 +
-+    // four of each target: the count moves both ways and the alternate wins over right and wrong providers
-+    switch_to_select(16'hF0F0);
-+    run_traffic(1500);
-+    m = candidates[0];
++    // Four of each target: the count moves both ways and the alternate wins over right and wrong providers. The
++    // first weak records at a new site decide whether the count stays at 8 or more or falls and stays low, which
++    // depends on the seed. A site that does not show all of this is replaced by a new one, up to four sites.
++    for (sites = 1; sites <= 4; sites++) begin
++      switch_to_select(16'hF0F0);
++      run_traffic(1500);
++      m = candidates[0];
++      if (m.select_differs[0] > 0 && m.weak_chosen[0][1] > 0 && m.weak_chosen[0][0] > 0 && m.counter_moves[0] > 0
++          && m.counter_moves[1] > 0)
++        break;
++      counter_summary($sformatf("four of each, site %0d left", sites));
++    end
 +    require(m.select_differs[0] > 0, "no alternate chosen where A0 chooses the provider");
 +    require(m.weak_chosen[0][1] > 0, "no alternate chosen over a right provider");
 +    require(m.weak_chosen[0][0] > 0, "no alternate chosen over a wrong provider");
 +    require(m.counter_moves[0] > 0 && m.counter_moves[1] > 0, "the count did not move both ways");
-+    counter_summary("four of each");
++    counter_summary($sformatf("four of each, site %0d", sites));
 +  endtask
 +
    task automatic test_directed();
      program_model c;
      bit [45:0] jump_site;
-@@ -2083,6 +2251,8 @@
+@@ -2166,6 +2343,8 @@
      knobs.hint_wrong_percent = 15;
      run_traffic(2500);
      knobs.hint_wrong_percent = 3;
