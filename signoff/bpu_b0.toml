@@ -79,12 +79,6 @@ from = ["fabric_rst_n"]
 modes = ["func"]
 reason = "the fabric reset port reaches only its reset synchronizers, one in each domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers in scan shift, where both resets are held inactive"
-
 # inputs that no register reads
 [[allow]]
 what = "unread_input"
