@@ -133,7 +133,10 @@ B0
 
 The ECO script ran on r2's global-route database without its routing round
 (``--no-route``) against the B0 netlist of the changed RTL. It added 38 cells
-(4 flops), removed none and moved none.
+(4 flops), removed none and moved none. Sign-off's equiv, frozen and
+structure checks passed on that database, and crossings passed once the
+shift-mode reset entry had been taken out of the configuration (commit
+3f0bb97), which the held resets had left matching nothing.
 
 Not run
 -------
