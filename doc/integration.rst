@@ -229,8 +229,8 @@ shift both are high, both clocks run at 100 MHz and the tester must hold
 no path from either reset. The 16 chains are
 stitched by location, and no chain mixes the two clock domains. The
 synchronizer flops are not on any chain. Chains 0 to 14 hold 644 or 645
-``core_clk`` flops each and chain 15 holds the 148 ``fabric_clk`` flops (run
-a0, placed database).
+``core_clk`` flops each and chain 15 holds the 148 ``fabric_clk`` flops (runs
+a0 and r1, placed database).
 
 Power
 -----
@@ -291,6 +291,6 @@ model is written without the clock ports' driving cell.
      - the constraints of mode ``func`` as read by the timer, and the sources
        of both modes in ``constraints/``
 
-``make signoff`` built all eight views from the final database of run a0
-(the GDS, LEF, netlist, SDC, and Liberty and SPEF at both corners). Their
+``make signoff`` built all eight views from the final databases of runs a0
+and r1 (the GDS, LEF, netlist, SDC, and Liberty and SPEF at both corners). Their
 timing rests on the kit's typical-only SRAM views and is an estimate.

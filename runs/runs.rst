@@ -132,3 +132,80 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - 58,422
      - 50.0%
      - ``first-full-pass.rst``
+   * - r1
+     - a32abcc (RTL 8d24b75)
+     - placement
+     - -31.2
+     - -112.9
+     - not run
+     - not run
+     - not run
+     - 54,194
+     - 48.8%
+     - ``whole-run-from-a-clean-checkout.rst``
+   * - r1
+     - a32abcc
+     - clock tree
+     - +0.1
+     - 0
+     - -14.6 (FF)
+     - not run
+     - not run
+     - 58,216
+     - 50.1%
+     - ``whole-run-from-a-clean-checkout.rst``
+   * - r1
+     - a32abcc
+     - global route
+     - -54.7
+     - -287.0
+     - -1.9 (FF)
+     - 0
+     - not run
+     - 58,669
+     - 50.2%
+     - ``whole-run-from-a-clean-checkout.rst``
+   * - r1
+     - a32abcc
+     - detailed route, five passes, and sign-off
+     - -61.8
+     - -504.9
+     - -20.5 (FF)
+     - 0
+     - 15
+     - 58,669
+     - 50.2%
+     - ``whole-run-from-a-clean-checkout.rst``
+   * - r2
+     - 55d61c4
+     - placement
+     - +2.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 54,266
+     - 48.8%
+     - ``fixes-at-global-route.rst``
+   * - r2
+     - 55d61c4
+     - clock tree
+     - +1.3
+     - 0
+     - -21.7 (FF)
+     - not run
+     - not run
+     - 58,736
+     - 50.3%
+     - ``fixes-at-global-route.rst``
+   * - r2
+     - 55d61c4
+     - global route
+     - -5.6
+     - -35.4
+     - +1.4 (FF)
+     - 0
+     - not run
+     - 59,497
+     - 50.5%
+     - ``fixes-at-global-route.rst``
