@@ -22,11 +22,18 @@ if {$overflow > 0} {
     error "grt: global route overflows on $overflow gcell edges, see $congestion"
 }
 
-# Repair against the routed wires: a short setup pass on the worst paths, mostly threshold swaps, then hold at
-# both corners. Both are bounded; with 30% of the violating endpoints, 20 setup moves ran past 4 minutes here.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+
+# Slew and capacitance against the routed wires, with the scan controls' case analysis lifted as in placement.
+# Run r1's sign-off found 37 clock-gate scan-enable pins at up to 0.394 ns (limit 0.32), which no stage after
+# placement had repaired, and run r2's estimate left a 97-pin net at 0.326 ns, so the limits carry a 10% margin.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# A short setup pass on the worst paths, mostly threshold swaps, then hold at both corners. Both are bounded;
+# with 30% of the violating endpoints, 20 setup moves ran past 4 minutes here.
 repair_timing -setup -repair_tns 0 -skip_buffering -skip_gate_cloning -max_iterations 5
 # Hold repair may use the kit's delay cells, which the *xp* pattern of DONT_USE bars. With BUFx2 alone it took
 # 4,534 buffers after the tree and left -35 ps at FF (run be1); with the delay cells hold closed at both corners.
