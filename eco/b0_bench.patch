@@ -300,7 +300,26 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
 diff -ruN a/tb/bpu_tb.sv b/tb/bpu_tb.sv
 --- a/tb/bpu_tb.sv
 +++ b/tb/bpu_tb.sv
-@@ -2020,6 +2020,183 @@
+@@ -308,7 +308,8 @@
+     $fatal(1);
+   endfunction
+ 
+-  // whether every model predicted the fetched block from an indirect provider of one target at confidence 1 or more
++  // whether every model predicted the fetched block from an indirect provider in the longest table, of one target at
++  // confidence 3
+   function automatic bit confident_provider(bit [91:0] fetched, bit [4:0] index, output bit [45:0] target);
+     entry_t e;
+     bit [63:0] word;
+@@ -323,7 +324,7 @@
+         confident = 0;
+       end else begin
+         word = e.indirect_read[e.provider];
+-        if (word[48:47] == 0 || (i > 0 && word[45:0] != target))
++        if (e.provider != 3 || word[48:47] != 3 || (i > 0 && word[45:0] != target))
+           confident = 0;
+         target = word[45:0];
+       end
+@@ -2020,6 +2021,193 @@
      run_traffic(800);
    endtask
  
@@ -402,7 +421,9 @@ diff -ruN a/tb/bpu_tb.sv b/tb/bpu_tb.sv
 +    bit [5:0] index;
 +    bit held;
 +    held = 0;
-+    for (int attempt = 0; attempt < 50 && !held; attempt++) begin
++    // Weak entries appear only in bursts after the site's target changes, which can lie more than 50 cycles apart,
++    // so the search spans many bursts.
++    for (int attempt = 0; attempt < 2000 && !held; attempt++) begin
 +      wait_cycles(1);
 +      if (youngest_weak(candidates[0], index)) begin
 +        execution.hold = 1;
@@ -441,10 +462,18 @@ diff -ruN a/tb/bpu_tb.sv b/tb/bpu_tb.sv
 +    require(m.weak_chosen[0][0] > 0, "no alternate chosen over a wrong provider");
 +    counter_summary("rare target");
 +
-+    // eight of each target: weak providers win, and the count falls to 0 and stays
-+    switch_to_select(16'hFF00);
-+    run_traffic(1000);
-+    m = candidates[0];
++    // Eight of each target: weak providers win, and the count falls to 0 and stays. While the count favours the
++    // alternate, a right weak provider is passed over for a wrong alternate, whose redirect cuts short the records
++    // that lower the count, so a site whose first weak records lift the count to 8 climbs to 15 instead, which
++    // depends on the seed. Such a site is replaced by a new one, up to four sites.
++    for (sites = 1; sites <= 4; sites++) begin
++      switch_to_select(16'hFF00);
++      run_traffic(1000);
++      m = candidates[0];
++      if (m.counter_moves[1] >= 8 && m.counter_held[1] > 0 && m.select_differs[1] > 0)
++        break;
++      counter_summary($sformatf("eight of each, site %0d left", sites));
++    end
 +    require(m.counter_moves[1] >= 8 && m.counter_held[1] > 0, "the count did not fall to 0 and hold");
 +    require(m.select_differs[1] > 0, "no provider chosen where A0 chooses the alternate");
 +
@@ -460,7 +489,7 @@ diff -ruN a/tb/bpu_tb.sv b/tb/bpu_tb.sv
 +    m = candidates[0];
 +    require(m.select_differs[1] > differs_before, "no weak provider chosen after the flush");
 +    require(m.counter_skipped[0] >= 16 && m.counter_skipped[1] >= 16, "the injected records were not all dropped or stale");
-+    counter_summary("eight of each");
++    counter_summary($sformatf("eight of each, site %0d", sites));
 +
 +    // Four of each target: the count moves both ways and the alternate wins over right and wrong providers. The
 +    // first weak records at a new site decide whether the count stays at 8 or more or falls and stays low, which
@@ -484,7 +513,20 @@ diff -ruN a/tb/bpu_tb.sv b/tb/bpu_tb.sv
    task automatic test_directed();
      program_model c;
      bit [45:0] jump_site;
-@@ -2166,6 +2343,8 @@
+@@ -2060,8 +2248,10 @@
+       fail("the return is mispredicted again after its first pass");
+ 
+     // An indirect site trained on one target keeps it after a single other target, when the provider that predicted
+-    // the other target held the usual one at confidence 1 or more. A provider at confidence 0 takes the other target
+-    // in place of the usual one, and whether the confidence is 0 then depends on how far commits trail prediction.
++    // the other target held the usual one at confidence 3 in the longest table. Such a provider allocates nothing and
++    // stays at confidence 2 or more, so the select takes it whatever the alternate counter holds. A weaker provider,
++    // and the fresh entry that a shorter provider allocates for the other target, are taken or passed over as the
++    // counter decides, and a provider at confidence 0 takes the other target in place of the usual one.
+     c = new();
+     build_indirect_program(c, random_test, site, usual, rare);
+     switch_program(c);
+@@ -2166,6 +2356,8 @@
      knobs.hint_wrong_percent = 15;
      run_traffic(2500);
      knobs.hint_wrong_percent = 3;
