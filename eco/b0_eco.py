@@ -8,6 +8,7 @@ from openroad import Design, Tech
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "scripts"))
 
+import held_route  # noqa: E402
 import scan  # noqa: E402
 
 TERM = "u_core.u_predict.u_use_alternate.u_cell"
@@ -545,11 +546,10 @@ def route(block, tcl, added, touched, report):
         if net is not None and net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
     tcl("global_route -end_incremental -verbose")
-    os.makedirs(os.path.dirname(report), exist_ok=True)
-    # The router also works on the markers that A0's bounded route left, so it is bounded like A0's.
-    tcl(f"detailed_route -output_drc {report} -droute_end_iter {env['ROUTE_ITERATIONS']} -verbose 1")
-    with open(report) as markers:
-        violations = len(re.findall(r"^\s*violation type:", markers.read(), flags=re.M))
+    try:
+        violations = held_route.route(tcl.design, block, touched, report, env["ROUTE_ITERATIONS"])
+    except RuntimeError as error:
+        fail(str(error))
     say(f"{len(touched)} nets routed anew, {violations} violations left by the router")
 
 

@@ -63,7 +63,7 @@ b0-eco: $(B0_BUILD_DIR)/6_final.gds
 A0_BUILD_DIR := $(BUILD_DIR)
 B0_ECO_INPUTS := $(A0_BUILD_DIR)/6_final.odb $(A0_BUILD_DIR)/1_synth.v $(B0_NETLIST)
 
-$(B0_BUILD_DIR)/6_final.odb $(B0_BUILD_DIR)/6_final.def &: $(B0_ECO_INPUTS) eco/b0_eco.py
+$(B0_BUILD_DIR)/6_final.odb $(B0_BUILD_DIR)/6_final.def &: $(B0_ECO_INPUTS) eco/b0_eco.py $(SCRIPTS)/held_route.py
 	mkdir -p $(B0_LOG_DIR) $(B0_REPORT_DIR)
 	$(PYTHON_OPENROAD) eco/b0_eco.py $(B0_ECO_INPUTS) $(B0_BUILD_DIR)/6_final.odb.partial \
 	  --def $(B0_BUILD_DIR)/6_final.def.partial > $(B0_LOG_DIR)/6_eco.log 2>&1 || { tail -40 $(B0_LOG_DIR)/6_eco.log; exit 1; }

@@ -54,7 +54,7 @@ GRT_INPUTS := $(BUILD_DIR)/6_1_cts.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,lo
 GRT_SETTINGS := $(LAYOUT_SETTINGS)
 ROUTE_INPUTS := $(BUILD_DIR)/6_2_grt.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl drt.tcl)
 ROUTE_SETTINGS := $(LAYOUT_SETTINGS) ROUTE_ITERATIONS
-ECO_INPUTS := $(BUILD_DIR)/6_3_route.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl route_eco.tcl)
+ECO_INPUTS := $(BUILD_DIR)/6_3_route.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl route_eco.tcl held_route.py eco_report.tcl)
 ECO_SETTINGS := $(LAYOUT_SETTINGS) ROUTE_ITERATIONS
 FINAL_INPUTS := $(BUILD_DIR)/6_3_route.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl final.tcl)
 FINAL_SETTINGS := $(LAYOUT_SETTINGS) FILL_CELLS
@@ -152,9 +152,15 @@ $(BUILD_DIR)/6_3_route.odb: $(STAMP_DIR)/route
 	mv $@.partial $@
 	@cat $(REPORT_DIR)/6_3_route.txt
 
-# timing repair on the routed database and a detailed route of the nets that it touched
+# timing repair on the routed database, a detailed route of the nets that it touched beside the held wires of
+# all others, and extraction
 $(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/route_eco
-	$(call run,6_4_eco,INPUT_DB=$(BUILD_DIR)/6_3_route.odb INPUT_SPEF=$(BUILD_DIR)/6_3_route.spef OUTPUT_DB=$@.partial $(TCL_OPENROAD) $(SCRIPTS)/route_eco.tcl)
+	$(call run,6_4_1_repair,INPUT_DB=$(BUILD_DIR)/6_3_route.odb INPUT_SPEF=$(BUILD_DIR)/6_3_route.spef \
+	  OUTPUT_DB=$(BUILD_DIR)/6_4_1_repair.odb ROUTED_NETS=$(BUILD_DIR)/6_4_1_repair.nets $(TCL_OPENROAD) $(SCRIPTS)/route_eco.tcl)
+	$(call run,6_4_2_route,$(PYTHON_OPENROAD) $(SCRIPTS)/held_route.py $(BUILD_DIR)/6_4_1_repair.odb \
+	  $(BUILD_DIR)/6_4_1_repair.nets $@.partial --report $(REPORT_DIR)/6_4_eco_drc.rpt)
+	@grep "^held_route:" $(LOG_DIR)/6_4_2_route.log
+	$(call run,6_4_3_report,INPUT_DB=$@.partial $(TCL_OPENROAD) $(SCRIPTS)/eco_report.tcl)
 	mv $@.partial $@
 	@cat $(REPORT_DIR)/6_4_eco.txt
 

@@ -97,6 +97,22 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
+
+# Nets at the route stage's markers are routed again as well, since the held route sees only the nets it routes.
+set markers 0
+set channel [open [file join $::env(REPORT_DIR) 6_3_route_drc.rpt]]
+while {[gets $channel line] >= 0} {
+    foreach {source name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched $name]} {
+            dict set touched $name $net
+            incr markers
+        }
+    }
+}
+close $channel
+puts "route_eco: $markers nets at the route stage's markers"
+
 set rerouted 0
 dict for {name net} $touched {
     set wire [$net getWire]
@@ -111,39 +127,11 @@ lappend lines "eco_nets_touched [dict size $touched]" "eco_cells_added $added"
 
 global_route -end_incremental -congestion_report_file [file join $::env(REPORT_DIR) 6_4_eco_congestion.rpt]
 
-# detailed route of the touched nets beside the wires that stay, bounded as in the route stage
-set violations_file [file join $::env(REPORT_DIR) 6_4_eco_drc.rpt]
-detailed_route \
-    -output_drc $violations_file \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) \
-    -verbose 1
-
-# the router's markers, counted by rule
-set rules {}
-set channel [open $violations_file]
-while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*violation type:\s*(.*\S)} $line -> rule]} {
-        dict incr rules $rule
-    }
-}
+# The touched nets go to the held route, and the repair's figures to the stage report.
+set channel [open $::env(ROUTED_NETS) w]
+puts $channel [join [dict keys $touched] \n]
 close $channel
-lappend lines "drc_violations [tcl::mathop::+ 0 {*}[dict values $rules]]"
-dict for {rule count} $rules {
-    lappend lines "drc_rule $rule $count"
-}
+set channel [open [file join $::env(REPORT_DIR) 6_4_eco_repair.txt] w]
+puts $channel [join $lines \n]
+close $channel
 write_db $::env(OUTPUT_DB)
-
-# extracted again from the new wires, after the write
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file rootname [file rootname $::env(OUTPUT_DB)]].spef
-write_spef $spef
-file delete $::env(DESIGN).totCap
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-
-# report
-write_stage_report 6_4_eco $lines
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
-report_design_area
