@@ -209,3 +209,36 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - 59,497
      - 50.5%
      - ``fixes-at-global-route.rst``
+   * - r3
+     - c3a587f
+     - global route (r2's databases up to the clock tree)
+     - -5.8
+     - -40.3
+     - +1.4 (FF)
+     - 0
+     - not run
+     - 59,502
+     - 50.5%
+     - ``routed-run-and-b0-by-held-route.rst``
+   * - r3
+     - c3a587f
+     - detailed route, five passes
+     - -22.9
+     - -94.4
+     - +3.5 (FF)
+     - 0
+     - 12
+     - 59,502
+     - 50.5%
+     - ``routed-run-and-b0-by-held-route.rst``
+   * - r3
+     - 615a2c3
+     - sign-off of the final database; B0's held route stopped (DRT-0300)
+     - -22.9
+     - -122
+     - +3.5 (FF)
+     - 0
+     - 6 routing items, 1 short, 1 DRC marker
+     - 59,502
+     - 50.5%
+     - ``routed-run-and-b0-by-held-route.rst``
