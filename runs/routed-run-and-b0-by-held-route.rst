@@ -164,10 +164,18 @@ The router then stopped while it wrote its results back::
 The router writes the access points of every instance pin back to the
 database as it ends. The likely cause is that it computed none for the pins on
 the held nets, which are special during the route. This is read from the
-message alone and is not confirmed. Computing the access points once before the
-nets are held, and routing without a new pin access, is the next thing to try.
-The B0 database was not written, and B0's own checks and sign-off did not
-run.
+message alone and is not confirmed. The B0 database was not written, and B0's
+own checks and sign-off did not run.
+
+A trial after the run computed the access points with ``pin_access`` before
+the nets were held (7 min 42 s) and routed with ``detailed_route
+-no_pin_access``. It held 60,274 nets, routed 770, and stopped in its first
+pass::
+
+    [ERROR DRT-1231] Pin u_core.u_ras.g_entry\[19\].stored\[44\]_reg/SE does not have access point
+
+So the access points that ``pin_access`` writes do not serve the later route
+as they stand. The trial is not part of the committed flow.
 
 Not run, and next
 -----------------
