@@ -56,7 +56,7 @@ ROUTE_INPUTS := $(BUILD_DIR)/6_2_grt.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,
 ROUTE_SETTINGS := $(LAYOUT_SETTINGS) ROUTE_ITERATIONS
 ECO_INPUTS := $(BUILD_DIR)/6_3_route.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl route_eco.tcl held_route.py eco_report.tcl)
 ECO_SETTINGS := $(LAYOUT_SETTINGS) ROUTE_ITERATIONS
-FINAL_INPUTS := $(BUILD_DIR)/6_3_route.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl final.tcl)
+FINAL_INPUTS := $(BUILD_DIR)/6_4_eco.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl final.tcl)
 FINAL_SETTINGS := $(LAYOUT_SETTINGS) FILL_CELLS
 GDS_INPUTS := $(BUILD_DIR)/6_final.def $(SCRIPTS)/gds.py
 GDS_SETTINGS := KLAYOUT_TECH TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS
@@ -166,7 +166,7 @@ $(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/route_eco
 
 # fill, supplies and the hand-off database with its DEF
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def &: $(STAMP_DIR)/final
-	$(call run,6_final,INPUT_DB=$(BUILD_DIR)/6_3_route.odb OUTPUT_DB=$(BUILD_DIR)/6_final.odb.partial OUTPUT_DEF=$(BUILD_DIR)/6_final.def.partial $(TCL_OPENROAD) $(SCRIPTS)/final.tcl)
+	$(call run,6_final,INPUT_DB=$(BUILD_DIR)/6_4_eco.odb OUTPUT_DB=$(BUILD_DIR)/6_final.odb.partial OUTPUT_DEF=$(BUILD_DIR)/6_final.def.partial $(TCL_OPENROAD) $(SCRIPTS)/final.tcl)
 	mv $(BUILD_DIR)/6_final.def.partial $(BUILD_DIR)/6_final.def
 	mv $(BUILD_DIR)/6_final.odb.partial $(BUILD_DIR)/6_final.odb
 	@cat $(REPORT_DIR)/6_final.txt

@@ -88,6 +88,14 @@ def patches(design, path):
 
 
 def hold(design, block, routed, work):
+    # The access points of the earlier route stay in the database, and the router, which finds new ones only for
+    # the pins of the routed nets, crashed on the stale ones of held pins as it wrote its result back (DRT-0300,
+    # or a segmentation fault in dbITerm::setAccessPoint). They are removed first.
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            iterm.clearPrefAccessPoints()
+    for point in list(block.getAccessPoints()):
+        odb.dbAccessPoint.destroy(point)
     rectangles = patches(design, os.path.join(work, "held_route.def"))
     held = []
     for net in block.getNets():
@@ -102,15 +110,19 @@ def hold(design, block, routed, work):
         guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested(),
                    guide.isConnectedToTerm(), guide.isJumper()) for guide in net.getGuides()]
         net.clearGuides()
+        # the router's write-back drops the wires of special nets, so each held wire is detached meanwhile
+        wire = net.getWire()
+        wire.detach()
         net.setSpecial()
-        held.append((net, special, guides))
+        held.append((net, special, guides, wire))
     return held
 
 
 def release(held):
-    for net, special, guides in held:
+    for net, special, guides, wire in held:
         odb.dbSWire_destroy(special)
         net.clearSpecial()
+        wire.attach(net)
         for layer, via_layer, box, congested, connected, jumper in guides:
             guide = odb.dbGuide_create(net, layer, via_layer, box, congested)
             guide.setIsConnectedToTerm(connected)
@@ -132,8 +144,8 @@ def route(design, block, routed, report, iterations):
                             "held_route_message") != "0":
         raise RuntimeError(f"held_route: detailed_route: {design.evalTclString('set held_route_message')}")
     release(held)
-    unrouted = [name for name in routed if block.findNet(name) is not None and block.findNet(name).getWire() is None
-                and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
+    unrouted = [net.getName() for net in block.getNets() if not net.isSpecial() and net.getWire() is None
+                and len(net.getITerms()) + len(net.getBTerms()) > 1]
     if unrouted:
         raise RuntimeError(f"held_route: {len(unrouted)} nets have no wires after the route, such as {unrouted[0]}")
     return markers(report)
