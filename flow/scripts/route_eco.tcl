@@ -53,8 +53,13 @@ foreach net [$block getNets] {
 # Repair on the routed wires: slew and capacitance, the worst setup paths, then hold at both corners. The
 # global router follows every change, so that the touched nets get new guides.
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 0 -skip_gate_cloning -max_iterations 20
+# Run r3's sign-off found 13 pins over the 0.32 ns slew limit at SS, most at the inputs of chained input hold
+# cells, so slew and capacitance keep the global route's 10% margin here too.
+repair_design -slew_margin 10 -cap_margin 10
+# Changed nets are timed on placement estimates until the held route has wired them, and in run r5 the worst
+# path repaired to +0.2 ps ended at -12.6 ps once routed, so setup is repaired to a 20 ps margin on every
+# violating endpoint.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_gate_cloning -max_iterations 50
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10 -max_iterations 100
 
 # Cells that repair left alone are LOCKED while the new and resized ones are legalized, so that only those move.
