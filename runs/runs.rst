@@ -242,3 +242,48 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - 59,502
      - 50.5%
      - ``routed-run-and-b0-by-held-route.rst``
+   * - r4
+     - 06725de
+     - clean checkout through global route, byte for byte r2's and r3's
+       databases; detailed route stopped in its second pass
+     - -5.8
+     - -40.3
+     - +1.4 (FF)
+     - 0
+     - 23,568 after the first pass
+     - 59,502
+     - 50.5%
+     - ``repair-on-the-routed-database.rst``
+   * - r5
+     - 8385909
+     - repair on r3's routed database and held route of the changed nets
+     - -8.9
+     - -29.4
+     - +7.2 (FF)
+     - 0
+     - 35
+     - 59,617
+     - 50.5%
+     - ``repair-on-the-routed-database.rst``
+   * - r5
+     - 8385909
+     - sign-off of the final A0 database
+     - -8.9
+     - -58.9
+     - +7.2 (FF)
+     - 0
+     - 172 routing items, 14 shorts, 62 DRC markers
+     - 59,617
+     - 50.5%
+     - ``repair-on-the-routed-database.rst``
+   * - r5 B0
+     - 8385909
+     - B0 ECO with held route, and B0's sign-off
+     - -48.0
+     - -104.3
+     - +4.6 (FF)
+     - 0
+     - 16 after the held route; 377 routing items, 16 shorts, 162 DRC markers
+     - 59,655
+     - 50.5%
+     - ``repair-on-the-routed-database.rst``

@@ -13,7 +13,7 @@ eight event counters. The block `bpu` is hardened flat in ASAP7 at 900 MHz with
 
 ![Routed block](runs/layout.png)
 
-The routed block of run r3 (final database, 288 x 147 um die): macros grey,
+The routed block of run r5 (final database, 288 x 147 um die): macros grey,
 cells coloured by unit (queue blue, return stack teal, P3 prediction yellow,
 P0 next-block logic red, L0 buffer pink, path history green, indirect tables
 magenta, BTB orange, commit purple, refill pipeline dark blue, AHB subordinate
@@ -23,55 +23,70 @@ white). The picture is drawn by `scripts/layout_picture.py`.
 
 The RTL was frozen at commit 8d24b75, and one change has been made since, with
 its reason (7f27dd4, the return stack's read, from run a0's worst setup
-path). The figures come from run r3 (records in [runs/runs.rst](runs/runs.rst)
-and [runs/routed-run-and-b0-by-held-route.rst](runs/routed-run-and-b0-by-held-route.rst)).
-Run r3 took run r2's databases up to the clock tree, built from a clean
-checkout of 55d61c4 and unchanged in content at the later commits, then ran
-global and detailed route at c3a587f and `make signoff` at 615a2c3. Run r1, an
-uninterrupted `make signoff` from a clean checkout of a32abcc, is the earlier
-whole run. The testbench figures are from sign-off's checks in run r3 and CI on
-615a2c3. Every slack that passes through an SRAM rests on the kit's
-typical-only SRAM views and is an estimate, and so do power and IR drop.
+path). The figures come from run r5 (records in [runs/runs.rst](runs/runs.rst)
+and [runs/repair-on-the-routed-database.rst](runs/repair-on-the-routed-database.rst)).
+Run r5 took run r3's routed database and ran `make signoff` at 8385909, which
+adds the repair on the routed database to the flow. Run r3's databases were
+built from a clean checkout of 55d61c4 up to the clock tree and routed at
+c3a587f. Run r4, from a clean checkout of 06725de, rebuilt the synthesis
+netlist and the placed, clock-tree and global-route databases byte for byte
+and was stopped in detailed route. Run r1, an uninterrupted `make signoff`
+from a clean checkout of a32abcc, is the last whole run. The testbench figures
+are from sign-off's checks in run r5 and CI on 8385909. Every slack that
+passes through an SRAM rests on the kit's typical-only SRAM views and is an
+estimate, and so do power and IR drop.
 
-| target | specification | measured (run r3) | status |
+| target | specification | measured (run r5) | status |
 |---|---|---|---|
-| setup at SS, func | met at 900 MHz | +2.4 ps after placement (ideal clocks), +1.3 ps after the tree, -5.8 ps after global route, -22.9 ps after detailed route; sign-off -22.9 ps on 19 of 21,308 endpoints (122 ps in all) | open |
-| hold at SS, TT and FF, func and shift | met | sign-off: met at every corner in both modes, worst +3.5 ps | met |
+| setup at SS, func | met at 900 MHz | +2.4 ps after placement (ideal clocks), +1.3 ps after the tree, -5.8 ps after global route, -22.9 ps after detailed route, -8.9 ps after the repair on the routed database; sign-off -8.9 ps on 15 of 21,308 endpoints (58.9 ps in all) | open |
+| hold at SS, TT and FF, func and shift | met | sign-off: met at every corner in both modes, worst +7.2 ps | met |
 | setup in shift | met at 100 MHz | met | met |
-| SLVT share of cells | at most 35% | 6.3% of 59,502 cells in the final database | met |
+| SLVT share of cells | at most 35% | 6.3% of 59,617 cells in the final database | met |
 | global-route overflow in the macro channels | none | 0; channels between the macro columns 44 to 52% used | met |
-| detailed route, every macro and boundary pin reached | clean | the router left 12 violations after five passes; sign-off finds 6 routing items, one short (also the one LVS short) and one DRC marker beside it | open |
+| detailed route, every macro and boundary pin reached | clean | the router left 12 violations after five passes and the repair's held route 35; sign-off finds 172 routing items, all between a net that the held route routed and a held wire (146 corner spacing, 14 shorts), 14 LVS shorts and 62 DRC markers | open |
 | static IR drop | at most 3% per rail | 1.43% on VDD, 1.11% on VSS (an estimate, macro power is the plan's figure) | met |
-| clock-pin slew, skew at the port registers | at most 60 ps slew | sign-off's clocks check passes (run r1: 97.6 ps slew behind the return-stack gates) | met |
-| slew at every pin | at most 0.32 ns | 13 pins over at SS, 23 at TT, 36 at FF (worst 0.357 ns) | open |
+| clock-pin slew, skew at the port registers | at most 60 ps slew | sign-off's clocks check passes | met |
+| slew at every pin | at most 0.32 ns | sign-off's electrical check passes at every corner (run r3: 13 pins over at SS) | met |
 | lost prediction cycles in the sustained workload | 0 | 0 | met |
 | throughput of the workload | one block per cycle less allowed bubbles | 416 blocks per 1,000 cycles, with fetch stalls and a full queue | measured |
-| placed cells | about 50,000 | 54,266 after placement (52,545 synthesized), 59,502 after global route | near plan |
+| placed cells | about 50,000 | 54,266 after placement (52,545 synthesized), 59,502 after global route, 59,617 final | near plan |
 | utilization | 48% at the floorplan | 48.8% after placement, 50.5% final, of a 283.824 x 142.560 um core | met |
 | coverage of lines and branches | 90% | 100% of lines, 99.7% of branches | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control; the survivor is listed below | met |
-| B0 change | at most 200 cells added, 800 moved, signed off | 38 cells added, none moved; the ECO's route stopped at its end (DRT-0300), so B0 is not signed off | open |
+| B0 change | at most 200 cells added, 800 moved, signed off | 38 cells added, none moved, frozen items unchanged, equivalent to the B0 RTL; sign-off -48.0 ps setup at SS into the new counter, 16 LVS shorts, routing and DRC items as in A0, and the ECO's reset connection bypasses the port buffer | open |
 
-The block is **not signed off**. In run r3 the sign-off tool passed lock,
+The block is **not signed off**. In run r5 the sign-off tool passed lock,
 design, size, structure, bench, coverage, crossings, equiv, placement, gatesim,
-mutants, grid, macros, parasitics, corners, power, rtl, exceptions,
-constrained, sdc and goals, and ended SIGNOFF FAIL. It found open, on their
-pending rows, slack (setup -22.9 ps at SS), electrical (slew), routing and lvs
-(one short between two return-stack clock nets), and it failed drc (one V4
-spacing marker beside that short), which now has a pending row. ir and clocks
-passed their measures and failed only because their pending rows still stood,
-and record failed on run r1's recorded figures; the rows are gone and the
-record renewed since. The project's own checks passed: scan shift through all
-16 chains, the chain reference, the four-state simulation and the cell
-targets, and the views were all built. B0's ECO added its 38 cells and its
-route came to 8 violations, but the router stopped as it wrote its result
-(DRT-0300, a preferred access point not found, most likely for pins of the
-nets that the route held), so no B0 database was written and B0 is not signed
-off. `signoff/pending` lists every
-miss with its figure.
+mutants, grid, macros, parasitics, corners, power, ir, clocks, rtl,
+exceptions, constrained, sdc and goals, and ended SIGNOFF FAIL. The repair on
+the routed database took setup from -22.9 to -8.9 ps and cleared every slew
+violation, so electrical failed only because its pending row still stood; the
+row is gone. Open on their pending rows are slack, and routing, lvs and drc,
+which got worse: the held route that wires the repair's changes takes the
+untouched wires as fixed special wires, which the router neither moves nor
+checks for corner spacing, and every one of the 172 routing items lies
+between a routed net and a held wire. The project's own checks passed: scan
+shift through all 16 chains, the chain reference, the four-state simulation
+and the cell targets, and the views were all built. B0 now routes to the end
+and its sign-off ran for the first time. It passed lock, design, bench,
+coverage, mutants, size, equiv, structure, crossings, frozen, sdc,
+constrained and exceptions, and ended SIGNOFF FAIL. Thirteen more checks,
+gatesim and goals (38 cells added, none moved) among them, met their measures
+and failed only on pending rows with nothing left under them, which are
+removed. B0's own open items are setup (-48.0 ps at SS into the new counter
+flops), a port check (the ECO joins a new gate to the `core_rst_n` port net
+ahead of the port's buffer) and the held route's routing, DRC and LVS items.
+`signoff/pending` lists every miss with its figure.
 
 Known weaknesses:
 
+- The held route, which wires the changes of the repair on the routed
+  database and of the B0 ECO, takes every untouched wire as a fixed special
+  wire. The router cannot move those and does not check corner spacing
+  against them, so each change leaves shorts and spacing errors where its new
+  wires meet held ones. The next step is a detailed route of the whole
+  routed database with nothing held, whose first pass was half done after 26
+  minutes on 8 threads in run r1's B0 round.
 - The surviving mutant, the reset value of the path history's pending write,
   changes nothing that the ports show by reading of the RTL (the start-up
   flush overwrites it before any prediction); no proof finished.
@@ -108,10 +123,10 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make signoff` | the whole flow to GDS, the views, the project's own checks and every sign-off check, and the same for B0 |
 | `make b0-bench`, `make b0-synth` | the B0 change applied to a copy of the sources: its bench, and its synthesis beside A0 |
 | `make b0-eco`, `make b0-signoff` | the B0 ECO script on the final A0 database, then B0's scan checks and sign-off (`signoff/bpu_b0.toml`) |
-| `make route_eco` | repair on the routed database, then a detailed route of the touched nets and of the nets at the route's markers beside the held wires of all others; not yet part of `make signoff`, and its route has not run to the end on a routed block |
+| `make route_eco` | repair on the routed database, then a detailed route of the touched nets and of the nets at the route's markers beside the held wires of all others; part of `make signoff`, ahead of fill |
 
-The test command is `bash .ci/run`. It took 20 minutes on 15 cores on commit
-615a2c3, most of it in global placement and the mutant runs.
+The test command is `bash .ci/run`. It took 20.5 minutes on 15 cores on commit
+8385909, most of it in global placement and the mutant runs.
 
 ## Documents
 
