@@ -17,11 +17,11 @@ Clean checkout
 Run r4's synthesis netlist and its databases after placement, the clock tree
 and global route are byte for byte those of runs r2 and r3 (compared with
 ``cmp``), so the flow up to global route repeats exactly from a clean
-checkout at a fixed thread count. Its detailed route on 8 threads left
-23,568 violations after the first pass, as r3's did. The run was stopped in
-its second pass, 2 h after the route began, when it and run r5's held route together left
-under 3 GB of the machine's 47 GB, so r4 has no routed database and was not
-carried further.
+checkout, here even on 6 threads where r2 placed on 4 and r3 routed globally
+on 8. Its detailed route on 8 threads left 23,568 violations after the first
+pass, as r3's did. The run was stopped in its second pass, 2 h after the
+route began, when it and run r5's held route together left under 3 GB of the
+machine's 47 GB, so r4 has no routed database and was not carried further.
 
 Held route
 ----------
@@ -221,4 +221,4 @@ pass took 26 min on 8 threads). The B0 ECO must join new gates behind the
 port buffers and repair the counter's input path, and setup in A0 needs a
 second repair on the routed result, since the changed nets' estimates are 20
 to 30 ps optimistic. Run r4 showed that the flow repeats exactly up to global
-route, so a clean run needs only the detailed route and what follows.
+route.
