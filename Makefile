@@ -72,7 +72,9 @@ ci:
 OWN_STEPS = views scan-chains "scan-shift DB=$(BUILD_DIR)/6_final.odb" fourstate cell-targets
 SIGNOFF_FLAGS ?=
 
-signoff: gds
+# B0's synthesis needs nothing of A0's layout, so it runs beside the A0 flow.
+signoff:
+	$(MAKE) --no-print-directory -j 2 gds $(B0_NETLIST)
 	$(MAKE) --no-print-directory -k -j 3 own-steps signoff-tool b0-signoff
 
 own-steps:

@@ -186,12 +186,27 @@ class Eco:
         iterm = inst.findITerm(driver[1])
         return iterm.getNet() if iterm is not None else None
 
+    def behind_port(self, net):
+        """An input port's net meets only the port's buffer, so new loads join the buffer's output."""
+        if not any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms()):
+            return net
+        buffers = [iterm.getInst() for iterm in net.getITerms()
+                   if iterm.isInputSignal() and BUFFER.match(iterm.getInst().getMaster().getName())]
+        if len(buffers) != 1:
+            say(f"port net {net.getName()} feeds {len(buffers)} buffers, so new loads join the port's net")
+            return net
+        inner = buffers[0].findITerm("Y").getNet()
+        say(f"port net {net.getName()}: new loads join {inner.getName()} behind {buffers[0].getName()}")
+        return inner
+
     def source(self, b0_name):
         """The database net for a B0 net, copying its driving cone where A0 has no such net."""
         if b0_name in self.nets:
             return self.nets[b0_name]
         net = self.existing(b0_name)
-        if net is None:
+        if net is not None:
+            net = self.behind_port(net)
+        else:
             driver = self.netlist.drivers.get(b0_name)
             if driver is None:
                 fail(f"B0 net {b0_name} has no driver")
@@ -483,6 +498,30 @@ def size(block, tcl, added, rounds=4):
     say(f"sizing: {resized} steps up on new gates with negative slack")
 
 
+def repair(block, tcl, added):
+    """Setup repair of the paths into the new cells. Every A0 cell, and every A0 net that no new cell reads, is
+    held by dont_touch, so that the resizer sizes and buffers only the new logic and the nets that feed it."""
+    new = {inst.getName() for inst in added}
+    free = set()
+    for inst in added:
+        for iterm in inst.getITerms():
+            if iterm.getNet() is not None and iterm.getNet().getSigType() == "SIGNAL":
+                free.add(iterm.getNet().getName())
+    held = [inst for inst in block.getInsts() if inst.getName() not in new]
+    nets = [net for net in block.getNets() if not net.isSpecial() and net.getName() not in free]
+    for item in held + nets:
+        item.setDoNotTouch(True)
+    before = {inst.getName() for inst in block.getInsts()}
+    tcl("estimate_parasitics -placement")
+    tcl("repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal"
+        " -max_iterations 200")
+    for item in held + nets:
+        item.setDoNotTouch(False)
+    buffers = [inst for inst in block.getInsts() if inst.getName() not in before]
+    added.extend(buffers)
+    say(f"repair: {len(buffers)} buffers added on the new logic's nets")
+
+
 def fill_back(block, added, fillers):
     """The fill cells that no new cell overlaps, under their own names and places, and new fill of the same
     flavor in the gaps beside the new cells. filler_placement is not used: it does not see fill put back by
@@ -602,6 +641,7 @@ def main():
     place(block, tcl, eco.added, location)
     timing(tcl)
     size(block, tcl, eco.added)
+    repair(block, tcl, eco.added)
     place(block, tcl, eco.added)
     for inst in eco.added:
         for iterm in inst.getITerms():
