@@ -1033,7 +1033,10 @@ resynthesis of the B0 RTL gives 491 cells more than A0 (50,372 against
 B0 is made by an ECO and not by a new synthesis. The A0 flow places no spare
 cells, so the new cells go into free sites beside the commit pipeline and the
 indirect select, which the 48.7% utilization leaves, and the four flops join
-the nearest clock leaf and scan chain. The ECO routes only the nets that it
+the nearest clock leaf and scan chain. New loads of an input port join the
+net behind the port's buffer, as every A0 load does. The new gates are sized,
+and the resizer then repairs setup into them with every A0 cell, and every A0
+net that no new cell reads, held unchanged. The ECO routes only the nets that it
 changed and those of the cells beside its new cells. Every other net keeps its
 A0 wiring, which the router sees as fixed metal for that route.
 
