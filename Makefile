@@ -4,6 +4,7 @@ SHELL := bash
 include flow/flow.mk
 include flow/scan.mk
 include eco/eco.mk
+include formal/formal.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/bpu.toml
@@ -17,6 +18,7 @@ help:
 	@echo "make place        through detailed placement"
 	@echo "make early        the sign-off tool's early checks on the placed database"
 	@echo "make fourstate    four-state Icarus simulation of the RTL after reset"
+	@echo "make formal       proofs that the surviving mutant changes no port"
 	@echo "make ci           what CI runs"
 	@echo "make views        hand-off views of the final database under build/bpu/views"
 	@echo "make signoff      the whole flow to GDS, the project's own checks and every sign-off check"

@@ -87,9 +87,19 @@ Known weaknesses:
   wires meet held ones. The next step is a detailed route of the whole
   routed database with nothing held, whose first pass was half done after 26
   minutes on 8 threads in run r1's B0 round.
-- The surviving mutant, the reset value of the path history's pending write,
-  changes nothing that the ports show by reading of the RTL (the start-up
-  flush overwrites it before any prediction); no proof finished.
+- The sign-off tool's mutants check still counts one survivor, the reset
+  value of the path history's pending write (`pending_valid` held at 1 in
+  reset), because its own proof gives up after about a minute. `make formal`
+  proves that this mutant changes no port of `bpu` in functional mode. The
+  first proof shows on the whole core, with the macros' read data left free,
+  that nothing issues, appends to the path history or repairs it from a
+  redirect while the start-up flush runs. The second compares the path
+  history with its mutant beside the table port, from any power-up state,
+  with any reset sequence and under that condition. The history agrees in
+  every cycle after the first reset edge, and the outgoing entries agree from
+  the end of the flush on, which is before anything reads them. The
+  spurious write lands at the end of the first cycle after reset at the
+  latest, and the flush rewrites entry *k* at the end of cycle *k* + 1.
 - A record retrains its provider from the entry as its own prediction saw it,
   so records that trail prediction overwrite each other's confidence updates
   on a busy site. This follows the specification but costs accuracy.
@@ -118,6 +128,7 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make floorplan-check` | the floorplan and scan targets on the placed database |
 | `make scan-chains`, `make scan-shift DB=...` | chain reference and the scan shift simulation of a netlist |
 | `make fourstate` | four-state Icarus simulation after reset |
+| `make formal` | the two proofs that the surviving mutant changes no port, about five minutes |
 | `make cts grt route final gds` | clock tree, global route, detailed route, fill and GDS |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/bpu/views` |
 | `make signoff` | the whole flow to GDS, the views, the project's own checks and every sign-off check, and the same for B0 |
