@@ -287,3 +287,36 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - 59,655
      - 50.5%
      - ``repair-on-the-routed-database.rst``
+   * - r7
+     - efa779a
+     - whole make signoff from a clean checkout: detailed route
+     - -22.9
+     - -94.4
+     - +3.5 (FF)
+     - 0
+     - 12
+     - 59,502
+     - 50.5%
+     - ``whole-run-r7.rst``
+   * - r7
+     - efa779a
+     - repair on the routed database, held route, sign-off of A0
+     - -8.9
+     - -58.9
+     - +7.2 (FF)
+     - 0
+     - 35 after the held route; 172 routing items, 14 shorts, 62 DRC markers
+     - 59,617
+     - 50.5%
+     - ``whole-run-r7.rst``
+   * - r7 B0
+     - efa779a
+     - B0 ECO with setup repair and held route, and B0's sign-off
+     - -21.1
+     - -91.4
+     - +7.2 (FF)
+     - 0
+     - 2 after the held route; 304 routing items, 14 shorts, 131 DRC markers
+     - 59,657
+     - 50.5%
+     - ``whole-run-r7.rst``

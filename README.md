@@ -13,7 +13,7 @@ eight event counters. The block `bpu` is hardened flat in ASAP7 at 900 MHz with
 
 ![Routed block](runs/layout.png)
 
-The routed block of run r5 (final database, 288 x 147 um die): macros grey,
+The routed block of run r7 (final database, 288 x 147 um die): macros grey,
 cells coloured by unit (queue blue, return stack teal, P3 prediction yellow,
 P0 next-block logic red, L0 buffer pink, path history green, indirect tables
 magenta, BTB orange, commit purple, refill pipeline dark blue, AHB subordinate
@@ -23,20 +23,16 @@ white). The picture is drawn by `scripts/layout_picture.py`.
 
 The RTL was frozen at commit 8d24b75, and one change has been made since, with
 its reason (7f27dd4, the return stack's read, from run a0's worst setup
-path). The figures come from run r5 (records in [runs/runs.rst](runs/runs.rst)
-and [runs/repair-on-the-routed-database.rst](runs/repair-on-the-routed-database.rst)).
-Run r5 took run r3's routed database and ran `make signoff` at 8385909, which
-adds the repair on the routed database to the flow. Run r3's databases were
-built from a clean checkout of 55d61c4 up to the clock tree and routed at
-c3a587f. Run r4, from a clean checkout of 06725de, rebuilt the synthesis
-netlist and the placed, clock-tree and global-route databases byte for byte
-and was stopped in detailed route. Run r1, an uninterrupted `make signoff`
-from a clean checkout of a32abcc, is the last whole run. The testbench figures
-are from sign-off's checks in run r5 and CI on 8385909. Every slack that
-passes through an SRAM rests on the kit's typical-only SRAM views and is an
-estimate, and so do power and IR drop.
+path). The figures come from run r7 (records in [runs/runs.rst](runs/runs.rst)
+and [runs/whole-run-r7.rst](runs/whole-run-r7.rst)), one uninterrupted
+`make signoff THREADS=12` from a clean checkout. The A0 flow's inputs are
+those of commit efa779a, and B0 ran with efa779a's ECO script. Every stage
+of A0 repeated the figures of runs r3 and r5 exactly. The testbench figures
+are from sign-off's checks in run r7. Every slack that passes through an SRAM
+rests on the kit's typical-only SRAM views and is an estimate, and so do power
+and IR drop.
 
-| target | specification | measured (run r5) | status |
+| target | specification | measured (run r7) | status |
 |---|---|---|---|
 | setup at SS, func | met at 900 MHz | +2.4 ps after placement (ideal clocks), +1.3 ps after the tree, -5.8 ps after global route, -22.9 ps after detailed route, -8.9 ps after the repair on the routed database; sign-off -8.9 ps on 15 of 21,308 endpoints (58.9 ps in all) | open |
 | hold at SS, TT and FF, func and shift | met | sign-off: met at every corner in both modes, worst +7.2 ps | met |
@@ -53,40 +49,42 @@ estimate, and so do power and IR drop.
 | utilization | 48% at the floorplan | 48.8% after placement, 50.5% final, of a 283.824 x 142.560 um core | met |
 | coverage of lines and branches | 90% | 100% of lines, 99.7% of branches | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control; the survivor is listed below | met |
-| B0 change | at most 200 cells added, 800 moved, signed off | 38 cells added, none moved, frozen items unchanged, equivalent to the B0 RTL; sign-off -48.0 ps setup at SS into the new counter, 16 LVS shorts, routing and DRC items as in A0, and the ECO's reset connection bypasses the port buffer | open |
+| B0 change | at most 200 cells added, 800 moved, signed off | 40 cells added, none moved, frozen items unchanged, equivalent to the B0 RTL; sign-off -21.1 ps setup at SS into the new counter, 5 new-cell pins 3.5 ps over the slew limit, A0's 14 LVS shorts, and routing and DRC items as in A0 | open |
 
-The block is **not signed off**. In run r5 the sign-off tool passed lock,
-design, size, structure, bench, coverage, crossings, equiv, placement, gatesim,
-mutants, grid, macros, parasitics, corners, power, ir, clocks, rtl,
-exceptions, constrained, sdc and goals, and ended SIGNOFF FAIL. The repair on
-the routed database took setup from -22.9 to -8.9 ps and cleared every slew
-violation, so electrical failed only because its pending row still stood; the
-row is gone. Open on their pending rows are slack, and routing, lvs and drc,
-which got worse: the held route that wires the repair's changes takes the
-untouched wires as fixed special wires, which the router neither moves nor
-checks for corner spacing, and every one of the 172 routing items lies
-between a routed net and a held wire. The project's own checks passed: scan
-shift through all 16 chains, the chain reference, the four-state simulation
-and the cell targets, and the views were all built. B0 now routes to the end
-and its sign-off ran for the first time. It passed lock, design, bench,
-coverage, mutants, size, equiv, structure, crossings, frozen, sdc,
-constrained and exceptions, and ended SIGNOFF FAIL. Thirteen more checks,
-gatesim and goals (38 cells added, none moved) among them, met their measures
-and failed only on pending rows with nothing left under them, which are
-removed. B0's own open items are setup (-48.0 ps at SS into the new counter
-flops), a port check (the ECO joins a new gate to the `core_rst_n` port net
-ahead of the port's buffer) and the held route's routing, DRC and LVS items.
+The block is **not signed off**. In run r7 the sign-off tool ended SIGNOFF
+OPEN for A0: 24 checks passed (lock reported N/A in the clone and passed in
+this checkout), and slack, routing, lvs and drc failed only on their pending
+rows. Setup misses by 8.9 ps at SS on the return stack's restore select, and
+every routing, LVS and DRC item lies at a net that the held route of the
+repair on the routed database wired: the held wires go to the router as
+special wires, which its checker does not test for corner spacing and which
+it cannot move (record Held route against the checker). The project's own
+checks passed: scan shift through all 16 chains, the chain reference, the
+four-state simulation and the cell targets, and the views were all built. B0
+ended SIGNOFF FAIL with 24 checks passed, lock, frozen and goals among them.
+Its record check failed alone, because its setup improved from -48.0 to -21.1
+ps, and its figures were recorded again with the slack check. B0's own open
+items are setup (-21.1 ps at SS into the new counter flops, through A0 logic
+that the ECO holds), slew on 5 pins of its new cells (0.3235 ns against 0.32),
+and the held route's routing, DRC and LVS items. The ECO's new loads of
+`core_rst_n` and `scan_mode` now join behind the ports' buffers, which
+cleared run r5's port fault.
 `signoff/pending` lists every miss with its figure.
 
 Known weaknesses:
 
 - The held route, which wires the changes of the repair on the routed
-  database and of the B0 ECO, takes every untouched wire as a fixed special
-  wire. The router cannot move those and does not check corner spacing
-  against them, so each change leaves shorts and spacing errors where its new
-  wires meet held ones. The next step is a detailed route of the whole
-  routed database with nothing held, whose first pass was half done after 26
-  minutes on 8 threads in run r1's B0 round.
+  database and of the B0 ECO, gives every untouched net a special-wire copy.
+  The router's checker skips corner spacing between a regular net and a
+  special one, and it cannot move a held wire to clear a short, so each
+  change leaves shorts and spacing errors where its new wires meet held ones.
+  On small test blocks, leaving the held nets regular with their wires
+  removed those errors, but the router then routes every net of each worker
+  again in its first passes, which is estimated at 1 to 1.7 hours for this
+  block. That version is not in the flow.
+- The B0 ECO repairs setup with A0's cells held, so the counter's input path
+  keeps A0's compare logic and misses by 21.1 ps, and it does not repair slew
+  on its new nets.
 - The sign-off tool's mutants check still counts one survivor, the reset
   value of the path history's pending write (`pending_valid` held at 1 in
   reset), because its own proof gives up after about a minute. `make formal`
