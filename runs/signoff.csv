@@ -25,11 +25,11 @@ bpu_b0,core_area_um2,40461.9
 bpu_b0,die_area_um2,42322.6
 bpu_b0,excepted_endpoints,506
 bpu_b0,exceptions,13
-bpu_b0,hold_slack_ns,0.004601
+bpu_b0,hold_slack_ns,0.007189
 bpu_b0,max_delays_ns,1.111
 bpu_b0,period_ns,1.111
 bpu_b0,power_mw,157.12
-bpu_b0,setup_slack_ns,-0.047961
+bpu_b0,setup_slack_ns,-0.021119
 bpu_b0,synth_cells,52240
 bpu_b0,timed_endpoints,43649
 bpu_b0,wire_length_um,625235

@@ -4,7 +4,9 @@ Whole run r7 from a clean checkout
 Run r7 is one ``make signoff THREADS=12`` in a fresh clone of 1f9098a,
 started at 11:32. It built every A0 stage from synthesis to GDS, the views and
 the project's own checks, ran the sign-off tool on A0, and ran the B0 ECO with
-B0's own checks and sign-off beside it. While the A0 flow ran, the clone was
+B0's own checks and sign-off beside it. A0 reached GDS at 15:54 (4 h 22 min),
+and the run ended at 17:15 with B0's sign-off (5 h 43 min). ``make signoff``
+exited with an error, because B0's sign-off ended SIGNOFF FAIL. While the A0 flow ran, the clone was
 brought forward to 985a2f4 (12:30) and efa779a (15:17), ahead of the repair
 on the routed database. Between 1f9098a and efa779a no input of an A0 stage
 changed (the B0 ECO script, the Makefile's sign-off recipe, the proofs of the
