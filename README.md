@@ -134,8 +134,8 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make b0-eco`, `make b0-signoff` | the B0 ECO script on the final A0 database, then B0's scan checks and sign-off (`signoff/bpu_b0.toml`) |
 | `make route_eco` | repair on the routed database, then a detailed route of the touched nets and of the nets at the route's markers beside the held wires of all others; part of `make signoff`, ahead of fill |
 
-The test command is `bash .ci/run`. It took 20.5 minutes on 15 cores on commit
-8385909, most of it in global placement and the mutant runs.
+The test command is `bash .ci/run`. It took 19.4 minutes on 15 cores on commit
+2f63446, most of it in global placement and the mutant runs.
 
 ## Documents
 
