@@ -370,7 +370,8 @@ Issue in cycle *m* needs all of these:
 * prediction is running (after the first redirect) and no table flush is in
   progress,
 * no bubble is taken in cycle *m* (see Table writes and bubbles),
-* no redirect was accepted at edge *m* - 1,
+* no redirect was accepted at edge *m* - 1, and none that was not dropped at
+  edge *m* - 2,
 * the queue has room, judged in cycle *m* - 1:
   ``(I + v - R) mod 64 < 32``, where ``I`` is the issue index register
   (6 bits, ``dp_req_index`` being its low 5 bits), ``v`` is ``dp_req_valid``
@@ -476,21 +477,26 @@ which the fetch unit has already read. Accepted at edge *k*:
   and the resolved branch is applied to them (a taken branch appends to the
   path history, a call pushes ``pc + 1``, a return pops),
 * the issue index register is loaded at edge *k* + 1 with the named index
-  plus one, and the block address register at edge *k* + 2 with the restart
+  plus one, and the block address register at edge *k* + 3 with the restart
   address, which is the resolved target if the branch is taken and ``pc + 1``
   otherwise.
 
-No block issues in cycle *k* + 1. The first block after the redirect can
-issue in cycle *k* + 2, and its outcome appears in cycle *k* + 6.
-``ex_redirect_ready`` is low in cycle *k*, so redirects are accepted every
-other cycle at most.
+The checkpoint is read in cycle *k*, held in registers in cycle *k* + 1 and
+restored in cycle *k* + 2. No block issues in cycles *k* + 1 and *k* + 2. The
+first block after the redirect can issue in cycle *k* + 3, and its outcome
+appears in cycle *k* + 7. ``ex_redirect_ready`` is low in cycle *k*, so
+redirects are accepted every other cycle at most. A redirect accepted at edge
+*k* + 2 meets the restore of the one before it in cycle *k* + 2. That restore
+completes, and the later redirect then replaces its effect with its own, so
+the result is that of the later redirect alone.
 
 A redirect whose index names no allocated entry is dropped and counted, except
 the first redirect after a core reset, which starts prediction. The index is
 judged against ``R`` and ``I`` as they are in the cycle in which the redirect
 is presented (allocated when ``(index - R) mod 32 < (I - R) mod 64``). A
-dropped redirect still stops issue in cycle *k* + 1 and takes the checkpoint
-port in cycle *k*, but discards nothing and changes no state.
+dropped redirect still stops issue in cycle *k* + 1 (not in *k* + 2) and
+takes the checkpoint port in cycle *k*, but discards nothing and changes no
+state.
 
 Commit
 ------
@@ -537,7 +543,7 @@ Throughput
 With the queue not full, one block issues per cycle except:
 
 * in a bubble cycle,
-* in the two cycles after a redirect is accepted,
+* in the three cycles after a redirect is accepted (two after a dropped one),
 * before the first redirect after reset, during reset and during a flush.
 
 Overrides do not stop issue, but the three blocks issued after the overriding

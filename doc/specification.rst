@@ -144,12 +144,20 @@ redirect accepted at edge *k*:
      - blocks in P0 to P3 are discarded, the checkpoint read address is
        presented and ``ex_redirect_ready`` is low
    * - *k* + 1
-     - the checkpoint is read and the resolved branch applied, the issue index
-       holds the named index plus one, and no block issues
+     - the checkpoint read data and the resolved branch are registered, the
+       issue index holds the named index plus one, and no block issues
    * - *k* + 2
+     - the history and the return stack are restored from those registers and
+       the resolved branch applied, and no block issues
+   * - *k* + 3
      - ``pc`` holds the restart address and the first block issues
-   * - *k* + 6
+   * - *k* + 7
      - the first block's outcome appears on ``dp_out``
+
+The checkpoint is registered before the restore because the return stack's
+restore reads two entries in a chain (the top, then the entry below it for a
+return), and that chain does not fit in the cycle at SS behind the register
+file's read.
 
 Units and memories
 ------------------

@@ -152,6 +152,7 @@ module bpu_core
   logic [POINTER_BITS-1:0]       rollback_pointer;
   logic                          started;
   logic [CHECKPOINT_BITS-1:0]    checkpoint_data;
+  logic                          redirect_holding;
   logic                          restart;
   logic [PC_BITS-1:0]            restart_pc;
   logic                          repair;
@@ -187,6 +188,7 @@ module bpu_core
     .rollback_pointer  (rollback_pointer),
     .started           (started),
     .checkpoint        (checkpoint_data),
+    .holding           (redirect_holding),
     .restart           (restart),
     .restart_pc        (restart_pc),
     .repair            (repair),
@@ -223,7 +225,7 @@ module bpu_core
     .started          (started),
     .flushing_next    (flushing_next),
     .bubble           (commit_bubble | debug_bubble),
-    .redirect_pending (redirect_pending),
+    .redirect_pending (redirect_pending | redirect_holding),
     .retire           (retire),
     .restart          (restart),
     .restart_pc       (restart_pc),

@@ -146,8 +146,8 @@ module bpu_ras
   logic [RAS_ENTRIES*RAS_ENTRY_BITS-1:0] entries;
 
   // read ports
-  // No block issues in the redirect's second cycle, so the redirect borrows the guess pop's port and leaves the
-  // P2 port alone. No write is pending in that cycle, because the cycle before it squashes every push, so the
+  // No block issues in the redirect's restore cycle, so the redirect borrows the guess pop's port and leaves the
+  // P2 port alone. No write is pending in that cycle, because no push is made in the cycle before it, so the
   // redirect's chained reads skip the bypass; every bypass compares an index that comes from flops.
   logic [RAS_POINTER_BITS-1:0] guess_link;
   logic [RAS_POINTER_BITS-1:0] override_link;

@@ -28,8 +28,11 @@ module bpu_redirect
   output logic [POINTER_BITS-1:0]           rollback_pointer,
   output logic                              started,
 
-  // second cycle: state repair and restart
+  // second cycle: checkpoint and branch registered
   input  logic [CHECKPOINT_BITS-1:0]        checkpoint,
+  output logic                              holding,
+
+  // third cycle: state repair and restart
   output logic                              restart,
   output logic [PC_BITS-1:0]                restart_pc,
   output logic                              repair,
@@ -102,22 +105,25 @@ module bpu_redirect
   end
 
   // second cycle
-  logic start_r;
-  logic restore_r;
+  logic                       hold_start;
+  logic [PC_BITS-1:0]         next_pc;
+  logic [CHECKPOINT_BITS-1:0] checkpoint_r;
+  logic [PC_BITS-1:0]         restart_pc_r;
+  logic [PC_BITS-1:0]         return_r;
+  logic [2:0]                 restore_type;
+  logic                       restore_taken;
+  logic [3:0]                 restore_branch;
+  logic [1:0]                 restore_target_low;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      restart <= 1'b0;
-      start_r <= 1'b0;
+      holding <= 1'b0;
+      hold_start <= 1'b0;
     end else begin
-      restart <= take;
-      start_r <= pending & ~started;
+      holding <= take;
+      hold_start <= pending & ~started;
     end
   end
-
-  assign restore_r = restart & ~start_r;
-
-  logic [PC_BITS-1:0] next_pc;
 
   bpu_increment #(
     .WIDTH (PC_BITS)
@@ -125,18 +131,45 @@ module bpu_redirect
     .value  (pc_r),
     .result (next_pc)
   );
-  assign restart_pc = (start_r || taken_r) ? target_r : next_pc;
 
-  assign repair = restore_r;
-  assign repair_history = checkpoint[HISTORY_BITS-1:0];
-  assign repair_top = checkpoint[HISTORY_BITS +: RAS_POINTER_BITS];
-  assign repair_alloc = checkpoint[HISTORY_BITS + RAS_POINTER_BITS +: RAS_POINTER_BITS];
-  assign repair_outgoing = checkpoint[CHECKPOINT_BITS-1 -: OUTGOING_BITS];
-  assign repair_taken = taken_r;
-  assign repair_branch = pc_r[3:0];
-  assign repair_target_low = target_r[2:1];
-  assign repair_push = ras_enable & is_call(type_r);
-  assign repair_pop = ras_enable & (type_r == TYPE_RET);
-  assign repair_return = next_pc;
+  // The return stack's restore reads two entries in a chain, which does not fit behind the register file's
+  // read in one cycle, so the checkpoint is registered first.
+  always_ff @(posedge clk) begin
+    if (holding) begin
+      checkpoint_r <= checkpoint;
+      restart_pc_r <= (hold_start || taken_r) ? target_r : next_pc;
+      return_r <= next_pc;
+      restore_type <= type_r;
+      restore_taken <= taken_r;
+      restore_branch <= pc_r[3:0];
+      restore_target_low <= target_r[2:1];
+    end
+  end
+
+  // third cycle
+  logic start_r;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart <= 1'b0;
+      start_r <= 1'b0;
+    end else begin
+      restart <= holding;
+      start_r <= holding & hold_start;
+    end
+  end
+
+  assign restart_pc = restart_pc_r;
+  assign repair = restart & ~start_r;
+  assign repair_history = checkpoint_r[HISTORY_BITS-1:0];
+  assign repair_top = checkpoint_r[HISTORY_BITS +: RAS_POINTER_BITS];
+  assign repair_alloc = checkpoint_r[HISTORY_BITS + RAS_POINTER_BITS +: RAS_POINTER_BITS];
+  assign repair_outgoing = checkpoint_r[CHECKPOINT_BITS-1 -: OUTGOING_BITS];
+  assign repair_taken = restore_taken;
+  assign repair_branch = restore_branch;
+  assign repair_target_low = restore_target_low;
+  assign repair_push = ras_enable & is_call(restore_type);
+  assign repair_pop = ras_enable & (restore_type == TYPE_RET);
+  assign repair_return = return_r;
 
 endmodule
