@@ -481,14 +481,24 @@ which the fetch unit has already read. Accepted at edge *k*:
   address, which is the resolved target if the branch is taken and ``pc + 1``
   otherwise.
 
-The checkpoint is read in cycle *k*, held in registers in cycle *k* + 1 and
-restored in cycle *k* + 2. No block issues in cycles *k* + 1 and *k* + 2. The
-first block after the redirect can issue in cycle *k* + 3, and its outcome
-appears in cycle *k* + 7. ``ex_redirect_ready`` is low in cycle *k*, so
-redirects are accepted every other cycle at most. A redirect accepted at edge
-*k* + 2 meets the restore of the one before it in cycle *k* + 2. That restore
-completes, and the later redirect then replaces its effect with its own, so
-the result is that of the later redirect alone.
+The checkpoint read address is presented in cycle *k*, the read data and the
+resolved branch are registered at edge *k* + 2, and the restored history and
+return stack take effect at edge *k* + 3. No block issues in cycles *k* + 1
+and *k* + 2. The first block after the redirect can issue in cycle *k* + 3,
+and its outcome appears in cycle *k* + 7. ``ex_redirect_ready`` is low in
+cycle *k*, so redirects are accepted every other cycle at most.
+
+Two redirects accepted at edges *k* and *k* + 2 take effect in order. The
+earlier one's restore completes at edge *k* + 3, which loads the block address
+register with its restart address, pushes its return address when its branch
+is a call and appends its path entry when the branch is taken. The later one
+then restores its own checkpoint at edge *k* + 5. The earlier push and path
+entry stay written. They lie outside the later checkpoint's stack and history,
+but a return predicted from an empty stack reads whatever its top entry holds,
+and that can be the earlier push. The issue index register shows the later
+redirect's index from edge *k* + 3, so ``dp_req_addr`` and ``dp_req_index``
+show the earlier restart address with the later index in cycles *k* + 3 and
+*k* + 4, while ``dp_req_valid`` is low.
 
 A redirect whose index names no allocated entry is dropped and counted, except
 the first redirect after a core reset, which starts prediction. The index is
@@ -543,7 +553,9 @@ Throughput
 With the queue not full, one block issues per cycle except:
 
 * in a bubble cycle,
-* in the three cycles after a redirect is accepted (two after a dropped one),
+* in cycles *k* + 1 and *k* + 2 after a redirect accepted at edge *k*, and in
+  cycle *k* + 1 alone after a dropped one (a block in cycle *k* is discarded
+  unless the redirect is dropped),
 * before the first redirect after reset, during reset and during a flush.
 
 Overrides do not stop issue, but the three blocks issued after the overriding

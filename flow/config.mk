@@ -64,6 +64,11 @@ SUPPLY_PIN_LAYER := M7
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 PLACE_DENSITY := 0.62
 REPAIR_TNS_PERCENT := 30
+# Setup is repaired to a margin over the slack that the estimates give. From global route to the extracted
+# detailed route of run r7, r7's worst 100 endpoints moved by a median of 0 ps, but ten lost more than 20 ps and
+# the queue writes from P3, whose wires cross from the centre to the queue, lost 23 to 54 ps. Only 282 endpoints
+# lay within 40 ps at global route, so a 40 ps margin covers 95 of the 100 at little cost.
+SETUP_MARGIN := 40
 
 # clock tree
 MACRO_FEED_LEVELS := 2
@@ -71,4 +76,4 @@ MACRO_FEED_LEVELS := 2
 # routing
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
-ROUTE_ITERATIONS := 4
+ROUTE_ITERATIONS := 64

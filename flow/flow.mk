@@ -27,7 +27,7 @@ export SITE UTILIZATION ASPECT_RATIO CORE_MARGIN WEST_MARGIN CHANNEL_WIDTH MACRO
 export CORE_WIDTH CORE_HEIGHT QUEUE_LOGIC_WIDTH FABRIC_PIN_PITCH TAP_DISTANCE DONT_USE
 export PIN_LAYERS_WEST PIN_LAYERS_EAST PIN_LAYERS_NORTH PIN_LAYERS_SOUTH
 export SCAN_CHAINS FABRIC_CHAINS SCAN_EXCLUDE
-export SUPPLY_PIN_LAYER MAX_ROUTING_LAYER MIN_ROUTING_LAYER PLACE_DENSITY REPAIR_TNS_PERCENT ROUTE_ITERATIONS
+export SUPPLY_PIN_LAYER MAX_ROUTING_LAYER MIN_ROUTING_LAYER PLACE_DENSITY REPAIR_TNS_PERCENT SETUP_MARGIN ROUTE_ITERATIONS
 export REPORT_DIR FUNC_SDC MACRO_FEED_LEVELS
 export PRIMARY_TAG FAST_LIBS CLOCK_ROUTING_LAYERS FILL_CELLS KLAYOUT_TECH CELL_GDS
 export TMPDIR := /tmp
@@ -46,22 +46,20 @@ GPL_SETTINGS := SLOW_LIBS MACRO_LIBS DONT_USE PLACE_DENSITY MIN_ROUTING_LAYER MA
 SCAN_INPUTS := $(BUILD_DIR)/4_1_gpl.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load.tcl scan.py gate.tcl)
 SCAN_SETTINGS := SLOW_LIBS MACRO_LIBS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS FABRIC_CHAINS BUFFER_CELL
 PLACE_INPUTS := $(BUILD_DIR)/4_gpl.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load.tcl place.tcl)
-PLACE_SETTINGS := SLOW_LIBS MACRO_LIBS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPAIR_TNS_PERCENT
+PLACE_SETTINGS := SLOW_LIBS MACRO_LIBS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPAIR_TNS_PERCENT SETUP_MARGIN
 LAYOUT_SETTINGS := SLOW_LIBS FAST_LIBS MACRO_LIBS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS
 CTS_INPUTS := $(BUILD_DIR)/5_place.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl cts.tcl)
-CTS_SETTINGS := $(LAYOUT_SETTINGS) REPAIR_TNS_PERCENT MACRO_FEED_LEVELS
+CTS_SETTINGS := $(LAYOUT_SETTINGS) REPAIR_TNS_PERCENT SETUP_MARGIN MACRO_FEED_LEVELS
 GRT_INPUTS := $(BUILD_DIR)/6_1_cts.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl grt.tcl) scripts/channel_overflow.py
-GRT_SETTINGS := $(LAYOUT_SETTINGS)
+GRT_SETTINGS := $(LAYOUT_SETTINGS) REPAIR_TNS_PERCENT SETUP_MARGIN
 ROUTE_INPUTS := $(BUILD_DIR)/6_2_grt.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl drt.tcl)
 ROUTE_SETTINGS := $(LAYOUT_SETTINGS) ROUTE_ITERATIONS
-ECO_INPUTS := $(BUILD_DIR)/6_3_route.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl route_eco.tcl held_route.py eco_report.tcl)
-ECO_SETTINGS := $(LAYOUT_SETTINGS) ROUTE_ITERATIONS
-FINAL_INPUTS := $(BUILD_DIR)/6_4_eco.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl final.tcl)
+FINAL_INPUTS := $(BUILD_DIR)/6_3_route.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl final.tcl)
 FINAL_SETTINGS := $(LAYOUT_SETTINGS) FILL_CELLS
 GDS_INPUTS := $(BUILD_DIR)/6_final.def $(SCRIPTS)/gds.py
 GDS_SETTINGS := KLAYOUT_TECH TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS
 
-.PHONY: synth floorplan pdn gpl place cts grt route route_eco final gds FORCE
+.PHONY: synth floorplan pdn gpl place cts grt route final gds FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -71,7 +69,6 @@ place: $(BUILD_DIR)/5_place.odb
 cts: $(BUILD_DIR)/6_1_cts.odb
 grt: $(BUILD_DIR)/6_2_grt.odb
 route: $(BUILD_DIR)/6_3_route.odb
-route_eco: $(BUILD_DIR)/6_4_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -95,7 +92,6 @@ $(eval $(call stamp,place,$(PLACE_INPUTS),$(OPENROAD) -version,$(PLACE_SETTINGS)
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(OPENROAD) -version,$(CTS_SETTINGS)))
 $(eval $(call stamp,grt,$(GRT_INPUTS),$(OPENROAD) -version,$(GRT_SETTINGS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS),$(OPENROAD) -version,$(ROUTE_SETTINGS)))
-$(eval $(call stamp,route_eco,$(ECO_INPUTS),$(OPENROAD) -version,$(ECO_SETTINGS)))
 $(eval $(call stamp,final,$(FINAL_INPUTS),$(OPENROAD) -version,$(FINAL_SETTINGS)))
 $(eval $(call stamp,gds,$(GDS_INPUTS),$(KLAYOUT) -v,$(GDS_SETTINGS)))
 
@@ -152,21 +148,9 @@ $(BUILD_DIR)/6_3_route.odb: $(STAMP_DIR)/route
 	mv $@.partial $@
 	@cat $(REPORT_DIR)/6_3_route.txt
 
-# timing repair on the routed database, a detailed route of the nets that it touched beside the held wires of
-# all others, and extraction
-$(BUILD_DIR)/6_4_eco.odb: $(STAMP_DIR)/route_eco
-	$(call run,6_4_1_repair,INPUT_DB=$(BUILD_DIR)/6_3_route.odb INPUT_SPEF=$(BUILD_DIR)/6_3_route.spef \
-	  OUTPUT_DB=$(BUILD_DIR)/6_4_1_repair.odb ROUTED_NETS=$(BUILD_DIR)/6_4_1_repair.nets $(TCL_OPENROAD) $(SCRIPTS)/route_eco.tcl)
-	$(call run,6_4_2_route,$(PYTHON_OPENROAD) $(SCRIPTS)/held_route.py $(BUILD_DIR)/6_4_1_repair.odb \
-	  $(BUILD_DIR)/6_4_1_repair.nets $@.partial --report $(REPORT_DIR)/6_4_eco_drc.rpt)
-	@grep "^held_route:" $(LOG_DIR)/6_4_2_route.log
-	$(call run,6_4_3_report,INPUT_DB=$@.partial $(TCL_OPENROAD) $(SCRIPTS)/eco_report.tcl)
-	mv $@.partial $@
-	@cat $(REPORT_DIR)/6_4_eco.txt
-
 # fill, supplies and the hand-off database with its DEF
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def &: $(STAMP_DIR)/final
-	$(call run,6_final,INPUT_DB=$(BUILD_DIR)/6_4_eco.odb OUTPUT_DB=$(BUILD_DIR)/6_final.odb.partial OUTPUT_DEF=$(BUILD_DIR)/6_final.def.partial $(TCL_OPENROAD) $(SCRIPTS)/final.tcl)
+	$(call run,6_final,INPUT_DB=$(BUILD_DIR)/6_3_route.odb OUTPUT_DB=$(BUILD_DIR)/6_final.odb.partial OUTPUT_DEF=$(BUILD_DIR)/6_final.def.partial $(TCL_OPENROAD) $(SCRIPTS)/final.tcl)
 	mv $(BUILD_DIR)/6_final.def.partial $(BUILD_DIR)/6_final.def
 	mv $(BUILD_DIR)/6_final.odb.partial $(BUILD_DIR)/6_final.odb
 	@cat $(REPORT_DIR)/6_final.txt

@@ -189,7 +189,7 @@ report_clock_skew -hold
 
 # Setup repair against the built tree, bounded to 300 moves: with both corners loaded and the port budgets
 # referred to register clock pins it made fewer than 300 moves in 6 minutes on this block.
-repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -max_iterations 300
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) -max_iterations 300
 
 # Hold repair at both corners, bounded to 300 moves. It may use the kit's delay cells, which the *xp* pattern of
 # DONT_USE bars. With BUFx2 alone it took 4,534 buffers after the tree and left -35 ps at FF (run be1); with the

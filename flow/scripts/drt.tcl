@@ -2,12 +2,13 @@ source [file join [file dirname [info script]] load_corners.tcl]
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 
-# Detailed route on the global route's guides. Its first pass left 21,255 violations after 56 minutes on 8
-# threads (run be1) and the second took about 75 minutes, so the router ends after the pass numbered
-# ROUTE_ITERATIONS (the first is 0) and what is left is reported. Run a0 left 35 after pass 4.
+# Detailed route on the global route's guides, the last routing step. The router runs until no marker is left or
+# until its own bound of 64 passes. Each pass's markers are written beside the final report, so the first
+# passes can be read by layer and place.
 set violations_file [file join $::env(REPORT_DIR) 6_3_route_drc.rpt]
 detailed_route \
     -output_drc $violations_file \
+    -drc_report_iter_step 1 \
     -droute_end_iter $::env(ROUTE_ITERATIONS) \
     -verbose 1
 

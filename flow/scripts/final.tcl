@@ -27,17 +27,15 @@ file delete $::env(DESIGN).totCap
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
-# report, with the markers of both routing stages and the figures of the repair between them
+# report, with the router's markers
 set lines {}
-foreach stage {6_3_route 6_4_eco} {
-    set channel [open [file join $::env(REPORT_DIR) $stage.txt]]
-    foreach line [split [read $channel] \n] {
-        if {[regexp {^(drc|eco|before)_} $line]} {
-            lappend lines $line
-        }
+set channel [open [file join $::env(REPORT_DIR) 6_3_route.txt]]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^drc_} $line]} {
+        lappend lines $line
     }
-    close $channel
 }
+close $channel
 write_stage_report 6_final $lines
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1

@@ -32,9 +32,9 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# A short setup pass on the worst paths, mostly threshold swaps, then hold at both corners. Both are bounded;
-# with 30% of the violating endpoints, 20 setup moves ran past 4 minutes here.
-repair_timing -setup -repair_tns 0 -skip_buffering -skip_gate_cloning -max_iterations 5
+# Setup to the margin on the routed estimates, with sizing, buffering and cloning, then hold at both corners.
+# The detailed route is the last routing step and no repair follows it, so this pass must leave the margin.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) -max_iterations 100
 # Hold repair may use the kit's delay cells, which the *xp* pattern of DONT_USE bars. With BUFx2 alone it took
 # 4,534 buffers after the tree and left -35 ps at FF (run be1); with the delay cells hold closed at both corners.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

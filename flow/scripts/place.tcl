@@ -15,7 +15,7 @@ detailed_placement
 
 # setup repair at the slow corner, then legal again
 estimate_parasitics -placement
-repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT)
 detailed_placement
 optimize_mirroring
 check_placement -verbose
