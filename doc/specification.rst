@@ -1049,7 +1049,10 @@ changed and those of the cells beside its new cells. Every other net keeps its
 A0 wiring, which the router sees as fixed metal for that route.
 
 B0 is signed off with its own configuration, which includes the same limits
-and adds the frozen items and its own targets.
+and adds the frozen items and its own targets. Those frozen items leave out
+the power grid, so every special wire and via of ``VDD`` and ``VSS`` in B0
+must equal A0's in layer, shape, box and via, and a check of the project's
+own compares them.
 
 Size
 ----

@@ -12,7 +12,7 @@ B0_CONFIG := signoff/bpu_b0_function.toml
 B0_SIGNOFF_OUT ?= build/signoff/b0_function
 B0_SYNTH_DIR := $(B0_DIR)/synth
 
-.PHONY: b0-sources b0-bench b0-synth b0-eco b0-signoff b0-scan-chains b0-scan-shift
+.PHONY: b0-sources b0-bench b0-synth b0-eco b0-signoff b0-scan-chains b0-scan-shift b0-power-grid
 
 # patched copy of the A0 sources; a hunk that does not apply exactly stops the build
 b0-sources:
@@ -94,8 +94,12 @@ b0-scan-chains: $(B0_BUILD_DIR)/6_final.odb
 b0-scan-shift: $(B0_BUILD_DIR)/6_final.odb
 	python3 scripts/scan_shift.py $< --reference $(B0_SCAN_REFERENCE) --work $(B0_BUILD_DIR)/scan_shift
 
+# The sign-off tool's frozen check leaves the power grid out, so B0's supply wiring is compared with A0's here.
+b0-power-grid: $(A0_BUILD_DIR)/6_final.odb $(B0_BUILD_DIR)/6_final.odb
+	$(PYTHON_OPENROAD) scripts/compare_power_grid.py $^
+
 # every own check runs even when an earlier one fails, then the sign-off tool
-B0_OWN_CHECKS := b0-scan-chains b0-scan-shift
+B0_OWN_CHECKS := b0-power-grid b0-scan-chains b0-scan-shift
 
 b0-signoff: $(B0_BUILD_DIR)/6_final.gds
 	@failed=0; \

@@ -68,7 +68,9 @@ items are setup (-21.1 ps at SS into the new counter flops, through A0 logic
 that the ECO holds), slew on 5 pins of its new cells (0.3235 ns against 0.32),
 and the held route's routing, DRC and LVS items. The ECO's new loads of
 `core_rst_n` and `scan_mode` now join behind the ports' buffers, which
-cleared run r5's port fault.
+cleared run r5's port fault. The power grid comparison of B0 with A0 came
+after run r7 and passes on its two final databases, with all 43,743 VDD
+and 45,179 VSS sboxes equal.
 `signoff/pending` lists every miss with its figure.
 
 Known weaknesses:
@@ -131,7 +133,8 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/bpu/views` |
 | `make signoff` | the whole flow to GDS, the views, the project's own checks and every sign-off check, and the same for B0 |
 | `make b0-bench`, `make b0-synth` | the B0 change applied to a copy of the sources: its bench, and its synthesis beside A0 |
-| `make b0-eco`, `make b0-signoff` | the B0 ECO script on the final A0 database, then B0's scan checks and sign-off (`signoff/bpu_b0.toml`) |
+| `make b0-eco`, `make b0-signoff` | the B0 ECO script on the final A0 database, then B0's own checks and sign-off (`signoff/bpu_b0.toml`) |
+| `make b0-power-grid` | B0's own check that its VDD and VSS special wires and vias equal A0's, sbox by sbox, because the sign-off tool's frozen check leaves the power grid out; part of `make b0-signoff` with `b0-scan-chains` and `b0-scan-shift` |
 | `make route_eco` | repair on the routed database, then a detailed route of the touched nets and of the nets at the route's markers beside the held wires of all others; part of `make signoff`, ahead of fill |
 
 The test command is `bash .ci/run`. It took 19.4 minutes on 15 cores on commit
