@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/bpu.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help function early floorplan-check fourstate cell-targets views ci signoff own-steps signoff-tool
+.PHONY: help function early floorplan-check fourstate cell-targets views views-a0 ci signoff own-steps signoff-tool
 
 help:
 	@echo "make function     lock, design and bench checks of the sign-off tool"
@@ -20,7 +20,7 @@ help:
 	@echo "make fourstate    four-state Icarus simulation of the RTL after reset"
 	@echo "make formal       proofs that the surviving mutant changes no port"
 	@echo "make ci           what CI runs"
-	@echo "make views        hand-off views of the final database under build/bpu/views"
+	@echo "make views        hand-off views of the A0 and B0 final databases under build/bpu/views and build/bpu_b0/views"
 	@echo "make signoff      the whole flow to GDS, the project's own checks and every sign-off check"
 
 # function checks of the RTL and bench
@@ -52,26 +52,19 @@ fourstate:
 cell-targets:
 	$(PYTHON_OPENROAD) scripts/cell_targets.py $(BUILD_DIR)/6_final.odb --report $(REPORT_DIR)/cell_targets.txt
 
-# hand-off views: netlist, LEF, SDC, and Liberty and SPEF for each corner in a session of its own
-VIEW_DIR := $(BUILD_DIR)/views
-VIEW_CORNERS := slow fast
-VIEW_FILES := bpu.v bpu.lef bpu.sdc bpu.gds $(foreach corner,$(VIEW_CORNERS),bpu_$(corner).lib bpu_$(corner).spef)
+# hand-off views of A0 and B0
+views: views-a0 views-b0
 
-views: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
-	mkdir -p $(VIEW_DIR)
-	for corner in $(VIEW_CORNERS); do \
-	  $(call run,views_$$corner,VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) INPUT_DB=$(BUILD_DIR)/6_final.odb $(TCL_OPENROAD) $(SCRIPTS)/views.tcl); \
-	done
-	cp $(BUILD_DIR)/6_final.gds $(VIEW_DIR)/bpu.gds
-	cd $(VIEW_DIR) && ls -l $(VIEW_FILES)
+views-a0: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
+	$(call views,$(BUILD_DIR))
 
 ci:
 	bash .ci/run
 
-# The whole run: the views and every own check run one after another, even when an earlier one fails, beside the
+# The whole run: A0's views and every own check run one after another, even when an earlier one fails, beside the
 # sign-off tool, which reads only the final database, GDS and netlist, and beside the B0 ECO on the final database
-# with its own checks and sign-off. SIGNOFF_FLAGS passes options such as -j to the sign-off tool.
-OWN_STEPS = views scan-chains "scan-shift DB=$(BUILD_DIR)/6_final.odb" fourstate cell-targets
+# with its views, own checks and sign-off. SIGNOFF_FLAGS passes options such as -j to the sign-off tool.
+OWN_STEPS = views-a0 scan-chains "scan-shift DB=$(BUILD_DIR)/6_final.odb" fourstate cell-targets
 SIGNOFF_FLAGS ?=
 
 # B0's synthesis needs nothing of A0's layout, so it runs beside the A0 flow.

@@ -12,7 +12,7 @@ B0_CONFIG := signoff/bpu_b0_function.toml
 B0_SIGNOFF_OUT ?= build/signoff/b0_function
 B0_SYNTH_DIR := $(B0_DIR)/synth
 
-.PHONY: b0-sources b0-bench b0-synth b0-eco b0-signoff b0-scan-chains b0-scan-shift b0-power-grid
+.PHONY: b0-sources b0-bench b0-synth b0-eco b0-signoff b0-scan-chains b0-scan-shift b0-power-grid views-b0
 
 # patched copy of the A0 sources; a hunk that does not apply exactly stops the build
 b0-sources:
@@ -98,13 +98,16 @@ b0-scan-shift: $(B0_BUILD_DIR)/6_final.odb
 b0-power-grid: $(A0_BUILD_DIR)/6_final.odb $(B0_BUILD_DIR)/6_final.odb
 	$(PYTHON_OPENROAD) scripts/compare_power_grid.py $^
 
-# every own check runs even when an earlier one fails, then the sign-off tool
-B0_OWN_CHECKS := b0-power-grid b0-scan-chains b0-scan-shift
+views-b0: $(B0_BUILD_DIR)/6_final.odb $(B0_BUILD_DIR)/6_final.gds
+	$(call views,$(B0_BUILD_DIR))
+
+# the views and every own check run even when an earlier one fails, then the sign-off tool
+B0_OWN_STEPS := views-b0 b0-power-grid b0-scan-chains b0-scan-shift
 
 b0-signoff: $(B0_BUILD_DIR)/6_final.gds
 	@failed=0; \
-	for check in $(B0_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "own check failed: $$check"; failed=1; }; \
+	for step in $(B0_OWN_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "own step failed: $$step"; failed=1; }; \
 	done; \
 	$(SIGNOFF) run signoff/bpu_b0.toml -D a0_build=$(A0_BUILD_DIR) -D b0_netlist=$(B0_NETLIST) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/bpu_b0 || failed=1; \

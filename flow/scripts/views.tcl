@@ -1,7 +1,8 @@
 set_thread_count $::env(THREADS)
 
-# one corner a session: with both loaded, the fast view took the slow corner's clock-to-output
+# one corner and one mode a session: with both corners loaded, the fast view took the slow corner's clock-to-output
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set views $::env(VIEW_DIR)
 file mkdir $views
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -31,21 +32,25 @@ proc ::sta::set_drive_cell_cmd {library cell port args} {
 
 # clocks propagated through the built tree, port budgets from its mean arrival
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(VIEW_SDC)
 
 # corner-free views, written with the slow corner before extraction, which drops the router's patches
 if {$corner eq "slow"} {
-    write_verilog -remove_cells [split $::env(FILL_CELLS)] [file join $views bpu.v]
-    write_abstract_lef -bloat_occupied_layers [file join $views bpu.lef]
-    write_sdc -no_timestamp [file join $views bpu.sdc]
+    write_sdc -no_timestamp [file join $views bpu_$mode.sdc]
+    if {$mode eq "func"} {
+        write_verilog -remove_cells [split $::env(FILL_CELLS)] [file join $views bpu.v]
+        write_abstract_lef -bloat_occupied_layers [file join $views bpu.lef]
+    }
 }
 
-# parasitics of the routed layout
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file join $views bpu_$corner.spef]
-write_spef $spef
-file delete $::env(DESIGN).totCap
-read_spef $spef
-write_timing_model -library_name bpu_$corner [file join $views bpu_$corner.lib]
+# parasitics of the routed layout and the timing model, in functional mode only
+if {$mode eq "func"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef [file join $views bpu_$corner.spef]
+    write_spef $spef
+    file delete $::env(DESIGN).totCap
+    read_spef $spef
+    write_timing_model -library_name bpu_$corner [file join $views bpu_$corner.lib]
+}
 report_checks -path_delay min_max -format full_clock_expanded -digits 1

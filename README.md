@@ -130,7 +130,7 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make fourstate` | four-state Icarus simulation after reset |
 | `make formal` | the two proofs that the surviving mutant changes no port, about five minutes |
 | `make cts grt route final gds` | clock tree, global route, detailed route, fill and GDS |
-| `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/bpu/views` |
+| `make views` | hand-off views of A0 and B0 under `build/bpu/views` and `build/bpu_b0/views`: GDS, LEF, netlist, Liberty and SPEF at SS and FF, and SDC of modes func and shift |
 | `make signoff` | the whole flow to GDS, the views, the project's own checks and every sign-off check, and the same for B0 |
 | `make b0-bench`, `make b0-synth` | the B0 change applied to a copy of the sources: its bench, and its synthesis beside A0 |
 | `make b0-eco`, `make b0-signoff` | the B0 ECO script on the final A0 database, then B0's own checks and sign-off (`signoff/bpu_b0.toml`) |
