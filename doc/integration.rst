@@ -8,64 +8,204 @@ its supply pins are M7 straps, so M8 and M9 over the block belong to the
 core's grid. What the block does at its ports and registers is given in the
 interface manual, and its floorplan and clocking in the specification.
 
+Pin map
+-------
+
+Every signal pin is a rectangle at the die edge on a routing track, with at
+least one free track between it and the next pin on its layer. Within a group
+the pins follow the natural order of their names (bit 2 before bit 10), from
+south to north on the west and east edges and from west to east on the north
+and south edges. The west and east pins alternate between M4 and M6, and the
+north and south pins are on M5. A pin is 0.024 um wide on M4 and M5 and
+0.032 um on M6, and reaches 0.096 um into the die on M4 and M5 and 0.128 um
+on M6. Positions are pin centres in the final database of run r7, measured
+from the die's south-west corner. B0 has the same pins.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 60 28
+   :widths: 9 27 8 9 29 18
 
    * - edge
      - ports
+     - pins
+     - layers
+     - position
      - neighbour
    * - west
-     - ``ex_``, ``dp_``, ``core_rst_n``
-     - execution unit, direction predictor
+     - ``dp_``
+     - 78
+     - M4, M6
+     - y 2.364 um to 35.344 um
+     - direction predictor
+   * - west
+     - ``ex_redirect_``
+     - 103
+     - M4, M6
+     - y 35.772 um to 79.452 um
+     - execution unit
+   * - west
+     - ``core_rst_n``
+     - 1
+     - M6
+     - y 79.888 um
+     -
+   * - west
+     - ``ex_commit_``
+     - 151
+     - M4, M6
+     - y 80.268 um to 144.492 um
+     - execution unit
    * - east
      - ``fq_``
+     - 103
+     - M4, M6
+     - y 2.844 um to 144.012 um
      - fetch unit
    * - north
-     - ``rf_in_``, ``ahb_``, ``fabric_clk``, ``fabric_rst_n``
-     - L2 refill bus, fabric
+     - ``ahb_``
+     - 86
+     - M5
+     - x 239.196 um to 255.516 um, every 0.192 um
+     - fabric
+   * - north
+     - ``fabric_clk``, ``fabric_rst_n``
+     - 2
+     - M5
+     - x 255.708 um and 255.900 um
+     - fabric
+   * - north
+     - ``rf_in_``
+     - 289
+     - M5
+     - x 256.044 um to 285.948 um
+     - L2 refill bus
    * - south
-     - ``rf_out_``, ``scan_``, ``core_clk`` at the middle
-     - instruction cache, test controller, clock tree
+     - ``scan_in``, ``scan_out``
+     - 32
+     - M5
+     - one pair a chain, pair *i* centred at x = 10.092 + 15.864 *i* um,
+       ``scan_in[i]`` 0.96 um west of ``scan_out[i]``
+     - test controller
+   * - south
+     - ``scan_en``, ``core_clk``, ``scan_mode``
+     - 3
+     - M5
+     - x 142.092 um, 144.060 um and 146.076 um
+     - test controller, clock tree
+   * - south
+     - ``rf_out_``
+     - 289
+     - M5
+     - x 256.044 um to 285.948 um
+     - instruction cache
 
-Clocks and resets
------------------
+The edges carry 333 pins on the west, 103 on the east, 377 on the north and
+324 on the south. The refill pins stand over and under the east strip, so the
+refill bus crosses no macro channel, and the AHB pins stand just west of
+them.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 20 40
+   :widths: 13 27 22 13 9 16
 
-   * - port
-     - functional mode
-     - scan shift
-     - notes
+   * - clock
+     - pin
+     - source
+     - ``func``
+     - ``shift``
+     - domain
    * - ``core_clk``
-     - 900 MHz
-     - 100 MHz
+     - south edge, M5, x 144.060 um
+     - core clock tree, tester in scan shift
+     - 1.111 ns (900 MHz)
+     - 10 ns
      - everything but the AHB subordinate
    * - ``fabric_clk``
-     - 400 MHz
-     - 100 MHz
-     - AHB subordinate, asynchronous to ``core_clk``
-   * - ``core_rst_n``
-     - active low
-     - direct
-     - asserted asynchronously, released through a synchronizer
-   * - ``fabric_rst_n``
-     - active low
-     - direct
-     - asserted asynchronously, released through a synchronizer
+     - north edge, M5, x 255.708 um
+     - fabric, tester in scan shift
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - AHB subordinate and its registers
 
 The two clocks need no phase or frequency relation. The block builds its own
 clock tree from each clock pin, and the port budgets below count from the mean
-clock arrival at its port registers.
+clock arrival at its port registers. The figures below are from the sign-off
+clock check of run r7 on A0. B0's mean arrivals are within 0.2 ps of them at
+every corner, and its skews within 0.4 ps.
 
-Either reset can be asserted and released at any time, alone or with the
-other. After ``core_rst_n`` is released the block flushes its tables and
-raises its readies no later than 262 core cycles later, and it starts
-predicting at the first redirect, which must give the start address. In
-scan shift the reset synchronizers are bypassed and each reset port drives
-its domain's reset directly. The refill pass-through has no reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 24 18
+
+   * - clock
+     - mean arrival, SS
+     - TT
+     - FF
+     - skew at the port registers, SS
+     - port registers
+   * - ``core_clk``
+     - 321.6 ps
+     - 240.6 ps
+     - 196.0 ps
+     - 44.0 ps
+     - 1,152
+   * - ``fabric_clk``
+     - 137.8 ps
+     - 101.2 ps
+     - 82.0 ps
+     - 15.1 ps
+     - 85
+
+Resets
+------
+
+Both resets are active low. Each is asserted asynchronously and released
+through a two-stage reset synchronizer in its own domain, and it reaches the
+other domain through a reset synchronizer there. Either reset can be asserted
+and released at any time, alone or with the other. In scan shift the reset
+synchronizers are bypassed, each reset port drives its domain's reset directly
+and the tester must hold both high. The refill pass-through has no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset alone
+     - while asserted
+     - after release
+   * - ``core_rst_n``
+     - Every core-domain operation ends, and the queue and the pipeline are
+       emptied. ``fq_valid``, ``dp_req_valid``, ``dp_out_valid``,
+       ``dp_hint_ready``, ``ex_redirect_ready`` and ``ex_commit_ready`` are
+       low, so commits, redirects and hints held by the neighbours are not
+       accepted. An AHB access that is waiting for the core domain, or that
+       needs it, ends with an ERROR response. ``CTRL`` keeps its value, and
+       the refill pipeline is not affected.
+     - The table flush writes an invalid entry into every row of the 16 table
+       macros and clears the L0 buffer, the path history, the folded
+       histories and the return stack in 256 cycles. The readies rise
+       together in the cycle after it, no later than 262 core cycles after
+       the rising edge of ``core_rst_n``. Prediction starts at the first
+       redirect, which gives only the start address
+       (``ex_redirect_target``). A commit or hint that names an entry is
+       dropped and counted in event counter 6, because the queue is empty. An
+       AHB access that needs the core domain and is presented in the first
+       fabric cycle after the release is carried out once the flush has
+       ended.
+   * - ``fabric_rst_n``
+     - ``CTRL`` and the AHB subordinate are reset. The manager must drive
+       IDLE, and ``ahb_hreadyout`` is high from the first ``fabric_clk`` edge
+       of the reset with ``ahb_hresp`` low. In the core domain any operation
+       that the AHB side requested is abandoned and the core half of every
+       handshake is cleared. A table flush already running completes, the
+       enables return to their reset value 0x1F in the core domain within four
+       core cycles, and prediction and the queue continue.
+     - The subordinate leaves reset two ``fabric_clk`` edges after
+       ``fabric_rst_n`` rises. A transfer presented in those two cycles is
+       held with ``ahb_hreadyout`` low and then carried out.
 
 Port budgets
 ------------
@@ -117,6 +257,9 @@ load, and the minimum delay on every port is 0 ps.
 In scan shift every port has 40% of the 10 ns period each way. Every input of
 the core domain is registered on arrival except ``fq_ready``, which acts in
 the same cycle, and every output leaves a register.
+``core_rst_n`` and ``fabric_rst_n`` have no budget against a clock. Their
+wires inside the block are bounded to one core period (1.111 ns) and have no
+hold check.
 
 What the neighbours must guarantee
 ----------------------------------
@@ -226,19 +369,120 @@ Scan
 In functional mode ``scan_en`` and ``scan_mode`` must be held low. In scan
 shift both are high, both clocks run at 100 MHz and the tester must hold
 ``core_rst_n`` and ``fabric_rst_n`` high, because the shift constraints time
-no path from either reset. The 16 chains are
-stitched by location, and no chain mixes the two clock domains. The
-synchronizer flops are not on any chain. Chains 0 to 14 hold 644 or 645
-``core_clk`` flops each and chain 15 holds the 148 ``fabric_clk`` flops (runs
-a0 and r1, placed database).
+no path from either reset. The 16 chains are stitched by location, and no
+chain mixes the two clock domains. The 24 synchronizer flops are on no chain,
+8 in the four reset synchronizers and 16 in the synchronizers of the enables,
+the status bit and the handshakes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - chains
+     - clock
+     - flops a chain, A0
+     - flops a chain, B0
+   * - 0 to 2, 5, 6, 8 to 10, 12, 13
+     - ``core_clk``
+     - 648
+     - 648
+   * - 3, 7, 11, 14
+     - ``core_clk``
+     - 649
+     - 649
+   * - 4
+     - ``core_clk``
+     - 648
+     - 652
+   * - 15
+     - ``fabric_clk``
+     - 148
+     - 148
+   * - all 16
+     -
+     - 9,872 in all
+     - 9,876 in all
+
+The A0 lengths are those of the chain reference of run r7, which
+``make scan-chains`` writes from the placed database to
+``build/bpu/reports/scan_chains.txt``, and the shift simulation of the final
+netlist shifted every chain at these lengths. B0 puts its four counter flops
+into chain 4, and its reference is written from its final database to
+``build/bpu_b0/reports/scan_chains.txt``. Each reference lists the flops of
+every chain in shift order, from the one behind ``scan_in`` to the one in
+front of ``scan_out``.
 
 Power
 -----
 
-The supply nets are ``VDD`` and ``VSS``. Their pins are vertical M7 straps,
-one pair every 10.8 um and one more pair over the queue's register file
-column, and the core's M8 and M9 grid must land on them. Inside, M5 and M6
-straps cover the cells and the macros.
+The supply nets are ``VDD`` and ``VSS``. Their pins are vertical M7 straps
+across the whole core height, and the core's M8 and M9 grid must land on
+them. Each net has 28 pins, 27 at a pitch of 10.8 um and one more over the
+queue's register file column, and each ``VSS`` strap stands 0.96 um west of its
+``VDD`` strap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 20 56
+
+   * - net
+     - pins
+     - size
+     - x of the pin centres (run r7)
+   * - ``VDD``
+     - 28
+     - 0.544 um x 142.578 um, y 2.151 um to 144.729 um
+     - 5.120 um and every 10.8 um to 285.920 um, and 226.864 um
+   * - ``VSS``
+     - 28
+     - 0.544 um x 142.578 um, y 2.151 um to 144.729 um
+     - 4.160 um and every 10.8 um to 284.960 um, and 225.904 um
+
+Inside the block the grid is built of the straps below. Each pitch holds one
+``VDD`` and one ``VSS`` strap, and vias join M1 to M2, M2 to M5, M5 to M6 and
+M6 to M7, and the macros' M4 supply stripes to M5. B0 keeps A0's grid
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 14 14 30
+
+   * - layer
+     - direction
+     - width
+     - spacing
+     - pitch
+     - covers
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     -
+     - 0.54 um
+     - the rows
+   * - M5
+     - vertical
+     - 0.12 um
+     - 0.072 um
+     - 5.4 um
+     - the core and the SRAMs
+   * - M5
+     - vertical
+     - 0.12 um
+     - 0.072 um
+     - 1.08 um
+     - the register files
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 0.096 um
+     - 5.4 um
+     - the core
+   * - M7
+     - vertical
+     - 0.544 um
+     - 0.416 um
+     - 10.8 um
+     - the core, and the block's pins
 
 .. list-table::
    :header-rows: 1
@@ -257,40 +501,95 @@ straps cover the cells and the macros.
      - 1.5 mW
      - 7.5 mW
 
-The macro figures are planning values. The cell power will come from the
-sustained workload on the final netlist and is not measured yet. The block
-holds its static drop to 3% of the supply on each rail, measured from its M7
-pins. That 3% is the block's whole share, and because drops add, the core's
-grid down to those pins must be budgeted on top of it.
+The macro figures are planning values. The block holds its static drop to 3%
+of the supply on each rail, measured from its M7 pins with ideal supplies
+there. The sign-off power check of run r7 gave 156.9 mW for A0 and 157.1 mW
+for B0 on the sustained workload at TT, and its IR drop check found these
+drops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 18 18 40
+
+   * - rail
+     - limit
+     - A0, run r7
+     - B0, run r7
+     - worst at
+   * - ``VDD``
+     - 3%
+     - 1.43% (10.0 mV)
+     - 1.43% (9.99 mV)
+     - clock buffer ``clkbuf_3_3_0_core_clk_regs`` at (68.04, 100.71) um
+   * - ``VSS``
+     - 3%
+     - 1.11% (7.77 mV)
+     - 1.11% (7.77 mV)
+     - register file ``u_core.u_queue.g_checkpoint[1].u_regfile.u_macro``
+       at (226.384, 118.896) um
+
+These drops are estimates, because the kit's SRAM views are typical only and
+the macro power is the plan's figure. The top's grid adds its own drop down
+to the M7 pins, which these figures leave out and which is budgeted on top of
+the block's 3%. Of that 3%, the block takes 1.43% on ``VDD`` and 1.11% on
+``VSS``.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the routed database and writes
-them under ``build/bpu/views``. Each corner's Liberty and SPEF come from an
-OpenROAD session of their own, so that no view mixes corners, and the timing
-model is written without the clock ports' driving cell.
+``make views`` builds the hand-off views of both steppings from their final
+databases, A0's under ``build/bpu/views`` and B0's under
+``build/bpu_b0/views``, with the same file names. Each corner's Liberty and
+SPEF, and each mode's SDC, come from an OpenROAD session of their own, so that
+no view mixes corners. The netlist, LEF and SDC are written in the slow
+session before extraction. The sizes are those of the views built from run
+r7's final databases.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 22 50 14 14
 
-   * - view
+   * - file
      - contents
-   * - GDS
+     - A0
+     - B0
+   * - ``bpu.gds``
      - the layout of the block
-   * - LEF
+     - 130.7 MB
+     - 131.2 MB
+   * - ``bpu.lef``
      - the abstract, with the outline, pins and obstructions on M1 to M7
-   * - Liberty
-     - the timing model of the ports, at the slow (SS) and fast (FF) corners
-   * - netlist
-     - the final Verilog netlist
-   * - SPEF
+     - 186 kB
+     - 186 kB
+   * - ``bpu.v``
+     - the final Verilog netlist, without fill cells
+     - 7.80 MB
+     - 7.81 MB
+   * - ``bpu_slow.lib``
+     - the timing model of the ports at SS, in mode ``func``
+     - 915 kB
+     - 915 kB
+   * - ``bpu_fast.lib``
+     - the timing model of the ports at FF, in mode ``func``
+     - 913 kB
+     - 913 kB
+   * - ``bpu_slow.spef``, ``bpu_fast.spef``
      - parasitics extracted from the final layout
-   * - SDC
-     - the constraints of mode ``func`` as read by the timer, and the sources
-       of both modes in ``constraints/``
+     - 126.5 MB each
+     - 127.1 MB each
+   * - ``bpu_func.sdc``
+     - the constraints of mode ``func`` as read by the timer
+     - 493 kB
+     - 493 kB
+   * - ``bpu_shift.sdc``
+     - the constraints of mode ``shift`` as read by the timer
+     - 532 kB
+     - 532 kB
 
-``make signoff`` built all eight views from the final databases of runs a0
-and r1 (the GDS, LEF, netlist, SDC, and Liberty and SPEF at both corners). Their
-timing rests on the kit's typical-only SRAM views and is an estimate.
+The timing models are written without the clock ports' driving cell, which
+would otherwise be counted into every arc. The SDC files give each port budget
+against the register nearest the mean clock arrival (``-reference_pin``), and
+the sources of both modes are in ``constraints/``. The kit's extraction rules
+hold one process corner, so the two SPEF files of a stepping hold the same
+extraction and differ only in their date line. The timing of every view rests
+on the kit's typical-only SRAM views and is an estimate.
