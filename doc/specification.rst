@@ -975,11 +975,28 @@ Alternate counter
      - 4
      - 8
      - saturating count, which favours the alternate when it is 8 or more
+   * - ``weak_provider_c3``
+     - 1
+     - 0
+     - the record in C3 meets the first three conditions of section Training
+       below
+   * - ``provider_right_c3``
+     - 1
+     - none
+     - the provider's target of the record in C3 equals ``R``
+   * - ``alternate_right_c3``
+     - 1
+     - none
+     - the alternate's target of the record in C3 equals ``R``
 
-The block has one counter, in four flops. Its reset value favours the
-alternate, as A0 does for a new entry. The counter is reset by the core reset
-and by nothing else, so a table flush, a fabric reset and a write of ``CTRL``
-leave it unchanged. It is not visible at the ports or registers.
+The block has one counter, in four flops, and three step flops that carry a
+record's training condition from its C2 into its C3. The counter's reset
+value favours the alternate, as A0 does for a new entry. The counter and
+``weak_provider_c3`` are reset by the core reset and by nothing else, so a
+table flush, a fabric reset and a write of ``CTRL`` leave them unchanged. The
+two compare flops load in every cycle and matter only while
+``weak_provider_c3`` is set. None of them is visible at the ports or
+registers.
 
 Select
 ~~~~~~
@@ -1012,11 +1029,47 @@ not choose. A record that is dropped, that belongs to a block predicted
 before the last flush, or that arrives while training is disabled leaves the
 counter unchanged.
 
-The counter takes its new value at the end of the record's C2. Blocks that
-issue in the record's C1 cycle or later are predicted with the new value, and
-earlier blocks with the old one. A block that issues in the C1 cycle
-therefore sees the new count but reads the tables before the record's writes
-(interface manual, section Table writes and bubbles).
+The counter moves one cycle after the table writes are formed, so that the
+target compares end at flops beside them and not at the counter's adder. For
+a record whose C1 is cycle *c*:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - cycle
+     - counter
+   * - *c* (C1)
+     - The record's bubble request stops issue in cycle *c* + 1.
+   * - *c* + 1 (C2)
+     - The conditions above other than the targets, and the two target
+       compares, are loaded into the step flops at the end of the cycle.
+       The training enable, the flush state and the allocation check are
+       taken here, as for the table writes.
+   * - *c* + 2 (C3)
+     - The counter takes its new value at the end of the cycle, from the
+       step flops alone.
+   * - *c* + 3
+     - The select reads the new value.
+
+A block reads the counter two cycles after it issues, in the cycle of its
+table reads. Blocks that issue in cycle *c* or earlier are predicted with the
+old value, and blocks that issue in cycle *c* + 2 or later with the new one,
+which is the same split as for the record's table writes (interface manual,
+section Table writes and bubbles). No block issues in cycle *c* + 1. The block
+that reads the counter in the record's C3 was issued in cycle *c* and gets the
+old value, because the counter has no bypass.
+
+Records whose C2 cycles follow one another each move the counter, in order,
+one cycle apart. Each step starts from the value that the step before it
+left and saturates on its own, so two records that raise the count from 14
+leave it at 15.
+
+Whether a record moves the counter is decided in its C2, with its table
+writes. A table flush, a write of ``CTRL`` or a fabric reset in its C3 does
+not cancel the step. A core reset clears ``weak_provider_c3`` and sets the
+counter to 8, so the step of a record whose C2 or C3 falls in the reset is
+lost, and the counter leaves the core reset at 8.
 
 What B0 takes from A0
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1024,6 +1077,11 @@ What B0 takes from A0
 B0 adds no metadata. The queue metadata of A0 already holds the provider's
 confidence and useful bit, the target that the select did not choose and the
 chosen bit, which with ``pred_target`` give both targets at commit.
+
+The step flops take the provider's and the alternate's compare results
+unchanged, from nets that A0 keeps by name, and ``weak_provider_c3`` takes an
+AND of kept nets and metadata flop outputs, so the ECO joins them and copies
+none of the compare logic.
 
 The select term is one three-input gate in the A0 netlist, whose inputs are
 the provider's two confidence bits and its useful bit. In B0 the counter's top
@@ -1035,12 +1093,13 @@ worst path through the term runs from a T1 macro read to ``target_p3`` with
 low confidence bit reaches the term at 694 ps on that path, far later than a
 flop output, so B0 takes none of that slack beyond the load of the new wire.
 
-The counter and its training come to four flops and 31 gates. A full
-resynthesis of the B0 RTL gives 491 cells more than A0 (50,372 against
-49,881), because the mapper lays out unchanged logic differently, which is why
+The counter and its training come to seven flops and 33 gates in the B0
+netlist, counted from the new flops back to the A0 nets that they join. A full
+resynthesis of the B0 RTL gives 398 cells more than A0 (53,093 against
+52,695), because the mapper lays out unchanged logic differently, which is why
 B0 is made by an ECO and not by a new synthesis. The A0 flow places no spare
 cells, so the new cells go into free sites beside the commit pipeline and the
-indirect select, which the 48.7% utilization leaves, and the four flops join
+indirect select, which the 48.7% utilization leaves, and the seven flops join
 the nearest clock leaf and scan chain. New loads of an input port join the
 net behind the port's buffer, as every A0 load does. The new gates are sized,
 and the resizer then repairs setup into them with every A0 cell, and every A0

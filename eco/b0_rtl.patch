@@ -9,21 +9,40 @@ diff -ruN a/rtl/bpu_commit.sv b/rtl/bpu_commit.sv
  
    // record accepted at the port
    input  logic                              accept,
-@@ -244,6 +245,30 @@
+@@ -244,6 +245,49 @@
      end
    end
  
 +  // alternate counter
-+  // It moves only when exactly one of the two targets is right, which implies that they differ, so no target
-+  // compare is needed.
++  // The provider and the alternate are compared in C2 and the count moves in C3. The compare results are
++  // registered unchanged, so that the new flops read the kept nets and the ECO copies none of the compare logic.
 +  logic       weak_provider;
++  logic       weak_provider_c3;
++  logic       provider_right_c3;
++  logic       alternate_right_c3;
 +  logic       alternate_better;
 +  logic       provider_better;
 +  logic [3:0] alternate_count;
 +
 +  assign weak_provider = indirect & used & ~provider_confidence[1] & ~provider_useful;
-+  assign alternate_better = weak_provider & alternate_right & ~provider_right;
-+  assign provider_better = weak_provider & provider_right & ~alternate_right;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      weak_provider_c3 <= 1'b0;
++    end else begin
++      weak_provider_c3 <= weak_provider;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    provider_right_c3 <= provider_right;
++    alternate_right_c3 <= alternate_right;
++  end
++
++  // It moves only when exactly one of the two targets is right, which implies that they differ, so no target
++  // compare is needed.
++  assign alternate_better = weak_provider_c3 & alternate_right_c3 & ~provider_right_c3;
++  assign provider_better = weak_provider_c3 & provider_right_c3 & ~alternate_right_c3;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
@@ -43,7 +62,7 @@ diff -ruN a/rtl/bpu_commit.sv b/rtl/bpu_commit.sv
 diff -ruN a/rtl/bpu_core.sv b/rtl/bpu_core.sv
 --- a/rtl/bpu_core.sv
 +++ b/rtl/bpu_core.sv
-@@ -374,6 +374,7 @@
+@@ -376,6 +376,7 @@
    );
  
    // commit
@@ -51,7 +70,7 @@ diff -ruN a/rtl/bpu_core.sv b/rtl/bpu_core.sv
    logic                          commit_valid;
    logic                          commit_dropped;
    logic [INDEX_BITS-1:0]         commit_read_index;
-@@ -394,6 +395,7 @@
+@@ -396,6 +397,7 @@
      .rst_n              (rst_n),
      .training_enable    (training_enable),
      .flushing           (flushing),
@@ -59,7 +78,7 @@ diff -ruN a/rtl/bpu_core.sv b/rtl/bpu_core.sv
      .accept             (commit_accept),
      .record_index       (ex_commit_index),
      .record_pc          (ex_commit_pc),
-@@ -514,6 +516,7 @@
+@@ -516,6 +518,7 @@
      .clk                 (clk),
      .rst_n               (rst_n),
      .ras_enable          (ras_enable),
