@@ -297,9 +297,14 @@ package bpu_model_pkg;
     bit [5:0]    read_index;
     outputs_t    held;
 
-    // redirect, registered at its acceptance edge, then the restart stage
+    // redirect, registered at its acceptance edge, then the checkpoint register and the restart stage
     bit          redirect_q;
     redirect_t   redirect_r;
+    bit          hold_q;
+    bit          hold_restore;
+    bit [45:0]   hold_pc;
+    checkpoint_t hold_checkpoint;
+    redirect_t   hold_branch;
     bit          restart_q;
     bit          restart_restore;
     bit [45:0]   restart_pc;
@@ -412,6 +417,7 @@ package bpu_model_pkg;
       read_index = 0;
       held = '0;
       redirect_q = 0;
+      hold_q = 0;
       restart_q = 0;
       hint_q = 0;
       commit_wait.valid = 0;
@@ -1048,7 +1054,7 @@ package bpu_model_pkg;
         debug_pending = 0;
         debug_read_issued = 1;
       end
-      stop_other = !running || redirect_q || commit_bubble || debug_bubble || cycle + 1 <= issue_stop_until;
+      stop_other = !running || redirect_q || hold_q || commit_bubble || debug_bubble || cycle + 1 <= issue_stop_until;
 
       // read side of the queue
       held.fq_flush = kill || first_redirect;
@@ -1097,22 +1103,32 @@ package bpu_model_pkg;
                  spec_next.alloc);
       spec = spec_next;
 
-      // redirect: discard younger entries and load the restart stage
-      restart_q = 0;
+      // The restore of a redirect accepted two edges ago completes beside a newer redirect, which then
+      // replaces its effect two cycles later.
+      restart_q = hold_q;
+      if (hold_q) begin
+        restart_restore = hold_restore;
+        restart_pc = hold_pc;
+        restart_checkpoint = hold_checkpoint;
+        restart_branch = hold_branch;
+      end
+
+      // redirect: discard younger entries and read the checkpoint
+      hold_q = 0;
       if (first_redirect) begin
         running = 1;
-        restart_q = 1;
-        restart_restore = 0;
-        restart_pc = redirect_r.target;
+        hold_q = 1;
+        hold_restore = 0;
+        hold_pc = redirect_r.target;
       end else if (kill) begin
         for (bit [5:0] x = named + 6'd1; x != issue_index_before; x++)
           queue[x[4:0]].valid = 0;
         read_index = named + 6'd1;
-        restart_q = 1;
-        restart_restore = 1;
-        restart_checkpoint = queue[named[4:0]].checkpoint;
-        restart_branch = redirect_r;
-        restart_pc = redirect_r.taken ? redirect_r.target : redirect_r.pc + 46'd1;
+        hold_q = 1;
+        hold_restore = 1;
+        hold_checkpoint = queue[named[4:0]].checkpoint;
+        hold_branch = redirect_r;
+        hold_pc = redirect_r.taken ? redirect_r.target : redirect_r.pc + 46'd1;
       end
 
       // pipeline
@@ -1289,6 +1305,12 @@ package bpu_model_pkg;
       if (held != other.held || read_index != other.read_index || redirect_q != other.redirect_q)
         return 0;
       if (redirect_r != other.redirect_r || restart_q != other.restart_q || hint_q != other.hint_q)
+        return 0;
+      if (hold_q != other.hold_q)
+        return 0;
+      if (hold_q && (hold_pc != other.hold_pc || hold_restore != other.hold_restore))
+        return 0;
+      if (hold_q && (hold_checkpoint != other.hold_checkpoint || hold_branch != other.hold_branch))
         return 0;
       if (debug_pending != other.debug_pending || debug_read_issued != other.debug_read_issued
           || debug_read_next != other.debug_read_next)

@@ -380,6 +380,39 @@ package bpu_bench_pkg;
     p.reset_run();
   endfunction
 
+  // main calls f, f calls g, and g calls the leaf h on its usual path and again from a rare path, whose call and
+  // return start cold on its first pass; h and f then return through the entries that those redirects restored.
+  // The functions lie in other BTB rows, so that the rare path's new entries evict none of the returns.
+  function automatic void build_restore_program(program_model p, random_source r, output bit [45:0] leaf_return,
+                                                output bit [45:0] outer_return, output bit [45:0] rare_call,
+                                                output bit [45:0] rare_return);
+    bit [45:0] main;
+    bit [45:0] f;
+    bit [45:0] g;
+    bit [45:0] h;
+    main = {r.next()}[45:0] & ~46'h7;
+    f = main + 46'h1100;
+    g = main + 46'h2200 + 46'(r.range(0, 7));
+    h = main + 46'h3300 + 46'(r.range(0, 7));
+    p.entry = main;
+    p.add_direct(main + 46'd1, KIND_CALL, f);
+    p.add_direct(main + 46'd3, KIND_JUMP, main);
+    p.add_direct(f + 46'd1, KIND_CALL, g);
+    p.add_direct(f + 46'd9, KIND_RETURN, 0);
+    p.add_conditional(g + 46'd1, g + 46'd24, 8, 32'h80);
+    p.add_direct(g + 46'd4, KIND_CALL, h);
+    p.add_direct(g + 46'd12, KIND_RETURN, 0);
+    p.add_direct(g + 46'd24, KIND_CALL, h);
+    p.add_direct(g + 46'd26, KIND_RETURN, 0);
+    p.add_direct(h + 46'd2, KIND_RETURN, 0);
+    leaf_return = h + 46'd2;
+    outer_return = f + 46'd9;
+    rare_call = g + 46'd24;
+    rare_return = g + 46'd26;
+    p.max_gap = 32;
+    p.reset_run();
+  endfunction
+
   // main at address 0 calls f from its second block and jumps back from its third, and f is 40 blocks of
   // straight code before its return. With the return stack enabled in f after a reset, the return's guess takes
   // the cleared entry 0 to address 0, so that the call follows two blocks behind it with both pointers at 0.

@@ -253,6 +253,12 @@ module bpu_tb;
   bit [45:0]     port_redirect_restart;
   bit            port_redirect_real;
   bit            port_redirect_pending;
+  bit [45:0]     port_restore_address [longint];
+  bit [45:0]     port_restore_held [longint];
+  longint        port_drop_edge;
+  int            port_restarts_checked;
+  int            port_drops_checked;
+  int            port_overlaps_checked;
   bit            port_readies_prev;
   bit            port_first_outcome;
   bit            port_first_issue;
@@ -616,6 +622,9 @@ module bpu_tb;
     port_bubble_at.delete();
     port_redirect_pending = 0;
     port_redirect_edge = -10;
+    port_restore_address.delete();
+    port_restore_held.delete();
+    port_drop_edge = -10;
     port_prev_issue = 0;
     port_first_outcome = 1;
     port_first_issue = 0;
@@ -728,12 +737,25 @@ module bpu_tb;
     end
 
     // redirect accepted at this edge
+    // A restore still in flight from edge k - 2 loads the block address register at edge k + 1, and that
+    // value is then held until the newer redirect restarts.
     if (port_redirect_pending && port_redirect_edge == cycle) begin
+      if (port_redirect_first || port_redirect_real) begin
+        if (port_restore_address.exists(cycle - 2)) begin
+          port_restore_held[cycle] = port_restore_address[cycle - 2];
+          port_overlaps_checked++;
+        end else begin
+          port_restore_held[cycle] = o.dp_req_addr;
+        end
+        port_restore_address[cycle] = port_redirect_restart;
+      end else begin
+        port_drop_edge = cycle;
+      end
       if (port_redirect_first) begin
         port_start = port_redirect_restart;
         port_first_issue = 1;
         port_running = 1;
-        port_running_from = cycle + 2;
+        port_running_from = cycle + 3;
         port_chain_known = 1;
         port_chain_next = port_redirect_restart;
         port_fetch_next = 0;
@@ -756,10 +778,24 @@ module bpu_tb;
         fail("a block issued in the cycle after a redirect was accepted");
     end
 
+    // restore: no issue and the block address held in cycles k + 1 and k + 2, the restart address in k + 3
+    for (longint x = cycle - 2; x < cycle; x++) begin
+      if (!port_restore_address.exists(x))
+        continue;
+      if (o.dp_req_valid)
+        fail($sformatf("a block issued in cycle %0d of the restore after the redirect accepted at edge %0d", cycle, x));
+      if (o.dp_req_addr != port_restore_held[x])
+        fail($sformatf("dp_req_addr %h before the restart of the redirect accepted at edge %0d, expected %h",
+                       o.dp_req_addr, x, port_restore_held[x]));
+    end
+    if (port_restore_address.exists(cycle - 3) && o.dp_req_addr != port_restore_address[cycle - 3])
+      fail($sformatf("dp_req_addr %h three cycles after the redirect accepted at edge %0d, the restart is %h",
+                     o.dp_req_addr, cycle - 3, port_restore_address[cycle - 3]));
+
     // lost cycles
     readies = o.ex_commit_ready || o.ex_redirect_ready || o.dp_hint_ready;
     exempt = !port_running || cycle < port_running_from || core_in_reset || !core_up || !readies || !port_readies_prev;
-    if (port_redirect_edge == cycle || port_redirect_edge == cycle - 1)
+    if (port_redirect_edge == cycle || port_redirect_edge == cycle - 1 || port_restore_address.exists(cycle - 2))
       exempt = 1;
     if (port_bubble_at.exists(cycle)) begin
       exempt = 1;
@@ -772,6 +808,27 @@ module bpu_tb;
       exempt = 1;
     if (cycle > port_debug_until)
       port_debug_exempt = 0;
+
+    // first issue after a restart in cycle k + 3, and after a dropped redirect in cycle k + 2
+    if (!exempt && port_debug_exempt == 0 && cycle > port_debug_until) begin
+      if (port_restore_address.exists(cycle - 3)) begin
+        if (!o.dp_req_valid)
+          fail($sformatf("no block issued in cycle %0d, three cycles after the redirect accepted at edge %0d", cycle,
+                         cycle - 3));
+        port_restarts_checked++;
+      end
+      if (port_drop_edge == cycle - 2) begin
+        if (!o.dp_req_valid)
+          fail($sformatf("no block issued in cycle %0d, two cycles after the dropped redirect at edge %0d", cycle,
+                         cycle - 2));
+        port_drops_checked++;
+      end
+    end
+    if (port_restore_address.exists(cycle - 3)) begin
+      port_restore_address.delete(cycle - 3);
+      port_restore_held.delete(cycle - 3);
+    end
+
     if (!o.dp_req_valid && !exempt) begin
       if (port_debug_exempt > 0)
         port_debug_exempt--;
@@ -1833,6 +1890,8 @@ module bpu_tb;
     if (redirects_with_commit == 0 || redirects_back_to_back == 0 || redirects_queue_full == 0
         || redirects_pipeline_empty == 0)
       fail("a redirect case was not reached");
+    if (port_restarts_checked == 0 || port_drops_checked == 0 || port_overlaps_checked == 0)
+      fail("no restart, dropped redirect or redirect during a restore was checked at its cycle");
   endtask
 
   task automatic test_queue();
@@ -2037,6 +2096,10 @@ module bpu_tb;
     int misses;
     int checked;
     int left_out;
+    bit [45:0] rare_call;
+    bit [45:0] rare_return;
+    int rare_before;
+    int overlaps;
 
     // cold BTB miss on a jump, a hit on the next pass, a mispredicted call and its return; every write read back
     c = new();
@@ -2159,6 +2222,31 @@ module bpu_tb;
     if (fresh == 0)
       fail("no return took a push made while it was in P2");
 
+    // A rare path's cold call and return are restored through the checkpoint register on its first pass, after
+    // every core reset. The leaf's return then takes the top entry that the call's restore pushed, and f's return
+    // the entry below the one that the return's restore popped. In the later rounds a spurious redirect follows
+    // every redirect by two cycles and must replace its restore.
+    c = new();
+    build_restore_program(c, random_test, leaf_return, outer_return, rare_call, rare_return);
+    for (int round = 0; round < 4; round++) begin
+      knobs.back_to_back_percent = round < 2 ? 0 : 100;
+      switch_program(c);
+      count_returns(outer_return, leaf_return, 7, 0);
+      overlaps = port_overlaps_checked;
+      rare_before = execution.site_mispredicts.exists(rare_return) ? execution.site_mispredicts[rare_return] : 0;
+      count_returns(outer_return, leaf_return, 9, 0);
+      if (!execution.site_mispredicts.exists(rare_call) || !execution.site_mispredicts.exists(rare_return)
+          || execution.site_mispredicts[rare_return] == rare_before)
+        fail("the rare path's call and return were not mispredicted on its first pass");
+      if (execution.returns_missed[leaf_return] != 0 || execution.returns_missed[outer_return] != 0)
+        fail($sformatf("round %0d: %0d returns of h and %0d of f mispredicted after the restores of the rare path", round,
+                       execution.returns_missed[leaf_return], execution.returns_missed[outer_return]));
+      if (round >= 2 && port_overlaps_checked == overlaps)
+        fail("no redirect met the restore of the one before it");
+      $display("restore round %0d: %0d redirects at k + 2 during a restore", round, port_overlaps_checked - overlaps);
+    end
+    knobs.back_to_back_percent = 0;
+
     // random calls and returns with wrong hints
     c = new();
     build_random_program(c, random_test, 8, 30, 60, 5, 20, 35);
@@ -2241,6 +2329,9 @@ module bpu_tb;
     port_retire_before = 0;
     port_withdrawals = 0;
     port_max_lag = 0;
+    port_restarts_checked = 0;
+    port_drops_checked = 0;
+    port_overlaps_checked = 0;
     core_reset_request = 0;
     core_reset_left = 8;
     core_in_reset = 1;
@@ -2349,6 +2440,8 @@ module bpu_tb;
     $display("FIGURE table_write_cycles %0d", bubbles_taken);
     $display("overrides %0d, redirects %0d, commits %0d, mispredicts %0d, AHB accesses %0d", overrides,
              redirects_accepted, commits_accepted, execution.mispredicts, ahb_accesses);
+    $display("restarts checked in cycle k + 3: %0d, dropped redirects checked in k + 2: %0d, redirects at k + 2 during a restore: %0d",
+             port_restarts_checked, port_drops_checked, port_overlaps_checked);
     $display("BENCH PASS");
     $finish;
   end
