@@ -262,6 +262,56 @@ design as it stood and then run.
        lagging 32 blocks behind, and every return is checked; a 28-deep
        chain makes allocation skip held entries and run out of free ones.
        Fails on the RTL before commit 8d24b75, passes after it.
+   * - R21
+     - The redirect restore moved one cycle later (first block in cycle
+       *k* + 3). Two redirects accepted at edges *k* and *k* + 2 meet in
+       cycle *k* + 2, and the text said the result was the later one's
+       alone. After a reset (top and allocation pointers 0), the first
+       redirect names a call that missed the BTB and its restore pushes
+       into entry 0. The second names the block before it, a conditional
+       branch, and restores pointers 0 and 0. A return predicted from that
+       empty stack then reads the first redirect's push, not the reset
+       value, on ``fq_entry`` and the next ``dp_req_addr``.
+     - medium
+     - The interface now says that the two redirects take effect in order:
+       the earlier restore completes with its push and path entry, which
+       lie outside the later checkpoint's stack and history, and the later
+       one then restores its own checkpoint.
+     - ``test=redirects``: 16 redirects at *k* + 2 during a restore in seed
+       2, checked against the model, which completes the earlier restore.
+       ``test=directed``: cold calls and returns restored through the
+       delayed path, with a second redirect two cycles after every redirect
+       in two of four rounds. Both pass at commit eab485e.
+   * - R22
+     - In the same case the block address register takes the earlier
+       restart address at edge *k* + 3 while the issue index takes the
+       later redirect's index, so ``dp_req_addr`` and ``dp_req_index``
+       disagree in cycles *k* + 3 and *k* + 4. The text gave no value.
+     - low
+     - The interface names the values shown in those cycles, with
+       ``dp_req_valid`` low.
+     - ``test=redirects``: ``dp_req_addr`` is checked in the cycles after
+       every redirect, the earlier restart address during an overlap.
+       Passes.
+   * - R23
+     - The interface said the checkpoint was held in registers in cycle
+       *k* + 1, which by its own edge convention means data in cycle *k*,
+       one cycle before the register file can give it.
+     - low
+     - Reworded: address in cycle *k*, data and branch registered at edge
+       *k* + 2, restored state at edge *k* + 3.
+     - Documents only.
+   * - R24
+     - The throughput exemptions said "two cycles after a dropped
+       redirect", which also excuses cycle *k*. A dropped redirect discards
+       nothing, so a design that wrongly stalls in cycle *k* would not be
+       counted.
+     - low
+     - The exemptions name cycles *k* + 1 and *k* + 2, or *k* + 1 alone
+       after a dropped redirect.
+     - ``test=redirects``: a block must issue in cycle *k* + 3, or *k* + 2
+       after a dropped redirect, when nothing else stops issue; 182
+       restarts and 166 dropped redirects in seed 2. Passes.
 
 Recomputed without finding a fault: the macro area (11,747 um2) and the
 outline of about 270 x 135 um at 48%, the row, channel, strip and queue
