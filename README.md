@@ -129,13 +129,12 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make scan-chains`, `make scan-shift DB=...` | chain reference and the scan shift simulation of a netlist |
 | `make fourstate` | four-state Icarus simulation after reset |
 | `make formal` | the two proofs that the surviving mutant changes no port, about five minutes |
-| `make cts grt route final gds` | clock tree, global route, detailed route, fill and GDS |
+| `make cts grt route final gds` | clock tree, global route, detailed route (the last routing step, run until no marker is left), fill and GDS |
 | `make views` | hand-off views of A0 and B0 under `build/bpu/views` and `build/bpu_b0/views`: GDS, LEF, netlist, Liberty and SPEF at SS and FF, and SDC of modes func and shift |
 | `make signoff` | the whole flow to GDS, the views, the project's own checks and every sign-off check, and the same for B0 |
 | `make b0-bench`, `make b0-synth` | the B0 change applied to a copy of the sources: its bench, and its synthesis beside A0 |
 | `make b0-eco`, `make b0-signoff` | the B0 ECO script on the final A0 database, then B0's own checks and sign-off (`signoff/bpu_b0.toml`) |
 | `make b0-power-grid` | B0's own check that its VDD and VSS special wires and vias equal A0's, sbox by sbox, because the sign-off tool's frozen check leaves the power grid out; part of `make b0-signoff` with `b0-scan-chains` and `b0-scan-shift` |
-| `make route_eco` | repair on the routed database, then a detailed route of the touched nets and of the nets at the route's markers beside the held wires of all others; part of `make signoff`, ahead of fill |
 
 The test command is `bash .ci/run`. It took 19.4 minutes on 15 cores on commit
 2f63446, most of it in global placement and the mutant runs.
