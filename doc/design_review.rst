@@ -205,8 +205,8 @@ pass.
        then a debug read in the first cycle after it. Passes. A transfer
        offered during the reset is not tested.
 
-A second review of the plan gave three more cases, each worked through the
-design as it stood and then run.
+A second review of the plan gave R18 to R20, and reviews of later changes
+gave the rest. Each case was worked through the design as it stood.
 
 .. list-table::
    :header-rows: 1
@@ -312,6 +312,62 @@ design as it stood and then run.
      - ``test=redirects``: a block must issue in cycle *k* + 3, or *k* + 2
        after a dropped redirect, when nothing else stops issue; 182
        restarts and 166 dropped redirects in seed 2. Passes.
+   * - R25
+     - The B0 counter table took the allocation check in C2, and the
+       interface gave no cycle for it. A block-end record for index 5 with
+       ``R`` = 5 and ``I`` = 12 in its C1 sees ``R`` = 6 in C2, so judged
+       there it would be dropped, and no indirect record would train.
+     - medium
+     - The interface judges the index in C1 against that cycle's ``R`` and
+       ``I``, as the RTL does, and C2 uses the registered result. A dropped
+       record's event 6 happens in the cycle after its C1.
+     - Documents only.
+   * - R26
+     - A flush's first cycle was tied to nothing at the ports, so which
+       records step the B0 counter, which outlives the flush, could not be
+       predicted. The interface said that commits of blocks predicted
+       before the flush write no table, while records whose C2 comes before
+       the flush do write.
+     - medium
+     - The first cycle *s* is the first with ``dp_hint_ready`` low. Records
+       whose C2 is before *s* train and step, and the others of blocks
+       issued before *s* do neither. Both documents give this rule.
+     - Documents only.
+   * - R27
+     - The Pipeline table placed the indirect select in P3, and the B0
+       section had the counter read in P2.
+     - low
+     - The select is in P2 and ends at the compare registers, as in the
+       RTL. Both sections now say so.
+     - Documents only.
+   * - R28
+     - The C3 step of the B0 counter is not tested.
+     - medium
+     - A B0 directed case for the C3 step.
+     - B0 bench, directed case for the C3 step. Result not yet recorded.
+   * - R29
+     - The integration notes put four B0 counter flops in scan chain 4,
+       from the earlier patch. The C3 step adds seven flops.
+     - low
+     - The notes are corrected after the next B0 run.
+     - Next B0 run. Not yet run.
+   * - R30
+     - "Nearest clock leaf" allows a gated leaf for the new flops. The L0
+       entries, return stack, history and event counters are clock gated,
+       and a flop on their leaf would lose steps.
+     - low
+     - The specification names the nearest ungated ``core_clk`` leaf.
+     - Documents only. The ECO script's leaf choice is not yet checked
+       against it.
+   * - R31
+     - A0 cell counts and utilization appeared twice with different
+       figures (49,881 and 52,695 synthesized cells, 48.7% and 50.5%
+       utilization).
+     - low
+     - Each figure is given once in section Size with its run: 52,695
+       synthesized cells in run r8, 59,617 cells and 50.5% at the end of
+       run r7.
+     - Documents only.
 
 Recomputed without finding a fault: the macro area (11,747 um2) and the
 outline of about 270 x 135 um at 48%, the row, channel, strip and queue

@@ -523,6 +523,13 @@ forms every table write for the branch, and in C3 the writes reach the macro
 ports and happen at the end of C3. A block-end record increments the retire
 pointer ``R`` at the end of C1.
 
+A record's index is judged in its C1, against ``R`` and ``I`` as they are in
+that cycle (allocated when ``(index - R) mod 32 < (I - R) mod 64``), and C2
+and C3 use that result. The record's own increment of ``R`` therefore does
+not count. For example, a block-end record for index 5 whose C1 sees
+``R`` = 5 and ``I`` = 12 is allocated and trains, although ``R`` is 6 in its
+C2.
+
 The checkpoint read port serves one request per cycle, and a redirect goes
 first. A record's C1 is therefore the first cycle that is not before its
 acceptance edge, comes after the C1 of the previous record, and is not the
@@ -544,8 +551,27 @@ use the macro ports. A block that issues in cycle *c* or earlier reads the
 tables before the write, and one that issues in cycle *c* + 2 or later reads
 them after it.
 
-A debug read takes one bubble in the same way. A table flush stops issue for
-its 256 cycles and one more.
+A debug read takes one bubble in the same way.
+
+Table flush
+-----------
+
+A table flush, started by a ``FLUSH`` write, writes zero into every row of
+the 16 table macros. Its first cycle *s* is the first cycle in which
+``dp_hint_ready`` is low, and ``ex_commit_ready`` and ``ex_redirect_ready``
+are low in that cycle too. No block issues in cycles *s* to *s* + 256, and
+the three readies rise together in cycle *s* + 257, when issue can resume.
+
+Each commit record is judged against *s* in its C2:
+
+* A record whose C2 is before cycle *s* trains as usual. Its writes happen
+  by the end of cycle *s*, before the flush reaches their rows, so they leave
+  nothing in the tables.
+* A record whose C2 falls in cycles *s* to *s* + 256 writes no table.
+* A record whose C2 comes after the flush trains only when its block issued
+  in cycle *s* + 257 or later.
+
+A record accepted at edge *s* has its C2 in the flush.
 
 Throughput
 ----------
@@ -648,7 +674,8 @@ specification, section Tables.
 The event counters count in the core domain and wrap at 2\ :sup:`32`. Each
 event is counted one cycle after it happens. Events 2 and 3 happen in the
 cycle after the accepting edge. A cycle with several dropped transfers counts
-once in event 6. Event 7 counts a cycle only when the queue's room is the one
+once in event 6. A dropped commit record's event 6 happens in the cycle
+after its C1. Event 7 counts a cycle only when the queue's room is the one
 reason that stops issue, and not in the first cycle of a flush.
 
 .. list-table::
@@ -695,8 +722,8 @@ Ordering where requests meet
    * - table flush and prediction or commit
      - issue stops and ``ex_commit_ready``, ``ex_redirect_ready`` and
        ``dp_hint_ready`` are low until the flush ends. Blocks already issued
-       finish. Their commits, and those of any block predicted before the
-       flush, write no table.
+       finish. Of their commit records, only those whose C2 comes before
+       the flush train (section Table flush).
    * - two commit records writing one row
      - in commit order, the later one wins
    * - counter read and event in one cycle

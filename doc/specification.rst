@@ -23,7 +23,7 @@ counters. The 289-bit refill bus from the L2 to the instruction cache passes
 through the block with a fixed latency of two cycles.
 
 The block is hardened as one flat level in ASAP7 at 900 MHz, with 21 SRAM
-macros and 51,697 placed cells (run t2). What is seen at the ports and
+macros and the cells counted in section Size. What is seen at the ports and
 registers, cycle by cycle, is given in the interface manual. The sections
 Prediction to Training below are normative for the RTL and the reference
 model.
@@ -58,12 +58,14 @@ Prediction takes four stages on ``core_clk``.
      - macro input latch
    * - P2
      - macro read, tag compare for each BTB way and each indirect table,
-       return-stack read of the block's top entry
+       provider and alternate indirect select, each way's target as if it
+       ended the block and its compare with the P0 guess, return-stack read
+       of the block's top entry
      - compare registers
    * - P3
      - first taken branch over the four ways with the direction hint,
-       provider and alternate indirect prediction, return-stack target,
-       final prediction, compare with the P0 guess, override
+       return-stack target, final prediction, compare with the P0 guess,
+       override
      - queue write, ``pc``
 
 The next-block loop is P0 alone. The block address, the L0 partial-tag compare
@@ -76,9 +78,10 @@ When the P3 prediction differs from the P0 guess, the override steers the
 next-block mux in the same cycle and the blocks in P0, P1 and P2 are squashed.
 A taken branch that misses the L0 buffer therefore costs three bubbles, and the
 override of a block reaches the mux four cycles after its address entered
-``pc``. The P3 chain (way select with the hint, indirect select, final target,
-compare, override, next-block mux and history repair) is the first path to be
-timed after synthesis.
+``pc``. The indirect select is made in P2 behind the tag compares, and only
+its result for each way enters P3 through the compare registers. The P3 chain
+(way select with the hint, final target, compare, override, next-block mux
+and history repair) is the first path to be timed after synthesis.
 
 Speculative state is updated in P0 with the guess and repaired in P3. Each
 block carries the path history head, the four folded histories and the
@@ -515,8 +518,10 @@ write happens at the end of the override cycle.
 Training
 --------
 
-A commit record trains the tables when training is enabled, its index names
-an allocated entry, and the block was predicted after the last flush.
+A commit record trains the tables when its index was found allocated in its
+C1 (interface manual, section Commit), training is enabled and no table flush
+is running in its C2, and its block issued after the last flush started
+(interface manual, section Table flush).
 
 BTB
 ~~~
@@ -1025,9 +1030,7 @@ The counter then rises by one, saturating at 15, when the alternate's target
 equals the resolved target ``R``, and falls by one, saturating at 0, when the
 provider's target equals ``R``. The two targets are taken as for the
 provider's rewrite, from ``pred_target`` and the target that the select did
-not choose. A record that is dropped, that belongs to a block predicted
-before the last flush, or that arrives while training is disabled leaves the
-counter unchanged.
+not choose.
 
 The counter moves one cycle after the table writes are formed, so that the
 target compares end at flops beside them and not at the counter's adder. For
@@ -1040,36 +1043,43 @@ a record whose C1 is cycle *c*:
    * - cycle
      - counter
    * - *c* (C1)
-     - The record's bubble request stops issue in cycle *c* + 1.
+     - The record's index is judged allocated or not (interface manual,
+       section Commit), and its bubble request stops issue in cycle *c* + 1.
    * - *c* + 1 (C2)
      - The conditions above other than the targets, and the two target
        compares, are loaded into the step flops at the end of the cycle.
-       The training enable, the flush state and the allocation check are
-       taken here, as for the table writes.
+       They use the allocation result registered at the end of C1, and the
+       training enable and flush state of this cycle, as the table writes
+       do.
    * - *c* + 2 (C3)
      - The counter takes its new value at the end of the cycle, from the
        step flops alone.
    * - *c* + 3
      - The select reads the new value.
 
-A block reads the counter two cycles after it issues, in the cycle of its
-table reads. Blocks that issue in cycle *c* or earlier are predicted with the
-old value, and blocks that issue in cycle *c* + 2 or later with the new one,
-which is the same split as for the record's table writes (interface manual,
-section Table writes and bubbles). No block issues in cycle *c* + 1. The block
-that reads the counter in the record's C3 was issued in cycle *c* and gets the
-old value, because the counter has no bypass.
+The select reads the counter in the block's P2 (section Pipeline), two cycles
+after the block issues. Blocks that issue in cycle *c* or earlier are
+predicted with the old value, and blocks that issue in cycle *c* + 2 or later
+with the new one, which is the same split as for the record's table writes
+(interface manual, section Table writes and bubbles). No block issues in cycle
+*c* + 1. The block that reads the counter in the record's C3 was issued in
+cycle *c* and gets the old value, because the counter has no bypass.
 
 Records whose C2 cycles follow one another each move the counter, in order,
 one cycle apart. Each step starts from the value that the step before it
 left and saturates on its own, so two records that raise the count from 14
 leave it at 15.
 
-Whether a record moves the counter is decided in its C2, with its table
-writes. A table flush, a write of ``CTRL`` or a fabric reset in its C3 does
-not cancel the step. A core reset clears ``weak_provider_c3`` and sets the
-counter to 8, so the step of a record whose C2 or C3 falls in the reset is
-lost, and the counter leaves the core reset at 8.
+A table flush leaves the counter as it is. For a flush whose first cycle is
+*s* (interface manual, section Table flush), a record whose C2 is before
+cycle *s* moves the counter as above, also when its C3 is cycle *s*, although
+the flush then clears the rows that the record wrote. A record whose C2 falls
+in the flush, or comes after it for a block that issued before cycle *s*,
+neither writes the tables nor moves the counter. A write of ``CTRL`` or a
+fabric reset in a record's C3 does not cancel its step either. A core reset
+clears ``weak_provider_c3`` and sets the counter to 8, so the step of a record
+whose C2 or C3 falls in the reset is lost, and the counter leaves the core
+reset at 8.
 
 What B0 takes from A0
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1095,17 +1105,20 @@ flop output, so B0 takes none of that slack beyond the load of the new wire.
 
 The counter and its training come to seven flops and 33 gates in the B0
 netlist, counted from the new flops back to the A0 nets that they join. A full
-resynthesis of the B0 RTL gives 398 cells more than A0 (53,093 against
-52,695), because the mapper lays out unchanged logic differently, which is why
-B0 is made by an ECO and not by a new synthesis. The A0 flow places no spare
-cells, so the new cells go into free sites beside the commit pipeline and the
-indirect select, which the 48.7% utilization leaves, and the seven flops join
-the nearest clock leaf and scan chain. New loads of an input port join the
-net behind the port's buffer, as every A0 load does. The new gates are sized,
-and the resizer then repairs setup into them with every A0 cell, and every A0
-net that no new cell reads, held unchanged. The ECO routes only the nets that it
-changed and those of the cells beside its new cells. Every other net keeps its
-A0 wiring, which the router sees as fixed metal for that route.
+resynthesis of the B0 RTL (53,093 cells, make b0-synth at commit 91738c1)
+gives 398 cells more than the A0 synthesis of section Size, because the mapper
+lays out unchanged logic differently, which is why B0 is made by an ECO and
+not by a new synthesis. The A0 flow places no spare cells, so the new cells go
+into free sites beside the commit pipeline and the indirect select, which A0's
+final utilization leaves, and the seven flops join the nearest ungated
+``core_clk`` leaf and the nearest scan chain. A gated leaf (section Scan and
+clock gating) stops whenever its own group is idle, and the counter would then
+miss steps. New loads of an input port join the net behind the port's buffer,
+as every A0 load does. The new gates are sized, and the resizer then repairs
+setup into them with every A0 cell, and every A0 net that no new cell reads,
+held unchanged. The ECO routes only the nets that it changed and those of the
+cells beside its new cells. Every other net keeps its A0 wiring, which the
+router sees as fixed metal for that route.
 
 B0 is signed off with its own configuration, which includes the same limits
 and adds the frozen items and its own targets. Those frozen items leave out
@@ -1117,10 +1130,11 @@ Size
 ----
 
 The table is the plan's estimate by unit. Synthesis is flat, so only totals
-are measured: 49,881 synthesized cells (6,520 um2) with 9,731 flops, 8
-asynchronous-reset flops in the reset synchronizers and 88 clock gates, 51,697
-cells after placement with timing repair (run t2), and 58,949 after the clock
-tree and hold repair (run be1).
+are measured. Run r8 (commit 99fc4d6) synthesized 52,695 cells (6,845 um2),
+with 10,110 flops, 8 asynchronous-reset flops in the reset synchronizers and
+88 clock gates. Run r7 (commit efa779a), the last run through to GDS, was
+synthesized before the registered redirect restore, at 52,545 cells, and
+ended with 59,617 cells and 50.5% utilization (48.8% after placement).
 
 .. list-table::
    :header-rows: 1
