@@ -1,15 +1,17 @@
 diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
 --- a/model/bpu_model.sv
 +++ b/model/bpu_model.sv
-@@ -70,6 +70,7 @@
+@@ -70,6 +70,9 @@
      prediction_t guess;
      bit [63:0]   btb_read [4];
      bit [63:0]   indirect_read [4];
 +    bit          favour_alternate;
++    bit          favour_early;
++    bit          favour_late;
    } block_t;
  
    typedef struct {
-@@ -221,6 +222,8 @@
+@@ -221,6 +224,8 @@
        return 0;
      if (a.l0_hit != b.l0_hit || a.l0_entry != b.l0_entry || a.guess != b.guess)
        return 0;
@@ -18,17 +20,19 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
      for (int i = 0; i < 4; i++)
        if (a.btb_read[i] != b.btb_read[i] || a.indirect_read[i] != b.indirect_read[i])
          return 0;
-@@ -292,6 +295,9 @@
+@@ -292,6 +297,11 @@
      bit [63:0]   mem [16][256];
      bit [1:0]    btb_pointer;
  
-+    // alternate counter of the indirect select
++    // alternate counter of the indirect select and the step of the record in C3
 +    bit [3:0]    alternate_count;
++    int          step_c3;
++    bit          favour_before;
 +
      // queue and read side
      entry_t      queue [QUEUE_ENTRIES];
      bit [5:0]    read_index;
-@@ -348,12 +354,20 @@
+@@ -353,12 +363,22 @@
      int          table_writes;
      int          row_written [16][256];
  
@@ -38,6 +42,8 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
 +    int          counter_moves [2];
 +    int          counter_held [2];
 +    int          counter_skipped [2];
++    int          early_differs;
++    int          late_differs;
 +
      function new();
        ctrl = 5'h1F;
@@ -49,7 +55,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
        foreach (row_written[m, r])
          row_written[m][r] = 0;
        ras_skipped = 0;
-@@ -373,6 +387,17 @@
+@@ -378,6 +398,19 @@
        core_reset();
      endfunction
  
@@ -62,20 +68,24 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
 +        counter_held[i] = 0;
 +        counter_skipped[i] = 0;
 +      end
++      early_differs = 0;
++      late_differs = 0;
 +    endfunction
 +
      function bpu_model clone();
        bpu_model copy;
        copy = new this;
-@@ -407,6 +432,7 @@
+@@ -412,6 +445,9 @@
        foreach (mem[m, r])
          mem[m][r] = 0;
        btb_pointer = 0;
 +      alternate_count = 4'd8;
++      step_c3 = 0;
++      favour_before = 1;
        foreach (queue[i])
          queue[i].valid = 0;
        read_index = 0;
-@@ -657,6 +683,7 @@
+@@ -663,6 +699,7 @@
        bit [63:0] e;
        bit taken;
        bit hit [4];
@@ -83,7 +93,7 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
        block = b.pc[45:3];
        p = not_taken(b.pc);
        provider = -1;
-@@ -711,13 +738,18 @@
+@@ -717,13 +754,26 @@
          end
        end
        e = b.indirect_read[provider];
@@ -101,10 +111,18 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
 +      // bench bookkeeping: predictions in which the A0 select would give the other target
 +      if (alternate_target != e[45:0] && chose_provider != (e[48:47] != 0 || e[46]))
 +        select_differs[chose_provider]++;
++
++      // bench bookkeeping: predictions that a counter stepping a cycle earlier or later would change
++      if (e[48:47] < 2 && !e[46] && alternate_target != e[45:0]) begin
++        if (b.favour_early != b.favour_alternate)
++          early_differs++;
++        if (b.favour_late != b.favour_alternate)
++          late_differs++;
++      end
      endfunction
  
      // L0 training at the end of the override cycle
-@@ -755,6 +787,35 @@
+@@ -761,8 +811,62 @@
        return 6'(offset) < used;
      endfunction
  
@@ -137,16 +155,42 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
 +      return 0;
 +    endfunction
 +
++    // one step of the alternate counter, saturating at 0 and 15
++    function bit [3:0] moved_count(bit [3:0] count, int move, bit tally);
++      if (move > 0) begin
++        if (tally)
++          counter_moves[0]++;
++        if (count == 4'd15) begin
++          if (tally)
++            counter_held[0]++;
++          return count;
++        end
++        return count + 4'd1;
++      end
++      if (move < 0) begin
++        if (tally)
++          counter_moves[1]++;
++        if (count == 4'd0) begin
++          if (tally)
++            counter_held[1]++;
++          return count;
++        end
++        return count - 4'd1;
++      end
++      return count;
++    endfunction
++
      // C2: every table write of one record
-     function void form_writes(commit_t c, output table_write_t w [3]);
+-    function void form_writes(commit_t c, output table_write_t w [3]);
++    function void form_writes(commit_t c, output table_write_t w [3], output int counter_move);
        record_t r;
-@@ -775,10 +836,13 @@
-       bit [45:0] target;
-       int first;
+       entry_t m;
+       bit [42:0] block;
+@@ -783,8 +887,11 @@
        int chosen;
-+      int step;
        foreach (w[i])
          w[i] = '0;
++      counter_move = 0;
        r = c.record;
        m = c.entry;
 +      if (ctrl[ENABLE_TRAINING] && (!c.allocated || m.epoch != epoch) && counter_step(r, m) != 0)
@@ -154,32 +198,27 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
        if (!ctrl[ENABLE_TRAINING] || !c.allocated || m.epoch != epoch)
          return;
        block = r.pc[45:3];
-@@ -845,6 +909,24 @@
+@@ -851,6 +958,11 @@
          w[1].macro = 4'(8 + 2 * provider + int'(index[provider][0]));
          w[1].row = index[provider][8:1];
          w[1].data = indirect_word(tag[provider], confidence, useful, target);
 +
-+        // alternate counter, saturating at 0 and 15
-+        step = counter_step(r, m);
-+        if (step != 0)
++        // the alternate counter moves in C3
++        counter_move = counter_step(r, m);
++        if (counter_move != 0)
 +          weak_chosen[m.chose_provider][provider_target == r.target]++;
-+        if (step > 0) begin
-+          counter_moves[0]++;
-+          if (alternate_count == 4'd15)
-+            counter_held[0]++;
-+          else
-+            alternate_count++;
-+        end else if (step < 0) begin
-+          counter_moves[1]++;
-+          if (alternate_count == 4'd0)
-+            counter_held[1]++;
-+          else
-+            alternate_count--;
-+        end
        end
        if (r.pred_target != r.target && provider != 3) begin
          first = provider + 1;
-@@ -919,9 +1001,11 @@
+@@ -895,6 +1007,7 @@
+       bit room;
+       bit stop_other;
+       table_write_t writes [3];
++      int counter_move;
+       commit_t c1_next;
+       commit_t wait_next;
+       bit [5:0] full;
+@@ -925,9 +1038,14 @@
        happened[EVENT_BUBBLE] = commit_bubble_q;
        happened[EVENT_FULL] = full_stop_q;
  
@@ -187,25 +226,49 @@ diff -ruN a/model/bpu_model.sv b/model/bpu_model.sv
 +      // table macros: P1 read and debug read of this cycle; P2 takes the alternate counter of this cycle
        if (stage[1].valid)
          stage[1] = read_tables(stage[1]);
-+      if (stage[2].valid)
++      if (stage[2].valid) begin
 +        stage[2].favour_alternate = alternate_count[3];
++        stage[2].favour_early = moved_count(alternate_count, step_c3, 0) >= 4'd8;
++        stage[2].favour_late = favour_before;
++      end
        if (debug_read_next) begin
          debug_data = mem[debug_macro][debug_row];
          debug_done = cycle;
-@@ -1273,6 +1357,8 @@
+@@ -1039,7 +1157,7 @@
+ 
+       // commit C2 forms the writes, C3 holds them for the macro ports
+       if (c2.valid)
+-        form_writes(c2, writes);
++        form_writes(c2, writes, counter_move);
+       else
+         foreach (writes[i])
+           writes[i] = '0;
+@@ -1155,6 +1273,11 @@
+         end
+       end
+       c3 = writes;
++
++      // alternate counter: the step formed in the last C2, whatever this cycle brings
++      favour_before = alternate_count[3];
++      alternate_count = moved_count(alternate_count, step_c3, 1);
++      step_c3 = c2.valid ? counter_move : 0;
+       c2 = c1;
+       retire_index = retire_next;
+       c1_next.valid = 0;
+@@ -1289,6 +1412,8 @@
            s = {s, $sformatf(" L0 %0d", e)};
        if (l0_pointer != other.l0_pointer || btb_pointer != other.btb_pointer)
          s = {s, " replacement"};
-+      if (alternate_count != other.alternate_count)
++      if (alternate_count != other.alternate_count || step_c3 != other.step_c3)
 +        s = {s, " alternate counter"};
        return s;
      endfunction
  
-@@ -1297,6 +1383,8 @@
+@@ -1319,6 +1444,8 @@
          return 0;
        if (btb_pointer != other.btb_pointer || l0_pointer != other.l0_pointer)
          return 0;
-+      if (alternate_count != other.alternate_count)
++      if (alternate_count != other.alternate_count || step_c3 != other.step_c3)
 +        return 0;
        if (!same_commit(commit_wait, other.commit_wait) || !same_commit(c1, other.c1) || !same_commit(c2, other.c2))
          return 0;
@@ -239,7 +302,7 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
    // a conditional that leads to a return and then a call when it is taken, which it is at first and then no more
    function automatic void build_return_program(program_model p, random_source r, output bit [45:0] branch_site,
                                                 output bit [45:0] return_site);
-@@ -470,6 +489,8 @@
+@@ -503,6 +522,8 @@
      bit           held_redirect;
      bit           held_commit;
      longint       next_back_to_back;
@@ -248,7 +311,7 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
  
      function new(program_model p, random_source r, knobs_t k);
        code = p;
-@@ -485,6 +506,7 @@
+@@ -518,6 +539,7 @@
        start_pending = 0;
        held_redirect = 0;
        held_commit = 0;
@@ -256,7 +319,7 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
        redirect_kind = SEND_NONE;
        commit_kind = SEND_NONE;
        restart(p.entry, 0);
-@@ -731,6 +753,7 @@
+@@ -764,6 +786,7 @@
        commit_present = 0;
        redirect_kind = SEND_NONE;
        commit_kind = SEND_NONE;
@@ -264,7 +327,7 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
        redirect_block = null;
  
        // start of prediction, with whatever was held through a core reset
-@@ -759,6 +782,14 @@
+@@ -792,6 +815,14 @@
          end
          return;
        end
@@ -279,7 +342,7 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
        if (hold)
          return;
  
-@@ -800,7 +831,7 @@
+@@ -833,7 +864,7 @@
        end
  
        // the next record in order
@@ -288,7 +351,7 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
          b = blocks[0];
          if (now >= b.ready_cycle && b.sent < b.records.size()) begin
            if (b.sent < b.records.size() - 1 || !b.needs_redirect || b.redirect_accepted)
-@@ -861,6 +892,8 @@
+@@ -894,6 +925,8 @@
        if (commit_taken) begin
          if (commit_kind == SEND_HELD) begin
            held_commit = 0;
@@ -300,7 +363,7 @@ diff -ruN a/tb/bpu_bench_pkg.sv b/tb/bpu_bench_pkg.sv
 diff -ruN a/tb/bpu_tb.sv b/tb/bpu_tb.sv
 --- a/tb/bpu_tb.sv
 +++ b/tb/bpu_tb.sv
-@@ -308,7 +308,8 @@
+@@ -314,7 +314,8 @@
      $fatal(1);
    endfunction
  
@@ -310,7 +373,7 @@ diff -ruN a/tb/bpu_tb.sv b/tb/bpu_tb.sv
    function automatic bit confident_provider(bit [91:0] fetched, bit [4:0] index, output bit [45:0] target);
      entry_t e;
      bit [63:0] word;
-@@ -323,7 +324,7 @@
+@@ -329,7 +330,7 @@
          confident = 0;
        end else begin
          word = e.indirect_read[e.provider];
@@ -319,7 +382,7 @@ diff -ruN a/tb/bpu_tb.sv b/tb/bpu_tb.sv
            confident = 0;
          target = word[45:0];
        end
-@@ -2020,6 +2021,193 @@
+@@ -2079,6 +2080,283 @@
      run_traffic(800);
    endtask
  
@@ -508,12 +571,102 @@ diff -ruN a/tb/bpu_tb.sv b/tb/bpu_tb.sv
 +    require(m.weak_chosen[0][0] > 0, "no alternate chosen over a wrong provider");
 +    require(m.counter_moves[0] > 0 && m.counter_moves[1] > 0, "the count did not move both ways");
 +    counter_summary($sformatf("four of each, site %0d", sites));
++
++    test_counter_timing();
++  endtask
++
++  // the raising record of the entry at index and the lowering one, which resolves to the provider's target
++  function automatic bit crossing_records(bpu_model m, bit [5:0] index, output record_t up, output record_t down);
++    entry_t e;
++    if (!raising_record(m, index, up))
++      return 0;
++    e = m.queue[index[4:0]];
++    down = up;
++    down.target = e.indirect_read[e.provider][45:0];
++    return 1;
++  endfunction
++
++  // sends one record, in the cycle after the last one when back to back, else with a free cycle between them
++  task automatic send_record(record_t r, bit back_to_back);
++    if (!back_to_back)
++      wait_cycles(1);
++    execution.injected.push_back(r);
++    while (execution.injected.size() > 0)
++      wait_cycles(1);
++  endtask
++
++  // count that the model will reach once the records in flight have stepped
++  task automatic settled_count(output bit [3:0] count);
++    wait_cycles(4);
++    count = candidates[0].alternate_count;
++  endtask
++
++  // Bursts of records that move the count between 7 and 8 every other cycle, while the weak site issues between
++  // their bubbles. The block issued in a record's C1 cycle reads the count in the record's C3 and must not see
++  // its step, so a counter that moves in C2 sends that block to the other target.
++  task automatic test_counter_timing();
++    bpu_model m;
++    record_t up;
++    record_t down;
++    bit [5:0] index;
++    bit [3:0] count;
++    bit found;
++    int early_before;
++    int late_before;
++    int bursts;
++    int records;
++    int early;
++    int late;
++
++    switch_to_select(16'hF0F0);
++    run_traffic(600);
++    early_before = candidates[0].early_differs;
++    late_before = candidates[0].late_differs;
++    bursts = 0;
++    for (int attempt = 0; attempt < 800 && bursts < 48; attempt++) begin
++      run_traffic(30);
++      m = candidates[0];
++      if (!youngest_weak(m, index))
++        continue;
++      execution.hold = 1;
++      wait_cycles(2);
++      m = candidates[0];
++      found = allocated_entry(m, index) && crossing_records(m, index, up, down);
++
++      // back-to-back records take the count to 7
++      for (int round = 0; round < 4 && found; round++) begin
++        settled_count(count);
++        if (count == 4'd7)
++          break;
++        for (int i = 0; i < (count > 4'd7 ? count - 4'd7 : 4'd7 - count); i++)
++          send_record(count > 4'd7 ? down : up, 1);
++      end
++      settled_count(count);
++      if (found && count == 4'd7 && allocated_entry(candidates[0], index)) begin
++        records = 32 - int'(6'(candidates[0].issue_index - candidates[0].retire_index));
++        for (int i = 0; i < records; i++) begin
++          // one more block halfway, so that the other half of the records meets the other block of the loop
++          if (i == records / 2)
++            wait_cycles(1);
++          send_record(i % 2 == 0 ? up : down, 0);
++        end
++        bursts++;
++      end
++      execution.hold = 0;
++    end
++    require(bursts >= 16, $sformatf("%0d bursts of crossing records, not 16", bursts));
++    m = candidates[0];
++    early = m.early_differs - early_before;
++    late = m.late_differs - late_before;
++    $display("alternate counter, crossings: %0d bursts, %0d predictions that a step in C2 would change, %0d that a step in C4 would",
++             bursts, early, late);
++    require(early >= 8, "fewer than 8 predictions tell a step in C2 from one in C3");
 +  endtask
 +
    task automatic test_directed();
      program_model c;
      bit [45:0] jump_site;
-@@ -2060,8 +2248,10 @@
+@@ -2123,8 +2401,10 @@
        fail("the return is mispredicted again after its first pass");
  
      // An indirect site trained on one target keeps it after a single other target, when the provider that predicted
@@ -526,7 +679,7 @@ diff -ruN a/tb/bpu_tb.sv b/tb/bpu_tb.sv
      c = new();
      build_indirect_program(c, random_test, site, usual, rare);
      switch_program(c);
-@@ -2166,6 +2356,8 @@
+@@ -2254,6 +2534,8 @@
      knobs.hint_wrong_percent = 15;
      run_traffic(2500);
      knobs.hint_wrong_percent = 3;
@@ -535,3 +688,11 @@ diff -ruN a/tb/bpu_tb.sv b/tb/bpu_tb.sv
    endtask
  
    // every counter once, which also settles candidates that differ in a count
+@@ -2427,6 +2709,7 @@
+       "fabric_reset": test_fabric_reset();
+       "refill": test_refill();
+       "directed": test_directed();
++      "counter_timing": test_counter_timing();
+       "enables": test_enables();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
