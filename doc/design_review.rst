@@ -344,7 +344,14 @@ gave the rest. Each case was worked through the design as it stood.
      - The C3 step of the B0 counter is not tested.
      - medium
      - A B0 directed case for the C3 step.
-     - B0 bench, directed case for the C3 step. Result not yet recorded.
+     - B0 bench, ``test=directed`` (and ``+test=counter_timing`` alone):
+       the count is taken to 7 and moved between 7 and 8 every other cycle
+       while a weak-provider loop issues between the bubbles; at least 8
+       predictions must differ from a C2 step. 30 and 34 such predictions
+       in seeds 8 and 4, and the bench passes at commit a6bdee7. A copy
+       stepping in C2 fails. A step one cycle late (C4) cannot be seen at
+       the ports, because no block issues in the cycle after C1, and is
+       not caught.
    * - R29
      - The integration notes put four B0 counter flops in scan chain 4,
        from the earlier patch. The C3 step adds seven flops.
