@@ -1114,11 +1114,20 @@ final utilization leaves, and the seven flops join the nearest ungated
 ``core_clk`` leaf and the nearest scan chain. A gated leaf (section Scan and
 clock gating) stops whenever its own group is idle, and the counter would then
 miss steps. New loads of an input port join the net behind the port's buffer,
-as every A0 load does. The new gates are sized, and the resizer then repairs
-setup into them with every A0 cell, and every A0 net that no new cell reads,
-held unchanged. The ECO routes only the nets that it changed and those of the
-cells beside its new cells. Every other net keeps its A0 wiring, which the
-router sees as fixed metal for that route.
+as every A0 load does. Timing during the ECO uses A0's extracted parasitics,
+with placement estimates for the nets that the ECO changes. The resizer
+repairs slew and capacitance on the nets that the new cells drive or read,
+with the A0 flow's 10% margins, and then setup into the new logic to a margin
+of 50 ps. On run r7's B0 database the placement estimate lay 30 to 45 ps over
+the extracted slack at the counter flops, which sets that margin. Every A0
+cell and every A0 net that no new cell reads is held unchanged by both
+repairs, except that A0 cells on a path through the new logic that still
+misses the margin may be resized. Such a cell keeps its A0 size where the
+larger one does not fit its place, because legalization would move it and the
+frozen placement forbids that. Only the new and resized cells are legalized,
+with every other cell locked. The nets whose pins changed or moved, and those
+of the cells beside them, lose their wires and are routed again by the
+router's incremental flow, every net as a regular net.
 
 B0 is signed off with its own configuration, which includes the same limits
 and adds the frozen items and its own targets. Those frozen items leave out

@@ -1,4 +1,6 @@
 import argparse
+import bisect
+import contextlib
 import os
 import re
 import sys
@@ -8,7 +10,6 @@ from openroad import Design, Tech
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "scripts"))
 
-import held_route  # noqa: E402
 import scan  # noqa: E402
 
 TERM = "u_core.u_predict.u_use_alternate.u_cell"
@@ -18,6 +19,11 @@ DRIVE = re.compile(r"(\w+?)x(\d+)f?_ASAP7_75t_(\w+)$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bh][0-9a-fA-FxXzZ]+|\d+|[\[\]:().,;{}]")
 DECLARATIONS = ("module", "input", "output", "inout", "wire")
 SMALL_NET = 16
+ROUTER_RUNS = 4
+
+# Setup margin in ps. The nets that the ECO changes are estimated from placement, and on run r7's B0 database the
+# placement estimate lay 30 to 45 ps over the extracted slack at the four counter flops.
+SETUP_MARGIN = 50
 
 env = os.environ
 
@@ -354,18 +360,30 @@ def nearest(items, point, what):
     return min(items, key=lambda item: abs(item[1][0] - point[0]) + abs(item[1][1] - point[1]))
 
 
-def figures(block, start, eco, fill):
-    moved = 0
-    removed = []
-    for name, place in start.items():
+def changes(block, start):
+    """Start cells that now have another master, and start cells that now stand elsewhere."""
+    resized = []
+    moved = []
+    for name, (place, master) in start.items():
         inst = block.findInst(name)
-        if inst is None and name not in fill:
-            removed.append(name)
-        elif inst is not None and (inst.getLocation(), inst.getOrient()) != place:
-            moved += 1
-    say(f"cells added {len(eco.added)} ({len(eco.flops)} flops), removed {len(removed)}, moved {moved}")
+        if inst is None:
+            continue
+        if inst.getMaster().getName() != master:
+            resized.append(inst)
+        if (inst.getLocation(), inst.getOrient()) != place:
+            moved.append(inst)
+    return resized, moved
+
+
+def figures(block, start, eco, fill):
+    removed = [name for name in start if block.findInst(name) is None and name not in fill]
+    resized, moved = changes(block, start)
+    say(f"cells added {len(eco.added)} ({len(eco.flops)} flops), removed {len(removed)}, resized {len(resized)},"
+        f" moved {len(moved)}")
     for name in removed:
         say(f"removed {name}")
+    for inst in moved:
+        say(f"moved {inst.getName()}")
 
 
 class Session:
@@ -436,16 +454,17 @@ def stitch(block, flops, location, touched):
     say(f"scan: {len(flops)} flops in front of {after.getName()} (clock {domain}), after net {chain_input.getName()}")
 
 
-def place(block, tcl, added, location=None):
+def place(block, tcl, movable, location=None):
+    """Legalization of the named cells, every other cell LOCKED meanwhile."""
     if location:
-        for inst in added:
+        for inst in movable:
             x, y = location[inst.getName()]
             inst.setLocation(int(x - inst.getMaster().getWidth() / 2), int(y - inst.getMaster().getHeight() / 2))
             inst.setPlacementStatus("PLACED")
-    new = {inst.getName() for inst in added}
+    names = {inst.getName() for inst in movable}
     locked = []
     for inst in block.getInsts():
-        if inst.getName() not in new and inst.getPlacementStatus() == "PLACED":
+        if inst.getName() not in names and inst.getPlacementStatus() == "PLACED":
             inst.setPlacementStatus("LOCKED")
             locked.append(inst)
     tcl("detailed_placement")
@@ -468,7 +487,7 @@ def timing(tcl):
 
 
 def size(block, tcl, added, rounds=4):
-    """Each new gate whose output has negative setup slack one drive up, round by round. The resizer's own
+    """Each new gate whose output misses the setup margin one drive up, round by round. The resizer's own
     repair is not used: it works through every failing endpoint of A0 as well, and swaps pins on A0's nets."""
     # drive ladders
     drives = {}
@@ -479,117 +498,348 @@ def size(block, tcl, added, rounds=4):
                 drives.setdefault((match.group(1), match.group(3)), []).append((int(match.group(2)), master.getName()))
     resized = 0
     for _ in range(rounds):
-        tcl("estimate_parasitics -placement")
         changed = 0
         for inst in added:
             match = DRIVE.match(inst.getMaster().getName())
             if inst.getMaster().isSequential() or match is None:
                 continue
             pin = next(iterm.getMTerm().getName() for iterm in inst.getITerms() if iterm.isOutputSignal())
-            if float(tcl.value(f"get_property [get_pins {{{inst.getName()}/{pin}}}] slack_max")) >= 0:
+            if float(tcl.value(f"get_property [get_pins {{{inst.getName()}/{pin}}}] slack_max")) >= SETUP_MARGIN:
                 continue
             larger = sorted(drive for drive in drives[(match.group(1), match.group(3))] if drive[0] > int(match.group(2)))
             if larger:
                 tcl(f"replace_cell {{{inst.getName()}}} {larger[0][1]}")
+                estimate(tcl, signal_nets(inst))
                 changed += 1
         resized += changed
         if not changed:
             break
-    say(f"sizing: {resized} steps up on new gates with negative slack")
+    say(f"sizing: {resized} steps up on new gates under the setup margin")
+
+
+@contextlib.contextmanager
+def held(block, instances, nets):
+    """dont_touch on every instance and signal net but those named, for one repair."""
+    items = [inst for inst in block.getInsts() if inst.getName() not in instances and not inst.isDoNotTouch()]
+    items += [net for net in block.getNets()
+              if not net.isSpecial() and net.getName() not in nets and not net.isDoNotTouch()]
+    for item in items:
+        item.setDoNotTouch(True)
+    try:
+        yield
+    finally:
+        for item in items:
+            item.setDoNotTouch(False)
+
+
+def eco_nets(added):
+    """Signal nets that a new cell drives or loads. The clock leaves are left out: the tree is frozen."""
+    nets = set()
+    for inst in added:
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() != "SIGNAL":
+                continue
+            if inst.getMaster().isSequential() and iterm.getMTerm().getName() == "CLK":
+                continue
+            nets.add(net.getName())
+    return nets
+
+
+def newcomers(block, before, added, what):
+    cells = [inst for inst in block.getInsts() if inst.getName() not in before]
+    added.extend(cells)
+    say(f"{what}: {len(cells)} buffers added")
+
+
+def repair_design(block, tcl, added):
+    """Slew, capacitance and fanout on the ECO's nets, with the A0 flow's margins of 10%. A0 cells are held, so
+    the repair sizes new cells and buffers the ECO's nets only."""
+    before = {inst.getName() for inst in block.getInsts()}
+    with held(block, {inst.getName() for inst in added}, eco_nets(added)):
+        # the scan controls' case analysis is lifted, as in the A0 flow, so that scan-enable pins are repaired too
+        tcl("unset_case_analysis [get_ports {scan_en scan_mode}]")
+        tcl("repair_design -slew_margin 10 -cap_margin 10")
+        tcl("set_case_analysis 0 [get_ports {scan_en scan_mode}]")
+    newcomers(block, before, added, "repair_design")
+    estimate(tcl, eco_nets(added))
 
 
 def repair(block, tcl, added):
-    """Setup repair of the paths into the new cells. Every A0 cell, and every A0 net that no new cell reads, is
-    held by dont_touch, so that the resizer sizes and buffers only the new logic and the nets that feed it."""
-    new = {inst.getName() for inst in added}
-    free = set()
-    for inst in added:
-        for iterm in inst.getITerms():
-            if iterm.getNet() is not None and iterm.getNet().getSigType() == "SIGNAL":
-                free.add(iterm.getNet().getName())
-    held = [inst for inst in block.getInsts() if inst.getName() not in new]
-    nets = [net for net in block.getNets() if not net.isSpecial() and net.getName() not in free]
-    for item in held + nets:
-        item.setDoNotTouch(True)
+    """Setup repair of the paths into the new cells, which may size and buffer the new logic and the nets that it
+    loads. Every A0 cell, and every A0 net that no new cell reads, is held."""
     before = {inst.getName() for inst in block.getInsts()}
-    tcl("estimate_parasitics -placement")
-    tcl("repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal"
-        " -max_iterations 200")
-    for item in held + nets:
-        item.setDoNotTouch(False)
-    buffers = [inst for inst in block.getInsts() if inst.getName() not in before]
-    added.extend(buffers)
-    say(f"repair: {len(buffers)} buffers added on the new logic's nets")
+    with held(block, {inst.getName() for inst in added}, eco_nets(added)):
+        tcl(f"repair_timing -setup -setup_margin {SETUP_MARGIN} -repair_tns 100 -skip_pin_swap -skip_gate_cloning"
+            " -skip_buffer_removal -max_iterations 200")
+    newcomers(block, before, added, "setup repair")
+    estimate(tcl, eco_nets(added))
 
 
-def fill_back(block, added, fillers):
-    """The fill cells that no new cell overlaps, under their own names and places, and new fill of the same
-    flavor in the gaps beside the new cells. filler_placement is not used: it does not see fill put back by
-    the database and fills over it."""
+def pins(cells, outputs=False):
+    """Pins of the cells as a Tcl list, each name braced so that its escaped brackets survive."""
+    return " ".join(f"{{{inst.getName()}/{iterm.getMTerm().getName()}}}" for inst in cells for iterm in inst.getITerms()
+                    if iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND")
+                    and (iterm.isOutputSignal() or not outputs))
+
+
+def path_cells(block, tcl, added):
+    """A0 cells on the data paths through the new cells that miss the setup margin. Each path is read from its
+    endpoint back to its launch point, a flop, macro or port, so the clock tree ahead of that stays out."""
+    through = pins(added, outputs=True)
+    tcl("""proc eco_path_pins {through margin} {
+        set paths {}
+        foreach path_end [find_timing_paths -through [get_pins $through] -path_delay max -slack_max $margin \
+                              -group_path_count 1000 -endpoint_path_count 10] {
+            set pins {}
+            foreach pin [[$path_end path] pins] {
+                lappend pins [get_full_name $pin]
+            }
+            lappend paths [join $pins " "]
+        }
+        return [join $paths "\n"]
+    }""")
+    new = {inst.getName() for inst in added}
     cells = {}
-    for inst in added:
+    for path in tcl.value(f"eco_path_pins {{{through}}} {SETUP_MARGIN}").splitlines():
+        for pin in path.split()[1:]:
+            if "/" not in pin:
+                break
+            name = pin.rsplit("/", 1)[0]
+            inst = block.findInst(name) or block.findInst(name.replace("[", "\\[").replace("]", "\\]"))
+            if inst is None:
+                fail(f"no instance {name} of timing path pin {pin}")
+            if inst.getMaster().isSequential() or inst.getMaster().isBlock():
+                break
+            if inst.getName() not in new:
+                cells[inst.getName()] = inst
+    return list(cells.values())
+
+
+def resize_paths(block, tcl, added):
+    """A0 cells on the failing paths through the new logic may take another size, and nothing else changes: the
+    moves are sizing alone, and A0's nets stay held."""
+    cells = path_cells(block, tcl, added)
+    if not cells:
+        say("path sizing: no A0 cell on a path under the setup margin")
+        return []
+    masters = {inst.getName(): inst.getMaster().getName() for inst in cells}
+    connections = {inst.getName(): sorted((iterm.getMTerm().getName(), iterm.getNet().getName())
+                                          for iterm in inst.getITerms() if iterm.getNet() is not None)
+                   for inst in block.getInsts()}
+    with held(block, set(masters) | {inst.getName() for inst in added}, set()):
+        tcl(f"repair_timing -setup -setup_margin {SETUP_MARGIN} -repair_tns 100 -sequence sizeup,vt_swap"
+            " -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -max_iterations 200")
+    after = {inst.getName(): sorted((iterm.getMTerm().getName(), iterm.getNet().getName())
+                                    for iterm in inst.getITerms() if iterm.getNet() is not None)
+             for inst in block.getInsts()}
+    if after != connections:
+        fail("path sizing changed the netlist, not only sizes")
+    estimate(tcl, eco_nets(added).union(*(signal_nets(inst) for inst in cells)))
+    resized = [inst for inst in cells if inst.getMaster().getName() != masters[inst.getName()]]
+
+    # A cell that no longer fits its place would be moved by legalization, which the frozen placement forbids,
+    # so it takes its A0 size again.
+    core = block.getCoreArea()
+    boxes = [(other.getName(), other.getBBox()) for other in block.getInsts()] if resized else []
+    kept = []
+    for inst in resized:
         box = inst.getBBox()
-        cells.setdefault(box.yMin(), []).append((box.xMin(), box.xMax()))
-    masters = [block.getDataBase().findMaster(name) for name in env["FILL_CELLS"].split()]
-    restored = 0
-    created = 0
-    for name, master, (x, y), orient in fillers:
-        end = x + master.getWidth()
-        cuts = sorted((left, right) for left, right in cells.get(y, []) if left < end and right > x)
-        if not cuts:
-            inst = odb.dbInst_create(block, master, name)
-            inst.setOrient(orient)
-            inst.setLocation(x, y)
-            inst.setPlacementStatus("PLACED")
-            restored += 1
-            continue
-        flavor = master.getName().rsplit("_", 1)[1]
-        widths = sorted((fill.getWidth(), fill) for fill in masters if fill.getName().endswith("_" + flavor))
-        gaps = []
-        start = x
-        for left, right in cuts:
-            gaps.append((start, min(left, end)))
-            start = max(start, right)
-        gaps.append((start, end))
-        for left, right in gaps:
-            while left < right:
-                fitting = [fill for width, fill in widths if width <= right - left]
-                if not fitting:
-                    fail(f"no fill cell fits {right - left} units at ({left}, {y})")
-                inst = odb.dbInst_create(block, fitting[-1], f"ECO_FILLER_{created}")
-                inst.setOrient(orient)
-                inst.setLocation(left, y)
-                inst.setPlacementStatus("PLACED")
-                created += 1
-                left += fitting[-1].getWidth()
-    say(f"fill cells: {len(fillers) - restored} taken out, {created} added")
+        inside = core.xMin() <= box.xMin() and box.xMax() <= core.xMax()
+        if inside and not any(other.xMin() < box.xMax() and other.xMax() > box.xMin() and other.yMin() < box.yMax()
+                              and other.yMax() > box.yMin() for name, other in boxes if name != inst.getName()):
+            kept.append(inst)
+            say(f"resized {inst.getName()} {masters[inst.getName()]} -> {inst.getMaster().getName()}")
+        else:
+            say(f"resized {inst.getName()} back to {masters[inst.getName()]}: {inst.getMaster().getName()} does not"
+                " fit its place")
+            tcl(f"replace_cell {{{inst.getName()}}} {masters[inst.getName()]}")
+            estimate(tcl, signal_nets(inst))
+    say(f"path sizing: {len(kept)} of {len(cells)} A0 cells on paths under the setup margin resized in place")
+    return kept
 
 
-def route(block, tcl, added, touched, report):
-    # Cells beside a new cell can lose the access points of their pins to it (DRT-1231 in the router), so their
-    # nets are routed anew too.
+def neighbours(block, cells):
+    """Nets of the cells beside the given ones, which can lose the access points of their pins to them."""
     margin = block.getDbUnitsPerMicron()
     boxes = [(box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
-             for box in (inst.getBBox() for inst in added)]
+             for box in (inst.getBBox() for inst in cells)]
+    nets = set()
     for inst in block.getInsts():
         box = inst.getBBox()
         if inst.getMaster().isCore() and any(box.xMin() < right and box.xMax() > left and box.yMin() < top
                                              and box.yMax() > bottom for left, bottom, right, top in boxes):
-            for iterm in inst.getITerms():
-                if iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND"):
-                    touched.add(iterm.getNet().getName())
+            nets.update(signal_nets(inst))
+    return nets
 
-    # wires of the touched nets
-    for name in sorted(touched):
+
+def signal_nets(inst):
+    return {iterm.getNet().getName() for iterm in inst.getITerms()
+            if iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND")}
+
+
+def unwire(block, names):
+    for name in sorted(names):
         net = block.findNet(name)
         if net is not None and net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
-    tcl("global_route -end_incremental -verbose")
-    try:
-        violations = held_route.route(tcl.design, block, touched, report, env["ROUTE_ITERATIONS"])
-    except RuntimeError as error:
-        fail(str(error))
-    say(f"{len(touched)} nets routed anew, {violations} violations left by the router")
+
+
+def global_route(block, tcl, touched):
+    unwire(block, touched)
+    tcl("tee -variable eco_routing {global_route -end_incremental -verbose}")
+    totals = re.findall(r"^Total\s.*\s(\d+)\s*$", tcl.design.evalTclString("set eco_routing"), flags=re.M)
+    if not totals:
+        fail("global route printed no usage table")
+    if int(totals[-1]) > 0:
+        fail(f"global route overflows on {totals[-1]} gcell edges after the ECO")
+
+
+def parasitics(tcl, spef, nets):
+    """A0's extracted parasitics, and placement estimates for the nets that the ECO changed."""
+    # a whole estimate first, without which the estimate of a single net crashes
+    tcl("estimate_parasitics -placement")
+    for corner in ("slow", "fast"):
+        tcl(f"read_spef -corner {corner} {spef}")
+    tcl("est::set_parasitics_src placement")
+    estimate(tcl, nets)
+
+
+# A resized or rewired cell leaves its nets without parasitics until they are estimated again, and the timing
+# that follows would be optimistic.
+def estimate(tcl, nets):
+    for name in sorted(nets):
+        tcl(f"est::estimate_parasitic_net [get_nets {{{name}}}]")
+
+
+def estimates(tcl, added):
+    through = pins(added, outputs=True)
+    setup = float(tcl.value("sta::time_sta_ui [sta::worst_slack_cmd max]"))
+    hold = float(tcl.value("sta::time_sta_ui [sta::worst_slack_cmd min]"))
+    new = [float(tcl.value(f"sta::time_sta_ui [[lindex [find_timing_paths -through [get_pins {{{through}}}]"
+                           f" -path_delay {delay}] 0] slack]")) for delay in ("max", "min")]
+    limit = float(tcl.value("sta::max_slew_check_limit"))
+    slew = limit - float(tcl.value("sta::max_slew_check_slack"))
+    tcl("""proc eco_worst_slew {pins} {
+        set worst {0 none}
+        foreach pin [get_pins $pins] {
+            set slew [get_property $pin slew_max]
+            if {$slew > [lindex $worst 0]} {
+                set worst [list $slew [get_full_name $pin]]
+            }
+        }
+        return $worst
+    }""")
+    new_slew, new_pin = tcl.value(f"eco_worst_slew {{{pins(added)}}}").split(maxsplit=1)
+    say(f"estimate: setup {setup:.1f} ps worst, {new[0]:.1f} ps through the new cells; hold {hold:.1f} ps worst,"
+        f" {new[1]:.1f} ps through the new cells")
+    say(f"estimate: slew {slew:.1f} ps worst (limit {limit:.0f}), {float(new_slew):.1f} ps on the new cells ({new_pin}),"
+        f" {tcl.value('sta::max_slew_violation_count')} slew and {tcl.value('sta::max_capacitance_violation_count')}"
+        " capacitance violations")
+    tcl(f"report_checks -through [get_pins {{{through}}}] -path_delay max -format full_clock_expanded"
+        " -fields {slew cap fanout} -digits 1")
+    tcl("report_check_types -max_slew -max_capacitance -violators")
+
+
+def markers(report):
+    with open(report) as lines:
+        return len(re.findall(r"^\s*violation type:", lines.read(), flags=re.M))
+
+
+def detailed_route(block, tcl, report):
+    """Detailed route of the whole block on its guides. A pin that has lost its access (DRT-1231) stops the
+    router, so the wires of the nets that its message names are destroyed and the route runs again."""
+    for run in range(ROUTER_RUNS):
+        command = (f"detailed_route -output_drc {report} -drc_report_iter_step 1"
+                   f" -droute_end_iter {env['ROUTE_ITERATIONS']} -verbose 1")
+        if tcl.design.evalTclString(f"catch {{tee -variable eco_log {{{command}}}}} eco_message") == "0":
+            return markers(report)
+        message = tcl.design.evalTclString("set eco_message")
+        if "DRT-1231" not in message:
+            fail(f"detailed_route: {message}")
+        log = tcl.design.evalTclString("set eco_log")
+        nets = set()
+        for line in re.findall(r"^.*DRT-1231.*$", log, flags=re.M):
+            for word in re.findall(r"[^\s(),]+", line):
+                word = word.rstrip(".")
+                iterm = block.findITerm(word)
+                net = iterm.getNet() if iterm is not None else block.findNet(word)
+                inst = block.findInst(word)
+                if net is not None:
+                    nets.add(net.getName())
+                elif inst is not None:
+                    nets.update(signal_nets(inst))
+        if not nets:
+            fail(f"detailed_route stopped with DRT-1231 on no net that the message names: {line}")
+        say(f"detailed_route run {run + 1} stopped with DRT-1231, so {len(nets)} more nets lose their wires:"
+            f" {', '.join(sorted(nets))}")
+        unwire(block, nets)
+    fail(f"detailed_route stopped with DRT-1231 in each of {ROUTER_RUNS} runs")
+
+
+def fill_back(block, start, changed, fillers):
+    """Fill where it stood, but for the rows' stretches that a changed cell takes or leaves: those are filled
+    anew in the gaps, with the flavor of what stood there. filler_placement is not used: it does not see fill put
+    back by the database and fills over it."""
+    rows = {row.getOrigin()[1]: row.getOrient() for row in block.getRows()}
+    heights = sorted(rows)
+    taken = {}
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        index = bisect.bisect_left(heights, box.yMin())
+        while index < len(heights) and heights[index] < box.yMax():
+            taken.setdefault(heights[index], []).append((box.xMin(), box.xMax()))
+            index += 1
+    current = {}
+    for inst in changed:
+        box = inst.getBBox()
+        current.setdefault(box.yMin(), []).append((box.xMin(), box.xMax()))
+    stretches = []
+    restored = 0
+    for name, master, (x, y), orient in fillers:
+        end = x + master.getWidth()
+        if any(left < end and right > x for left, right in current.get(y, [])):
+            stretches.append((y, x, end, master.getName().rsplit("_", 1)[1]))
+            continue
+        inst = odb.dbInst_create(block, master, name)
+        inst.setOrient(orient)
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("PLACED")
+        taken.setdefault(y, []).append((x, end))
+        restored += 1
+    for inst in changed:
+        if inst.getName() in start:
+            (x, y), orient = start[inst.getName()][0]
+            master = block.getDataBase().findMaster(start[inst.getName()][1])
+            stretches.append((y, x, x + master.getWidth(), master.getName().rsplit("_", 1)[1]))
+
+    masters = [master for master in map(block.getDataBase().findMaster, env["FILL_CELLS"].split()) if master]
+    created = 0
+    for y, left, right, flavor in stretches:
+        widths = sorted((fill.getWidth(), fill) for fill in masters if fill.getName().endswith("_" + flavor))
+        gaps = []
+        start_x = left
+        for cell_left, cell_right in sorted(taken.get(y, [])):
+            if cell_right <= start_x or cell_left >= right:
+                continue
+            if cell_left > start_x:
+                gaps.append((start_x, cell_left))
+            start_x = max(start_x, cell_right)
+        if start_x < right:
+            gaps.append((start_x, right))
+        for gap_left, gap_right in gaps:
+            while gap_left < gap_right:
+                fitting = [fill for width, fill in widths if width <= gap_right - gap_left]
+                if not fitting:
+                    fail(f"no fill cell fits {gap_right - gap_left} units at ({gap_left}, {y})")
+                inst = odb.dbInst_create(block, fitting[-1], f"ECO_FILLER_{created}")
+                inst.setOrient(rows[y])
+                inst.setLocation(gap_left, y)
+                inst.setPlacementStatus("PLACED")
+                taken.setdefault(y, []).append((gap_left, gap_left + fitting[-1].getWidth()))
+                created += 1
+                gap_left += fitting[-1].getWidth()
+    say(f"fill cells: {len(fillers) - restored} taken out, {created} added")
 
 
 def main():
@@ -598,17 +848,20 @@ def main():
     parser.add_argument("a0_netlist", help="A0 netlist from synthesis, which the A0 database was built from")
     parser.add_argument("netlist", help="B0 netlist from synthesis")
     parser.add_argument("output", help="B0 database to write")
+    parser.add_argument("--spef", required=True, help="parasitics extracted from the A0 database")
     parser.add_argument("--def", dest="def_path", help="DEF to write as well")
-    parser.add_argument("--no-route", action="store_true", help="stop after placement, on a database not yet routed")
+    parser.add_argument("--no-route", action="store_true",
+                        help="stop after the global route, on a database with the changed nets unrouted")
     arguments = parser.parse_args()
     work = os.path.dirname(os.path.abspath(arguments.output))
 
     tcl = Session(arguments.a0)
     block = tcl.block
-    start = {inst.getName(): (inst.getLocation(), inst.getOrient()) for inst in block.getInsts()}
+    start = {inst.getName(): ((inst.getLocation(), inst.getOrient()), inst.getMaster().getName())
+             for inst in block.getInsts()}
     fillers = take_fill(block)
-    if not arguments.no_route:
-        tcl("global_route -start_incremental")
+    timing(tcl)
+    tcl("global_route -start_incremental")
 
     # netlists
     def outputs(master_name):
@@ -639,28 +892,51 @@ def main():
     clock(block, netlist, eco.flops, location, eco.touched)
     stitch(block, eco.flops, location, eco.touched)
     place(block, tcl, eco.added, location)
-    timing(tcl)
+
+    # Repair runs on A0's extracted parasitics, with placement estimates for the nets that the ECO changes. The
+    # resizer cannot build its trees from the global routes of a routed database (RSZ-0074) once cells are added
+    # by odb, nor keep them up to date (EST-0104).
+    parasitics(tcl, arguments.spef, eco.touched | eco_nets(eco.added))
+    repair_design(block, tcl, eco.added)
     size(block, tcl, eco.added)
     repair(block, tcl, eco.added)
-    place(block, tcl, eco.added)
-    for inst in eco.added:
-        for iterm in inst.getITerms():
-            if iterm.getNet() is not None:
-                eco.touched.add(iterm.getNet().getName())
+    resized = resize_paths(block, tcl, eco.added)
+
+    # the larger cells of the setup repairs load the ECO's nets more
+    repair_design(block, tcl, eco.added)
+    place(block, tcl, eco.added + resized)
+
+    # nets whose pins changed or moved, and those of their neighbours
+    resized, moved = changes(block, start)
+    changed = eco.added + [inst for inst in resized + moved if inst not in eco.added]
+    rewired = set(eco.touched).union(*(signal_nets(inst) for inst in changed))
+    touched = rewired | neighbours(block, changed)
+    say(f"{len(touched)} nets lose their wires, {len(rewired)} of them rewired or on changed cells")
+    global_route(block, tcl, touched)
+
+    # the neighbours' nets keep their extracted parasitics, as they are likely to be routed alike
+    parasitics(tcl, arguments.spef, rewired)
+    estimates(tcl, eco.added)
+    figures(block, start, eco, {filler[0] for filler in fillers})
 
     if not arguments.no_route:
-        route(block, tcl, eco.added, eco.touched, os.path.join(work, "reports", "6_eco_drc.rpt"))
-        fill_back(block, eco.added, fillers)
+        report = os.path.join(work, "reports", "6_eco_drc.rpt")
+        os.makedirs(os.path.dirname(report), exist_ok=True)
+        violations = detailed_route(block, tcl, report)
+        say(f"{len(touched)} nets routed anew, {violations} violations left by the router")
+        fill_back(block, start, changed, fillers)
         tcl("check_placement -verbose")
 
         # supplies of the new cells and the fill
         tcl("add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power")
         tcl("add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground")
         tcl("global_connect")
-    figures(block, start, eco, {name for name, master, place, orient in fillers})
+        figures(block, start, eco, {filler[0] for filler in fillers})
     odb.write_db(block.getDataBase(), arguments.output)
     if arguments.def_path:
         tcl(f"write_def {arguments.def_path}")
+    if not arguments.no_route and violations:
+        fail(f"the router left {violations} violations, see {report}")
 
 
 if __name__ == "__main__":

@@ -12,7 +12,7 @@ B0_CONFIG := signoff/bpu_b0_function.toml
 B0_SIGNOFF_OUT ?= build/signoff/b0_function
 B0_SYNTH_DIR := $(B0_DIR)/synth
 
-.PHONY: b0-sources b0-bench b0-synth b0-eco b0-signoff b0-scan-chains b0-scan-shift b0-power-grid views-b0
+.PHONY: b0-sources b0-bench b0-synth b0-eco b0-eco-grt b0-signoff b0-scan-chains b0-scan-shift b0-power-grid views-b0
 
 # patched copy of the A0 sources; a hunk that does not apply exactly stops the build
 b0-sources:
@@ -51,7 +51,7 @@ $(B0_NETLIST): $(B0_PATCHES) $(RTL_FILES) $(SCRIPTS)/synth.tcl
 	$(MAKE) --no-print-directory b0-sources
 	$(call b0_synthesis,b0,$(addprefix $(B0_DIR)/,$(RTL_FILES)))
 
-# B0 from the routed A0 database: netlist change, placement of the new cells and a routing round
+# B0 from the routed A0 database: netlist change, placement and repair, and a routing round of the router's own
 B0_BUILD_DIR := build/bpu_b0
 B0_LOG_DIR := $(B0_BUILD_DIR)/logs
 B0_REPORT_DIR := $(B0_BUILD_DIR)/reports
@@ -62,14 +62,23 @@ b0-eco: $(B0_BUILD_DIR)/6_final.gds
 # finished A0 build outside BUILD_DIR, whose files are then taken as they are.
 A0_BUILD_DIR := $(BUILD_DIR)
 B0_ECO_INPUTS := $(A0_BUILD_DIR)/6_final.odb $(A0_BUILD_DIR)/1_synth.v $(B0_NETLIST)
+# the final stage writes the extracted parasitics beside the database
+A0_SPEF := $(A0_BUILD_DIR)/6_final.spef
 
-$(B0_BUILD_DIR)/6_final.odb $(B0_BUILD_DIR)/6_final.def &: $(B0_ECO_INPUTS) eco/b0_eco.py $(SCRIPTS)/held_route.py
+$(B0_BUILD_DIR)/6_final.odb $(B0_BUILD_DIR)/6_final.def &: $(B0_ECO_INPUTS) eco/b0_eco.py
 	mkdir -p $(B0_LOG_DIR) $(B0_REPORT_DIR)
-	$(PYTHON_OPENROAD) eco/b0_eco.py $(B0_ECO_INPUTS) $(B0_BUILD_DIR)/6_final.odb.partial \
+	$(PYTHON_OPENROAD) eco/b0_eco.py $(B0_ECO_INPUTS) $(B0_BUILD_DIR)/6_final.odb.partial --spef $(A0_SPEF) \
 	  --def $(B0_BUILD_DIR)/6_final.def.partial > $(B0_LOG_DIR)/6_eco.log 2>&1 || { tail -40 $(B0_LOG_DIR)/6_eco.log; exit 1; }
 	mv $(B0_BUILD_DIR)/6_final.def.partial $(B0_BUILD_DIR)/6_final.def
 	mv $(B0_BUILD_DIR)/6_final.odb.partial $(B0_BUILD_DIR)/6_final.odb
-	@grep -e "^b0_eco: cells" -e "^b0_eco: fill" -e "violations left" $(B0_LOG_DIR)/6_eco.log
+	@grep -e "^b0_eco: cells" -e "^b0_eco: estimate" -e "^b0_eco: fill" -e "violations left" $(B0_LOG_DIR)/6_eco.log
+
+# the ECO up to its global route, without the detailed route, for its counts and estimates
+b0-eco-grt: $(B0_ECO_INPUTS) eco/b0_eco.py
+	mkdir -p $(B0_LOG_DIR)
+	$(PYTHON_OPENROAD) eco/b0_eco.py $(B0_ECO_INPUTS) $(B0_BUILD_DIR)/6_eco_grt.odb --spef $(A0_SPEF) --no-route \
+	  > $(B0_LOG_DIR)/6_eco_grt.log 2>&1 || { tail -40 $(B0_LOG_DIR)/6_eco_grt.log; exit 1; }
+	@grep -e "^b0_eco: cells" -e "^b0_eco: estimate" -e "^b0_eco: path sizing" $(B0_LOG_DIR)/6_eco_grt.log
 
 $(B0_BUILD_DIR)/6_final.gds: $(B0_BUILD_DIR)/6_final.def $(SCRIPTS)/gds.py
 	$(KLAYOUT) -zz -rd def_path=$< -rd gds_path=$@.partial -rd picture=$(B0_REPORT_DIR)/layout.png \
@@ -79,17 +88,18 @@ $(B0_BUILD_DIR)/6_final.gds: $(B0_BUILD_DIR)/6_final.def $(SCRIPTS)/gds.py
 
 # B0's chains are those of A0 with the counter flops inserted in one of them, and shift like them
 B0_SCAN_REFERENCE := $(B0_REPORT_DIR)/scan_chains.txt
+B0_NEW_FLOPS := alternate_count|weak_provider_c3|provider_right_c3|alternate_right_c3
 
 b0-scan-chains: $(B0_BUILD_DIR)/6_final.odb
 	mkdir -p $(B0_REPORT_DIR)
 	$(PYTHON_OPENROAD) scripts/scan_chains.py $(A0_BUILD_DIR)/4_gpl.odb $(B0_REPORT_DIR)/scan_chains_a0.txt
 	$(PYTHON_OPENROAD) scripts/scan_chains.py $(B0_BUILD_DIR)/6_final.odb $(B0_SCAN_REFERENCE)
 	grep -v "^chain" $(B0_REPORT_DIR)/scan_chains_a0.txt > $(B0_REPORT_DIR)/scan_flops_a0.txt
-	grep -v -e "^chain" -e "alternate_count" $(B0_SCAN_REFERENCE) > $(B0_REPORT_DIR)/scan_flops_b0.txt
+	grep -v -e "^chain" -E -e "$(B0_NEW_FLOPS)" $(B0_SCAN_REFERENCE) > $(B0_REPORT_DIR)/scan_flops_b0.txt
 	diff $(B0_REPORT_DIR)/scan_flops_a0.txt $(B0_REPORT_DIR)/scan_flops_b0.txt
-	@added=$$(grep -c "alternate_count" $(B0_SCAN_REFERENCE)); \
-	  if [ "$$added" -ne 4 ]; then echo "b0-scan-chains: $$added counter flops on the chains, not 4"; exit 1; fi; \
-	  echo "b0-scan-chains: the B0 chains are A0's with the 4 counter flops added"
+	@added=$$(grep -c -E "$(B0_NEW_FLOPS)" $(B0_SCAN_REFERENCE)); \
+	  if [ "$$added" -ne 7 ]; then echo "b0-scan-chains: $$added new flops on the chains, not 7"; exit 1; fi; \
+	  echo "b0-scan-chains: the B0 chains are A0's with the 7 new flops added"
 
 b0-scan-shift: $(B0_BUILD_DIR)/6_final.odb
 	python3 scripts/scan_shift.py $< --reference $(B0_SCAN_REFERENCE) --work $(B0_BUILD_DIR)/scan_shift

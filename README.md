@@ -75,18 +75,13 @@ and 45,179 VSS sboxes equal.
 
 Known weaknesses:
 
-- The held route, which wires the changes of the repair on the routed
-  database and of the B0 ECO, gives every untouched net a special-wire copy.
-  The router's checker skips corner spacing between a regular net and a
-  special one, and it cannot move a held wire to clear a short, so each
-  change leaves shorts and spacing errors where its new wires meet held ones.
-  On small test blocks, leaving the held nets regular with their wires
-  removed those errors, but the router then routes every net of each worker
-  again in its first passes, which is estimated at 1 to 1.7 hours for this
-  block. That version is not in the flow.
-- The B0 ECO repairs setup with A0's cells held, so the counter's input path
-  keeps A0's compare logic and misses by 21.1 ps, and it does not repair slew
-  on its new nets.
+- The B0 ECO routes its changes with the router's incremental flow, every
+  net regular. The router then routes every net of each worker again in its
+  first passes, which is estimated at 1 to 1.7 hours and about 30 GB for this
+  block, and that route has not yet been run on the block.
+- The B0 ECO resizes A0 cells on its failing paths only where the larger
+  cell fits in place, so a path whose cells have no room beside them keeps
+  A0's sizes.
 - The sign-off tool's mutants check still counts one survivor, the reset
   value of the path history's pending write (`pending_valid` held at 1 in
   reset), because its own proof gives up after about a minute. `make formal`
@@ -135,6 +130,7 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make b0-bench`, `make b0-synth` | the B0 change applied to a copy of the sources: its bench, and its synthesis beside A0 |
 | `make b0-eco`, `make b0-signoff` | the B0 ECO script on the final A0 database, then B0's own checks and sign-off (`signoff/bpu_b0.toml`) |
 | `make b0-power-grid` | B0's own check that its VDD and VSS special wires and vias equal A0's, sbox by sbox, because the sign-off tool's frozen check leaves the power grid out; part of `make b0-signoff` with `b0-scan-chains` and `b0-scan-shift` |
+| `make b0-eco-grt` | the B0 ECO script up to its global route, for its cell counts and timing estimates, without the detailed route |
 
 The test command is `bash .ci/run`. It took 19.4 minutes on 15 cores on commit
 2f63446, most of it in global placement and the mutant runs.
