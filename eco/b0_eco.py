@@ -14,6 +14,8 @@ import scan  # noqa: E402
 
 TERM = "u_core.u_predict.u_use_alternate.u_cell"
 COUNTER = re.compile(r"u_core\.u_commit\.alternate_count\\\[\d+\\\]_reg$")
+NEW_FLOPS = re.compile(r"u_core\.u_commit\.(alternate_count\\\[\d+\\\]|weak_provider_c3|provider_right_c3|alternate_right_c3)_reg$")
+NEW_FLOP_COUNT = 7
 BUFFER = re.compile(r"BUFx\w+_ASAP7_75t_\w+$")
 DRIVE = re.compile(r"(\w+?)x(\d+)f?_ASAP7_75t_(\w+)$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bh][0-9a-fA-FxXzZ]+|\d+|[\[\]:().,;{}]")
@@ -22,7 +24,7 @@ SMALL_NET = 16
 ROUTER_RUNS = 4
 
 # Setup margin in ps. The nets that the ECO changes are estimated from placement, and on run r7's B0 database the
-# placement estimate lay 30 to 45 ps over the extracted slack at the four counter flops.
+# placement estimate lay 30 to 45 ps over the extracted slack at the counter flops.
 SETUP_MARGIN = 50
 
 env = os.environ
@@ -238,7 +240,7 @@ class Eco:
         return output
 
     def flop(self, b0_name):
-        """A counter flop under its B0 name, as the scan flop that the flow swaps in; its D cone follows later."""
+        """A new flop under its B0 name, as the scan flop that the flow swaps in; its D cone follows later."""
         master, connections = self.netlist.instances[b0_name]
         plain = scan.PLAIN.match(master)
         if plain is None:
@@ -872,13 +874,13 @@ def main():
 
     netlist = Netlist(arguments.netlist, outputs)
     a0_netlist = Netlist(arguments.a0_netlist, outputs)
-    b0_flops = sorted(name for name in netlist.instances if COUNTER.match(name))
-    if len(b0_flops) != 4:
-        fail(f"the B0 netlist has {len(b0_flops)} counter flops, not 4")
+    b0_flops = sorted(name for name in netlist.instances if NEW_FLOPS.match(name))
+    if len(b0_flops) != NEW_FLOP_COUNT:
+        fail(f"the B0 netlist has {len(b0_flops)} new flops, not {NEW_FLOP_COUNT}")
     for name in b0_flops:
         if block.findInst(name) is not None:
             fail(f"the A0 database has {name} already")
-    say(f"B0 netlist: {len(netlist.instances)} cells, counter flops {', '.join(b0_flops)}")
+    say(f"B0 netlist: {len(netlist.instances)} cells, new flops {', '.join(b0_flops)}")
 
     # counter and select
     eco = Eco(block, netlist, a0_netlist)

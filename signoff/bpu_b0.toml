@@ -94,8 +94,8 @@ reason = "no register has bits above 11"
 [frozen]
 start = "$a0_build/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_core.u_commit.alternate_count*"]
-reason = "The four counter flops are new sinks on existing core_clk leaves."
+except = ["u_core.u_commit.alternate_count*", "u_core.u_commit.weak_provider_c3_reg", "u_core.u_commit.provider_right_c3_reg", "u_core.u_commit.alternate_right_c3_reg"]
+reason = "The seven new flops of the counter and its training are new sinks on existing core_clk leaves."
 
 [[goal]]
 figure = "cells_added"
