@@ -16,6 +16,7 @@ TERM = "u_core.u_predict.u_use_alternate.u_cell"
 COUNTER = re.compile(r"u_core\.u_commit\.alternate_count\\\[\d+\\\]_reg$")
 NEW_FLOPS = re.compile(r"u_core\.u_commit\.(alternate_count\\\[\d+\\\]|weak_provider_c3|provider_right_c3|alternate_right_c3)_reg$")
 NEW_FLOP_COUNT = 7
+HOLD_MARGIN = 8
 BUFFER = re.compile(r"BUFx\w+_ASAP7_75t_\w+$")
 DRIVE = re.compile(r"(\w+?)x(\d+)f?_ASAP7_75t_(\w+)$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bh][0-9a-fA-FxXzZ]+|\d+|[\[\]:().,;{}]")
@@ -578,9 +579,58 @@ def repair(block, tcl, added):
     estimate(tcl, eco_nets(added))
 
 
+def repair_hold(block, tcl, added):
+    """A delay cell in front of each pin that a path into or out of the new cells reaches with less than the A0
+    flow's 8 ps of hold slack, where its setup slack can spare the cell. The new flops take their data from A0's
+    compare nets and pass the scan chain on to an A0 flop, so their paths are short. The resizer's own hold repair
+    cannot buffer in front of a held A0 pin (RSZ-3009), so each cell is put in by hand, as the A0 flow does for its
+    inputs."""
+    tcl("""proc eco_hold_pins {through loads margin} {
+        set pins {}
+        foreach selection [list [list -through [get_pins $through]] [list -to [get_pins $loads]]] {
+            foreach path_end [find_timing_paths {*}$selection -path_delay min -slack_max $margin \
+                                  -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+                set pin [$path_end pin]
+                if {[get_property $pin slack_max] > 3 * $margin} {
+                    lappend pins [get_full_name $pin]
+                }
+            }
+        }
+        return [lsort -unique $pins]
+    }""")
+    loads = " ".join(pattern(inst, iterm.getMTerm().getName()) for inst in added
+                     for iterm in inst.getITerms()
+                     if iterm.isInputSignal() and iterm.getNet() is not None
+                     and iterm.getNet().getSigType() == "SIGNAL" and iterm.getMTerm().getName() != "CLK")
+    count = 0
+    for cell in ("HB1xp67", "HB1xp67", "HB2xp67"):
+        found = tcl.value(f"eco_hold_pins {{{pins(added, outputs=True)}}} {{{loads}}} {HOLD_MARGIN}").split()
+        if not found:
+            break
+        for pin in found:
+            # insert_buffer appends a number to the names that it is given
+            before = {inst.getName() for inst in block.getInsts()}
+            name = f"eco_hold_{count}"
+            tcl(f"insert_buffer -buffer_cell {cell}_ASAP7_75t_R -net [get_nets -of_objects [get_pins {{{pin}}}]]"
+                f" -load_pins [get_pins {{{pin}}}] -buffer_name {name} -net_name {name}")
+            new = [inst for inst in block.getInsts() if inst.getName() not in before]
+            if len(new) != 1:
+                fail(f"insert_buffer made {len(new)} cells in front of {pin}")
+            added.append(new[0])
+            estimate(tcl, signal_nets(new[0]))
+            count += 1
+    say(f"hold repair: {count} delay cells added")
+
+
+def pattern(inst, pin):
+    """A pin pattern that finds the pin whatever becomes of the escaped brackets in the instance name on their way
+    through nested Tcl lists, where STA missed them (STA-0363); a bracket matches as any one character."""
+    return "{" + inst.getName().replace("\\[", "?").replace("\\]", "?") + "/" + pin + "}"
+
+
 def pins(cells, outputs=False):
-    """Pins of the cells as a Tcl list, each name braced so that its escaped brackets survive."""
-    return " ".join(f"{{{inst.getName()}/{iterm.getMTerm().getName()}}}" for inst in cells for iterm in inst.getITerms()
+    """Pins of the cells as a Tcl list of patterns."""
+    return " ".join(pattern(inst, iterm.getMTerm().getName()) for inst in cells for iterm in inst.getITerms()
                     if iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND")
                     and (iterm.isOutputSignal() or not outputs))
 
@@ -903,6 +953,7 @@ def main():
     size(block, tcl, eco.added)
     repair(block, tcl, eco.added)
     resized = resize_paths(block, tcl, eco.added)
+    repair_hold(block, tcl, eco.added)
 
     # the larger cells of the setup repairs load the ECO's nets more
     repair_design(block, tcl, eco.added)
