@@ -11,6 +11,7 @@ CONFIG := signoff/bpu.toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: help function early floorplan-check fourstate cell-targets views views-a0 ci signoff own-steps signoff-tool
+.PHONY: excerpts excerpts-a0 excerpts-b0
 
 help:
 	@echo "make function     lock, design and bench checks of the sign-off tool"
@@ -22,6 +23,7 @@ help:
 	@echo "make ci           what CI runs"
 	@echo "make views        hand-off views of the A0 and B0 final databases under build/bpu/views and build/bpu_b0/views"
 	@echo "make signoff      the whole flow to GDS, the project's own checks and every sign-off check"
+	@echo "make excerpts     timing and congestion excerpts of A0 and B0 under runs/excerpts"
 
 # function checks of the RTL and bench
 FUNCTION_CHECKS ?= lock,design,bench
@@ -79,5 +81,24 @@ own-steps:
 	done; \
 	exit $$failed
 
+# timing and congestion excerpts of the final databases, read from the build folder EXCERPT_FROM
+EXCERPT_DIR ?= runs/excerpts
+EXCERPT_FROM ?= build
+EXCERPTS_A0 = python3 scripts/report_excerpts.py bpu --signoff $(EXCERPT_FROM)/signoff/bpu \
+	--grt $(EXCERPT_FROM)/bpu/logs/6_2_grt.log --channels $(EXCERPT_FROM)/bpu/logs/6_2_channels.log --out $(EXCERPT_DIR)
+
+# The excerpts are called here directly, not through make, so that make -n still only prints the sign-off command.
 signoff-tool:
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpu
+	@failed=0; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bpu || failed=1; \
+	$(EXCERPTS_A0) || failed=1; \
+	exit $$failed
+
+excerpts: excerpts-a0 excerpts-b0
+
+excerpts-a0:
+	$(EXCERPTS_A0)
+
+excerpts-b0:
+	python3 scripts/report_excerpts.py bpu_b0 --signoff $(EXCERPT_FROM)/signoff/bpu_b0 --eco $(EXCERPT_FROM)/bpu_b0/logs/6_eco.log \
+	  --channels $(EXCERPT_FROM)/bpu/logs/6_2_channels.log --out $(EXCERPT_DIR)

@@ -121,4 +121,5 @@ b0-signoff: $(B0_BUILD_DIR)/6_final.gds
 	done; \
 	$(SIGNOFF) run signoff/bpu_b0.toml -D a0_build=$(A0_BUILD_DIR) -D b0_netlist=$(B0_NETLIST) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/bpu_b0 || failed=1; \
+	$(MAKE) --no-print-directory excerpts-b0 || failed=1; \
 	exit $$failed

@@ -127,6 +127,7 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make cts grt route final gds` | clock tree, global route, detailed route (the last routing step, run until no marker is left), fill and GDS |
 | `make views` | hand-off views of A0 and B0 under `build/bpu/views` and `build/bpu_b0/views`: GDS, LEF, netlist, Liberty and SPEF at SS and FF, and SDC of modes func and shift |
 | `make signoff` | the whole flow to GDS, the views, the project's own checks and every sign-off check, and the same for B0 |
+| `make excerpts` | short excerpts of the sign-off timing reports (worst path of each group, per mode, corner and check) and of the global-route usage of A0 and B0, written to `runs/excerpts`; `make signoff` writes them after each sign-off, and `EXCERPT_FROM` names another build folder |
 | `make b0-bench`, `make b0-synth` | the B0 change applied to a copy of the sources: its bench, and its synthesis beside A0 |
 | `make b0-eco`, `make b0-signoff` | the B0 ECO script on the final A0 database, then B0's own checks and sign-off (`signoff/bpu_b0.toml`) |
 | `make b0-power-grid` | B0's own check that its VDD and VSS special wires and vias equal A0's, sbox by sbox, because the sign-off tool's frozen check leaves the power grid out; part of `make b0-signoff` with `b0-scan-chains` and `b0-scan-shift` |
