@@ -291,6 +291,20 @@ module bpu_tb;
   longint        redirects_pipeline_empty;
   longint        commits_accepted;
 
+  // cycles of the measured window by what stopped issue, each cycle in one class
+  longint        measured_issued;
+  longint        measured_room;
+  longint        measured_stopped;
+  longint        measured_full;
+  longint        measured_flush;
+  longint        measured_redirect_edge;
+  longint        measured_restore;
+  longint        measured_write_bubble;
+  longint        measured_debug_bubble;
+  longint        measured_lost;
+  longint        measured_overrides;
+  longint        measured_squashed;
+
   // refill history
   bit            rf_valid_history [4];
   bit [287:0]    rf_data_history [4];
@@ -648,6 +662,15 @@ module bpu_tb;
     bit exempt;
     bit [5:0] used;
     bit flush_due;
+    bit measured;
+    bit stopped;
+    bit flushing;
+    bit restoring;
+    bit bubble;
+    bit full;
+    bit debug_bubble;
+
+    measured = cycle >= measure_from && cycle < measure_to;
 
     // fq_flush in the cycle after each redirect that is not dropped, and a withdrawal only with it
     flush_due = port_redirect_pending && port_redirect_edge == cycle - 1 && (port_redirect_first || port_redirect_real);
@@ -712,9 +735,14 @@ module bpu_tb;
         blocks_written++;
       if (o.dp_out_squash) begin
         overrides++;
+        if (measured)
+          measured_overrides++;
         for (longint x = cycle - 3; x < cycle; x++)
-          if (port_issued.exists(x))
+          if (port_issued.exists(x)) begin
+            if (measured && !port_killed.exists(x))
+              measured_squashed++;
             port_killed[x] = 1;
+          end
       end
     end
     if (port_issued.exists(cycle - 8)) begin
@@ -794,17 +822,22 @@ module bpu_tb;
 
     // lost cycles
     readies = o.ex_commit_ready || o.ex_redirect_ready || o.dp_hint_ready;
-    exempt = !port_running || cycle < port_running_from || core_in_reset || !core_up || !readies || !port_readies_prev;
-    if (port_redirect_edge == cycle || port_redirect_edge == cycle - 1 || port_restore_address.exists(cycle - 2))
+    stopped = !port_running || cycle < port_running_from || core_in_reset || !core_up;
+    flushing = !readies || !port_readies_prev;
+    exempt = stopped || flushing;
+    restoring = port_redirect_edge == cycle - 1 || port_restore_address.exists(cycle - 2);
+    if (port_redirect_edge == cycle || restoring)
       exempt = 1;
-    if (port_bubble_at.exists(cycle)) begin
+    bubble = port_bubble_at.exists(cycle);
+    if (bubble) begin
       exempt = 1;
       if (cycle >= measure_from && cycle < measure_to)
         bubbles_taken++;
       port_bubble_at.delete(cycle);
     end
     used = port_prev_index + 6'(port_prev_issue) - port_retire_before;
-    if (port_prev_valid && used >= 6'd32)
+    full = port_prev_valid && used >= 6'd32;
+    if (full)
       exempt = 1;
     if (cycle > port_debug_until)
       port_debug_exempt = 0;
@@ -829,11 +862,38 @@ module bpu_tb;
       port_restore_held.delete(cycle - 3);
     end
 
+    debug_bubble = 0;
     if (!o.dp_req_valid && !exempt) begin
-      if (port_debug_exempt > 0)
+      if (port_debug_exempt > 0) begin
         port_debug_exempt--;
-      else if (cycle >= measure_from && cycle < measure_to)
+        debug_bubble = 1;
+      end else if (cycle >= measure_from && cycle < measure_to)
         lost_predict_cycles++;
+    end
+
+    // Each measured cycle goes to the first class that applies. The cycle of a redirect's accepting edge is exempt
+    // above but is not among the exemptions of the throughput rule, so its idle cycles are kept apart.
+    if (measured) begin
+      if (!stopped && !full)
+        measured_room++;
+      if (o.dp_req_valid)
+        measured_issued++;
+      else if (stopped)
+        measured_stopped++;
+      else if (full)
+        measured_full++;
+      else if (flushing)
+        measured_flush++;
+      else if (restoring)
+        measured_restore++;
+      else if (bubble)
+        measured_write_bubble++;
+      else if (port_redirect_edge == cycle)
+        measured_redirect_edge++;
+      else if (debug_bubble)
+        measured_debug_bubble++;
+      else
+        measured_lost++;
     end
     if (port_running && 6'(port_issue_index - port_retire) > port_max_lag)
       port_max_lag = 6'(port_issue_index - port_retire);
@@ -995,6 +1055,8 @@ module bpu_tb;
     end
     if (compare_on && !core_in_reset && core_up)
       tracker_cycle(seen);
+    else if (cycle >= measure_from && cycle < measure_to)
+      measured_stopped++;
 
     // fetch unit
     fetch.decide();
@@ -1599,7 +1661,7 @@ module bpu_tb;
     knobs.bogus_redirect_percent = 0;
     knobs.bogus_commit_percent = 0;
     knobs.commit_gap_percent = 0;
-    measure_to = cycle;
+    measure_to = cycle + 1;
     fetch.hold = 1;
     n = 0;
     quiet = 0;
@@ -1835,12 +1897,61 @@ module bpu_tb;
     endcase
   endfunction
 
+  // the window opens with the next cycle, since this one has been counted already
+  function automatic void start_measure();
+    measure_from = cycle + 1;
+    measured_issued = 0;
+    measured_room = 0;
+    measured_stopped = 0;
+    measured_full = 0;
+    measured_flush = 0;
+    measured_redirect_edge = 0;
+    measured_restore = 0;
+    measured_write_bubble = 0;
+    measured_debug_bubble = 0;
+    measured_lost = 0;
+    measured_overrides = 0;
+    measured_squashed = 0;
+  endfunction
+
+  // the classes must cover every cycle of the window exactly once
+  function automatic void report_measure();
+    longint total;
+    longint idle;
+    longint eligible;
+    total = measure_to - measure_from;
+    idle = measured_flush + measured_restore + measured_redirect_edge + measured_write_bubble + measured_debug_bubble
+           + measured_lost;
+    eligible = measured_room - idle + measured_lost;
+    if (measured_issued + measured_stopped + measured_full + idle != total)
+      fail($sformatf("cycle classes add up to %0d, the window has %0d cycles",
+                     measured_issued + measured_stopped + measured_full + idle, total));
+    if (measured_issued + idle != measured_room)
+      fail($sformatf("%0d cycles with room, but %0d issued and %0d idle", measured_room, measured_issued, idle));
+    $display("FIGURE measured_cycles %0d", total);
+    $display("FIGURE issued_cycles %0d", measured_issued);
+    $display("FIGURE room_cycles %0d", measured_room);
+    $display("FIGURE stopped_cycles %0d", measured_stopped);
+    $display("FIGURE queue_full_cycles %0d", measured_full);
+    $display("FIGURE flush_cycles %0d", measured_flush);
+    $display("FIGURE redirect_restore_cycles %0d", measured_restore);
+    $display("FIGURE redirect_edge_cycles %0d", measured_redirect_edge);
+    $display("FIGURE write_bubble_cycles %0d", measured_write_bubble);
+    $display("FIGURE debug_bubble_cycles %0d", measured_debug_bubble);
+    $display("FIGURE measured_lost_cycles %0d", measured_lost);
+    $display("FIGURE eligible_cycles %0d", eligible);
+    $display("FIGURE overrides %0d", measured_overrides);
+    $display("FIGURE override_squashed_blocks %0d", measured_squashed);
+    $display("FIGURE blocks_per_eligible_cycle %0.3f", eligible > 0 ? real'(measured_issued) / real'(eligible) : 0.0);
+    $display("FIGURE write_bubble_percent %0.2f", total > 0 ? 100.0 * real'(measured_write_bubble) / real'(total) : 0.0);
+  endfunction
+
   task automatic run_traffic(int cycles);
     wait_cycles(cycles);
   endtask
 
   task automatic test_workload();
-    measure_from = cycle;
+    start_measure();
     run_traffic(9000);
   endtask
 
@@ -2312,11 +2423,11 @@ module bpu_tb;
     indirect_writes_read_back = 0;
     background_on = 0;
     lost_predict_cycles = 0;
-    measure_from = 0;
     measure_to = 64'h7FFF_FFFF_FFFF_FFFF;
     blocks_written = 0;
     bubbles_taken = 0;
     overrides = 0;
+    start_measure();
     redirects_accepted = 0;
     redirects_with_commit = 0;
     redirects_back_to_back = 0;
@@ -2438,6 +2549,7 @@ module bpu_tb;
     $display("FIGURE lost_predict_cycles %0d", lost_predict_cycles);
     $display("FIGURE blocks_per_kcycle %0d", measure_to > measure_from ? (blocks_written * 1000) / (measure_to - measure_from) : 0);
     $display("FIGURE table_write_cycles %0d", bubbles_taken);
+    report_measure();
     $display("overrides %0d, redirects %0d, commits %0d, mispredicts %0d, AHB accesses %0d", overrides,
              redirects_accepted, commits_accepted, execution.mispredicts, ahb_accesses);
     $display("restarts checked in cycle k + 3: %0d, dropped redirects checked in k + 2: %0d, redirects at k + 2 during a restore: %0d",

@@ -44,7 +44,7 @@ and IR drop.
 | clock-pin slew, skew at the port registers | at most 60 ps slew | sign-off's clocks check passes | met |
 | slew at every pin | at most 0.32 ns | sign-off's electrical check passes at every corner (run r3: 13 pins over at SS) | met |
 | lost prediction cycles in the sustained workload | 0 | 0 | met |
-| throughput of the workload | one block per cycle less allowed bubbles | 416 blocks per 1,000 cycles, with fetch stalls and a full queue | measured |
+| throughput with the queue not full | one block per cycle, less bubble, redirect and flush cycles | 1.000 blocks per eligible cycle in the workload (7,872 in 7,872), write bubbles 2.72% of its cycles, and 414 blocks per 1,000 cycles with fetch stalls (table below) | met |
 | placed cells | about 50,000 | 54,266 after placement (52,545 synthesized), 59,502 after global route, 59,617 final | near plan |
 | utilization | 48% at the floorplan | 48.8% after placement, 50.5% final, of a 283.824 x 142.560 um core | met |
 | coverage of lines and branches | 90% | 100% of lines, 99.7% of branches | met |
@@ -72,6 +72,46 @@ cleared run r5's port fault. The power grid comparison of B0 with A0 came
 after run r7 and passes on its two final databases, with all 43,743 VDD
 and 45,179 VSS sboxes equal.
 `signoff/pending` lists every miss with its figure.
+
+### Throughput
+
+The workload run (`+test=workload +seed=1`) measures 9,004 cycles from the
+end of the start-up flush to the drain, with short fetch stalls and long ones
+that fill the queue. Each cycle of the window is counted in exactly one
+class, the first that applies in the order of the table, whose rows of cycles
+with room and of eligible cycles are sums. The testbench fails when the
+classes do not add up to the window, or when the issued and idle cycles do
+not add up to the cycles with room. Every figure is printed as a `FIGURE`
+line and reaches the sign-off report with the prefix `bench_`. The figures
+come from the testbench of this revision, A0 from `signoff run
+signoff/bpu.toml` and B0 from `make b0-bench`, and not from run r7.
+
+| cycles of the window | figure | A0 | B0 |
+|---|---|---|---|
+| measured | `measured_cycles` | 9,004 | 9,004 |
+| a block issued | `issued_cycles` | 7,872 | 7,883 |
+| prediction not yet running (before the first redirect) | `stopped_cycles` | 3 | 3 |
+| queue full, counted apart | `queue_full_cycles` | 678 | 691 |
+| queue with room and prediction running | `room_cycles` | 8,323 | 8,310 |
+| room, no issue: table flush | `flush_cycles` | 0 | 0 |
+| room, no issue: cycles *k* + 1 and *k* + 2 after a redirect (*k* + 1 after a dropped one) | `redirect_restore_cycles` | 206 | 175 |
+| room, no issue: table-write bubble | `write_bubble_cycles` | 245 | 252 |
+| room, no issue: cycle *k* of a redirect | `redirect_edge_cycles` | 0 | 0 |
+| room, no issue: debug-read bubble | `debug_bubble_cycles` | 0 | 0 |
+| room, no issue, no exemption | `measured_lost_cycles` | 0 | 0 |
+| eligible (room less the exempt idle cycles) | `eligible_cycles` | 7,872 | 7,883 |
+
+Prediction therefore issues 1.000 blocks per eligible cycle in both
+revisions (`blocks_per_eligible_cycle`), which is the rate that the
+interface manual, section Throughput, requires. Table-write bubbles take
+2.72% of the measured cycles in A0 and 2.80% in B0
+(`write_bubble_percent`). The bubble count of `table_write_cycles` (255 and
+263) is larger because it also counts bubbles on cycles that an earlier
+class takes. Overrides do not stop issue, but the 1,339 overrides of A0
+(1,370 in B0) discarded 3,852 issued blocks (3,949 in B0), as `overrides`
+and `override_squashed_blocks` show, and redirects discard more. The queue
+therefore receives 414 blocks per 1,000 cycles in A0 and 408 in B0
+(`blocks_per_kcycle`), the rate that the fetch unit sees with its stalls.
 
 Known weaknesses:
 
@@ -103,6 +143,14 @@ Known weaknesses:
   whatever the alternate counter holds. It leaves out 6.4 rare targets a seed
   on average (10 at most) that it judged before; the model comparison still
   covers them.
+- The lost-cycle rule exempts the cycle of a redirect's accepting edge,
+  which the interface manual, section Throughput, does not name, and it
+  allows each debug read one bubble anywhere in its window. A debug bubble
+  that falls on a cycle exempt for another reason leaves its allowance
+  unused, and that allowance can then excuse one idle cycle with no other
+  reason. The breakdown keeps idle cycles at the accepting edge apart
+  (`redirect_edge_cycles`). There are none in the workload, and the two in
+  the AHB run (seed 4) are debug-read bubbles.
 - Skew and insertion delay at the port registers are judged by the sign-off
   tool's clock check, so the project has no script of its own for them. The
   block is one flat level, so no timing across levels is needed.
