@@ -376,41 +376,34 @@ the status bit and the handshakes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 30 30
 
    * - chains
      - clock
-     - flops a chain, A0
-     - flops a chain, B0
-   * - 0 to 2, 5, 6, 8 to 10, 12, 13
+     - flops a chain
+   * - 0 to 13
      - ``core_clk``
-     - 648
-     - 648
-   * - 3, 7, 11, 14
+     - 663
+   * - 14
      - ``core_clk``
-     - 649
-     - 649
-   * - 4
-     - ``core_clk``
-     - 648
-     - 652
+     - 664
    * - 15
      - ``fabric_clk``
      - 148
-     - 148
    * - all 16
      -
-     - 9,872 in all
-     - 9,876 in all
+     - 10,094 in all
 
-The A0 lengths are those of the chain reference of run r7, which
+The lengths are those of A0's chain reference of run r8, which
 ``make scan-chains`` writes from the placed database to
 ``build/bpu/reports/scan_chains.txt``, and the shift simulation of the final
-netlist shifted every chain at these lengths. B0 puts its four counter flops
-into chain 4, and its reference is written from its final database to
-``build/bpu_b0/reports/scan_chains.txt``. Each reference lists the flops of
-every chain in shift order, from the one behind ``scan_in`` to the one in
-front of ``scan_out``.
+netlist shifted every chain at these lengths. B0 puts its seven new flops
+into the nearest chain of ``core_clk``, which its chain reference names, and
+that reference is written from its final database to
+``build/bpu_b0/reports/scan_chains.txt``. No B0 database of run r8 was
+completed, so the B0 lengths are not given here. Each reference lists the
+flops of every chain in shift order, from the one behind ``scan_in`` to the
+one in front of ``scan_out``.
 
 Power
 -----

@@ -1,21 +1,37 @@
 name,figure,value
-bpu,bench_blocks_per_kcycle,416
-bpu,bench_cycles,9412
+bpu,bench_blocks_per_eligible_cycle,1
+bpu,bench_blocks_per_kcycle,414
+bpu,bench_cycles,9445
+bpu,bench_debug_bubble_cycles,0
+bpu,bench_eligible_cycles,7872
+bpu,bench_flush_cycles,0
+bpu,bench_issued_cycles,7872
 bpu,bench_lost_predict_cycles,0
-bpu,bench_table_write_cycles,264
-bpu,cell_area_um2,8514.05
+bpu,bench_measured_cycles,9004
+bpu,bench_measured_lost_cycles,0
+bpu,bench_override_squashed_blocks,3852
+bpu,bench_overrides,1339
+bpu,bench_queue_full_cycles,678
+bpu,bench_redirect_edge_cycles,0
+bpu,bench_redirect_restore_cycles,206
+bpu,bench_room_cycles,8323
+bpu,bench_stopped_cycles,3
+bpu,bench_table_write_cycles,255
+bpu,bench_write_bubble_cycles,245
+bpu,bench_write_bubble_percent,2.72
+bpu,cell_area_um2,8436.64
 bpu,core_area_um2,40461.9
 bpu,die_area_um2,42322.6
 bpu,excepted_endpoints,504
 bpu,exceptions,13
-bpu,hold_slack_ns,0.007189
+bpu,hold_slack_ns,0.003255
 bpu,max_delays_ns,1.111
 bpu,period_ns,1.111
-bpu,power_mw,156.888
-bpu,setup_slack_ns,-0.008943
-bpu,synth_cells,52524
-bpu,timed_endpoints,43632
-bpu,wire_length_um,624253
+bpu,power_mw,157.002
+bpu,setup_slack_ns,0.007551
+bpu,synth_cells,52674
+bpu,timed_endpoints,44520
+bpu,wire_length_um,624383
 bpu_b0,bench_blocks_per_kcycle,422
 bpu_b0,bench_cycles,9422
 bpu_b0,bench_lost_predict_cycles,0
