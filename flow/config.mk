@@ -69,8 +69,6 @@ REPAIR_TNS_PERCENT := 30
 # the queue writes from P3, whose wires cross from the centre to the queue, lost 23 to 54 ps. Only 282 endpoints
 # lay within 40 ps at global route, so a 40 ps margin covers 95 of the 100 at little cost.
 SETUP_MARGIN := 40
-# longest net that placement and global route leave without a buffer, in um
-MAX_WIRE_LENGTH := 80
 
 # clock tree
 MACRO_FEED_LEVELS := 2

@@ -28,10 +28,8 @@ global_route -start_incremental
 # Slew and capacitance against the routed wires, with the scan controls' case analysis lifted as in placement.
 # Run r1's sign-off found 37 clock-gate scan-enable pins at up to 0.394 ns (limit 0.32), which no stage after
 # placement had repaired, and run r2's estimate left a 97-pin net at 0.326 ns, so the limits carry a 10% margin.
-# Long nets are buffered whatever their estimate: on run r8's 124 um net from rf_in_data[198]'s port buffer to its
-# delay cell, global route estimated 0.179 ns of slew and sign-off extracted 0.320 ns, over the limit.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Setup to the margin on the routed estimates, with sizing, buffering and cloning, then hold at both corners.

@@ -7,7 +7,7 @@ estimate_parasitics -placement
 # (run a0). The case analysis is lifted for this step only.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # legal placement
