@@ -13,7 +13,7 @@ eight event counters. The block `bpu` is hardened flat in ASAP7 at 900 MHz with
 
 ![Routed block](runs/layout.png)
 
-The routed block of run r7 (final database, 288 x 147 um die): macros grey,
+The routed block of run r8 (final database, 288 x 147 um die): macros grey,
 cells coloured by unit (queue blue, return stack teal, P3 prediction yellow,
 P0 next-block logic red, L0 buffer pink, path history green, indirect tables
 magenta, BTB orange, commit purple, refill pipeline dark blue, AHB subordinate
@@ -21,57 +21,53 @@ white). The picture is drawn by `scripts/layout_picture.py`.
 
 ## Targets and results
 
-The RTL was frozen at commit 8d24b75, and one change has been made since, with
-its reason (7f27dd4, the return stack's read, from run a0's worst setup
-path). The figures come from run r7 (records in [runs/runs.rst](runs/runs.rst)
-and [runs/whole-run-r7.rst](runs/whole-run-r7.rst)), one uninterrupted
-`make signoff THREADS=12` from a clean checkout. The A0 flow's inputs are
-those of commit efa779a, and B0 ran with efa779a's ECO script. Every stage
-of A0 repeated the figures of runs r3 and r5 exactly. The testbench figures
-are from sign-off's checks in run r7. Every slack that passes through an SRAM
-rests on the kit's typical-only SRAM views and is an estimate, and so do power
-and IR drop.
+The RTL was frozen at commit 8d24b75, and two changes have been made since,
+each with its reason: the return stack's read (7f27dd4, from run a0's worst
+setup path) and the redirect's restore from a registered checkpoint
+(d682e1a, from run r7's worst setup path), which makes the first block after
+a redirect issue one cycle later. The A0 figures come from run r8 (records in
+[runs/runs.rst](runs/runs.rst) and
+[runs/whole-run-r8.rst](runs/whole-run-r8.rst)): the A0 flow from a clean
+clone of 99fc4d6 to GDS, then `make signoff` with the clone brought forward
+to 04d5658, which changed no A0 stage input. The testbench figures are from
+sign-off's checks in that run. Every slack that passes through an SRAM rests
+on the kit's typical-only SRAM views and is an estimate, and so do power and
+IR drop.
 
-| target | specification | measured (run r7) | status |
+| target | specification | measured (run r8) | status |
 |---|---|---|---|
-| setup at SS, func | met at 900 MHz | +2.4 ps after placement (ideal clocks), +1.3 ps after the tree, -5.8 ps after global route, -22.9 ps after detailed route, -8.9 ps after the repair on the routed database; sign-off -8.9 ps on 15 of 21,308 endpoints (58.9 ps in all) | open |
-| hold at SS, TT and FF, func and shift | met | sign-off: met at every corner in both modes, worst +7.2 ps | met |
-| setup in shift | met at 100 MHz | met | met |
-| SLVT share of cells | at most 35% | 6.3% of 59,617 cells in the final database | met |
-| global-route overflow in the macro channels | none | 0; channels between the macro columns 44 to 52% used | met |
-| detailed route, every macro and boundary pin reached | clean | the router left 12 violations after five passes and the repair's held route 35; sign-off finds 172 routing items, all between a net that the held route routed and a held wire (146 corner spacing, 14 shorts), 14 LVS shorts and 62 DRC markers | open |
-| static IR drop | at most 3% per rail | 1.43% on VDD, 1.11% on VSS (an estimate, macro power is the plan's figure) | met |
-| clock-pin slew, skew at the port registers | at most 60 ps slew | sign-off's clocks check passes | met |
-| slew at every pin | at most 0.32 ns | sign-off's electrical check passes at every corner (run r3: 13 pins over at SS) | met |
+| setup at SS, func | met at 900 MHz | +32.4 ps after placement (ideal clocks), +36.1 ps after the tree, +15.6 ps after global route, +7.6 ps after the detailed route; sign-off +7.6 ps at SS, +189.5 ps at TT, +235.9 ps at FF | met |
+| hold at SS, TT and FF, func and shift | met | sign-off: met at every corner in both modes, worst +3.3 ps at FF | met |
+| setup in shift | met at 100 MHz | +853.9 ps at SS | met |
+| SLVT share of cells | at most 35% | 7.7% of 58,468 cells in the final database | met |
+| global-route overflow in the macro channels | none | 0; channels between the macro columns 44.0 to 51.9% used | met |
+| detailed route, every macro and boundary pin reached | clean | the router ended with no marker after eight passes; sign-off's routing, DRC (87 of 435 windows) and LVS checks pass | met |
+| static IR drop | at most 3% per rail | 1.03% on VDD, 1.11% on VSS (an estimate, macro power is the plan's figure) | met |
+| clock-pin slew, skew at the port registers | at most 60 ps slew | 43.1 ps at TT; port skew at most 39.3 ps against 55.6 | met |
+| slew at every pin | at most 0.32 ns | one pin over at SS, input_hold_5314534/A at 0.3201 ns, on a 124 um net from an input's port buffer | open |
 | lost prediction cycles in the sustained workload | 0 | 0 | met |
 | throughput with the queue not full | one block per cycle, less bubble, redirect and flush cycles | 1.000 blocks per eligible cycle in the workload (7,872 in 7,872), write bubbles 2.72% of its cycles, and 414 blocks per 1,000 cycles with fetch stalls (table below) | met |
-| placed cells | about 50,000 | 54,266 after placement (52,545 synthesized), 59,502 after global route, 59,617 final | near plan |
-| utilization | 48% at the floorplan | 48.8% after placement, 50.5% final, of a 283.824 x 142.560 um core | met |
+| placed cells | about 50,000 | 53,937 after placement (52,695 synthesized), 58,468 final | near plan |
+| utilization | 48% at the floorplan | 48.8% after placement, 50.3% final, of a 283.824 x 142.560 um core | met |
 | coverage of lines and branches | 90% | 100% of lines, 99.7% of branches | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control; the survivor is listed below | met |
-| B0 change | at most 200 cells added, 800 moved, signed off | 40 cells added, none moved, frozen items unchanged, equivalent to the B0 RTL; sign-off -21.1 ps setup at SS into the new counter, 5 new-cell pins 3.5 ps over the slew limit, A0's 14 LVS shorts, and routing and DRC items as in A0 | open |
+| B0 change | at most 200 cells added, 800 moved, signed off | not signed off: run r8's B0 ECO estimated 42 cells added (7 flops), none resized or moved, +501.1 ps of setup and +12.2 ps of hold through the new cells, and its detailed route was stopped by the out-of-memory killer beside A0's sign-off | open |
 
-The block is **not signed off**. In run r7 the sign-off tool ended SIGNOFF
-OPEN for A0: 24 checks passed (lock reported N/A in the clone and passed in
-this checkout), and slack, routing, lvs and drc failed only on their pending
-rows. Setup misses by 8.9 ps at SS on the return stack's restore select, and
-every routing, LVS and DRC item lies at a net that the held route of the
-repair on the routed database wired: the held wires go to the router as
-special wires, which its checker does not test for corner spacing and which
-it cannot move (record Held route against the checker). The project's own
-checks passed: scan shift through all 16 chains, the chain reference, the
-four-state simulation and the cell targets, and the views were all built. B0
-ended SIGNOFF FAIL with 24 checks passed, lock, frozen and goals among them.
-Its record check failed alone, because its setup improved from -48.0 to -21.1
-ps, and its figures were recorded again with the slack check. B0's own open
-items are setup (-21.1 ps at SS into the new counter flops, through A0 logic
-that the ECO holds), slew on 5 pins of its new cells (0.3235 ns against 0.32),
-and the held route's routing, DRC and LVS items. The ECO's new loads of
-`core_rst_n` and `scan_mode` now join behind the ports' buffers, which
-cleared run r5's port fault. The power grid comparison of B0 with A0 came
-after run r7 and passes on its two final databases, with all 43,743 VDD
-and 45,179 VSS sboxes equal.
-`signoff/pending` lists every miss with its figure.
+A0 is **not signed off**. In run r8 the sign-off tool ended SIGNOFF FAIL
+for A0 with 23 checks passed. Routing, DRC, LVS and slack failed only because
+their pending rows from run r7 no longer matched anything, and those rows are
+removed. The one real miss is the electrical check, with one pin 0.13 ps over
+the slew limit. Global route had estimated that net's slew at 0.179 ns, 44%
+below the extracted figure. The detailed route is now the last routing step,
+with no repair after it, and it ended with no marker. The project's own checks
+passed: scan shift through all 16 chains (10,094 flops), the chain reference,
+the four-state simulation and the cell targets, and A0's views were all
+built. B0 was not signed off. Its sign-off in run r7 used the held route
+and the earlier B0 patch, and both have changed since. The RTL patch now
+registers the counter's training condition, and the ECO script now repairs
+slew and hold and routes with every net regular. Run r8 had no memory for
+the B0 route beside A0's sign-off. `signoff/pending` lists every miss with
+its figure.
 
 ### Throughput
 
@@ -116,9 +112,9 @@ therefore receives 414 blocks per 1,000 cycles in A0 and 408 in B0
 Known weaknesses:
 
 - The B0 ECO routes its changes with the router's incremental flow, every
-  net regular. The router then routes every net of each worker again in its
-  first passes, which is estimated at 1 to 1.7 hours and about 30 GB for this
-  block, and that route has not yet been run on the block.
+  net regular. On run r8's A0 database it took 874 nets' wires away, and its
+  first pass stood at 1,377 markers at 40% after 12 minutes, at 28 GB, when the
+  out-of-memory killer stopped it beside A0's sign-off. It must run alone.
 - The B0 ECO resizes A0 cells on its failing paths only where the larger
   cell fits in place, so a path whose cells have no room beside them keeps
   A0's sizes.
@@ -151,6 +147,17 @@ Known weaknesses:
   reason. The breakdown keeps idle cycles at the accepting edge apart
   (`redirect_edge_cycles`). There are none in the workload, and the two in
   the AHB run (seed 4) are debug-read bubbles.
+- The reference model counts a dropped commit, redirect or hint (event 6) in
+  the record's C1, one cycle before the RTL's counter strobe. The testbench
+  accepts counter values from a range of cycles, so it does not catch this.
+- B0's testbench catches a counter step one cycle early, but not one cycle
+  late, because no block issues in the cycle after a record's C1. A core reset
+  while a step is pending, and a flush or `CTRL` write in a record's C3, are
+  reached only by random traffic, and how often was not measured.
+- The B0 power-grid check compares every VDD and VSS box, layer and via name,
+  but not the geometry inside a via definition, the supply pin shapes or the
+  cell pins on each supply. The views have Liberty at SS and FF for mode func
+  only.
 - Skew and insertion delay at the port registers are judged by the sign-off
   tool's clock check, so the project has no script of its own for them. The
   block is one flat level, so no timing across levels is needed.
