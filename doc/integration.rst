@@ -133,8 +133,7 @@ Clocks
 The two clocks need no phase or frequency relation. The block builds its own
 clock tree from each clock pin, and the port budgets below count from the mean
 clock arrival at its port registers. The figures below are from the sign-off
-clock check of run r7 on A0. B0's mean arrivals are within 0.2 ps of them at
-every corner, and its skews within 0.4 ps.
+clock check of run r8 on A0. No B0 database of run r8 was completed.
 
 .. list-table::
    :header-rows: 1
@@ -147,16 +146,16 @@ every corner, and its skews within 0.4 ps.
      - skew at the port registers, SS
      - port registers
    * - ``core_clk``
-     - 321.6 ps
-     - 240.6 ps
-     - 196.0 ps
-     - 44.0 ps
-     - 1,152
+     - 332.2 ps
+     - 247.9 ps
+     - 201.7 ps
+     - 39.3 ps
+     - 1,150
    * - ``fabric_clk``
-     - 137.8 ps
-     - 101.2 ps
-     - 82.0 ps
-     - 15.1 ps
+     - 146.2 ps
+     - 108.1 ps
+     - 87.8 ps
+     - 15.7 ps
      - 85
 
 Resets
@@ -496,36 +495,33 @@ unchanged.
 
 The macro figures are planning values. The block holds its static drop to 3%
 of the supply on each rail, measured from its M7 pins with ideal supplies
-there. The sign-off power check of run r7 gave 156.9 mW for A0 and 157.1 mW
-for B0 on the sustained workload at TT, and its IR drop check found these
-drops.
+there. The sign-off power check of run r8 gave 157.0 mW for A0 on the
+sustained workload at TT, and its IR drop check found these drops.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 18 18 40
+   :widths: 10 14 20 56
 
    * - rail
      - limit
-     - A0, run r7
-     - B0, run r7
+     - A0, run r8
      - worst at
    * - ``VDD``
      - 3%
-     - 1.43% (10.0 mV)
-     - 1.43% (9.99 mV)
-     - clock buffer ``clkbuf_3_3_0_core_clk_regs`` at (68.04, 100.71) um
+     - 1.03% (7.23 mV)
+     - register file ``u_core.u_queue.g_checkpoint[1].u_regfile.u_macro``
+       at (226.384, 119.664) um
    * - ``VSS``
      - 3%
      - 1.11% (7.77 mV)
-     - 1.11% (7.77 mV)
-     - register file ``u_core.u_queue.g_checkpoint[1].u_regfile.u_macro``
-       at (226.384, 118.896) um
+     - the same register file at (226.384, 118.896) um
 
 These drops are estimates, because the kit's SRAM views are typical only and
 the macro power is the plan's figure. The top's grid adds its own drop down
 to the M7 pins, which these figures leave out and which is budgeted on top of
-the block's 3%. Of that 3%, the block takes 1.43% on ``VDD`` and 1.11% on
-``VSS``.
+the block's 3%. Of that 3%, the block takes 1.03% on ``VDD`` and 1.11% on
+``VSS``. B0 adds 42 cells to A0 and keeps its grid, and run r7's B0 drops
+equalled its A0's within 0.01 mV.
 
 Hand-off views
 --------------

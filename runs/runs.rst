@@ -320,3 +320,36 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - 59,657
      - 50.5%
      - ``whole-run-r7.rst``
+   * - r8
+     - 99fc4d6
+     - global route, repairs to a 40 ps setup margin
+     - +15.6
+     - 0
+     - +8.0 (FF)
+     - 0
+     - not run
+     - 58,468
+     - 50.3%
+     - ``whole-run-r8.rst``
+   * - r8
+     - 99fc4d6, sign-off at 04d5658
+     - detailed route to no marker, the last routing step, and sign-off of A0
+     - +7.6
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0 router markers; sign-off routing, DRC and LVS clean; one pin 0.13 ps over the slew limit
+     - 58,468
+     - 50.3%
+     - ``whole-run-r8.rst``
+   * - r8 B0
+     - 04d5658
+     - B0 ECO to its global route (estimates), detailed route stopped for memory
+     - +501.1 through the new cells (estimate)
+     - not run
+     - +12.2 through the new cells (estimate)
+     - 0
+     - not run
+     - 58,510
+     - not run
+     - ``whole-run-r8.rst``

@@ -216,3 +216,84 @@ The worst setup path after the detailed route runs from
 the restore select, now starting at a flop. The worst of global route,
 ``fq_ready`` to the read enable of the first payload register file
 (+15.6 ps), met with more room.
+
+Sign-off of A0
+--------------
+
+``make signoff`` built A0's views, ran the project's own checks and ran the
+sign-off tool with ``-j 4 --record``, which wrote ``runs/signoff.csv``. The
+tool ended SIGNOFF FAIL with 23 checks passed:
+
+::
+
+    FAIL  routing      6 of 7 items passed, 2322 s
+            fail pending/*: nothing fails under the pending row bpu:routing: remove the row
+    FAIL  drc          3 of 4 items passed, 3145 s
+            fail pending/*: nothing fails under the pending row bpu:drc: remove the row
+    FAIL  lvs          7 of 8 items passed, 489 s
+            fail pending/*: nothing fails under the pending row bpu:lvs: remove the row
+    FAIL  slack        39 of 40 items passed, 993 s
+            fail pending/*: nothing fails under the pending row bpu:slack: remove the row
+    FAIL  electrical   11 of 13 items passed, 988 s
+            fail slew/func/SS: 1 pins over; worst input_hold_5314534/A 0.3201 ns (at most 0.32)
+    SIGNOFF FAIL bpu (not signed off): 23 passed; failed: routing, drc, lvs, slack, electrical
+
+Routing, DRC, LVS and slack found nothing: they failed on run r7's pending
+rows, which are removed. Sign-off slack, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - +7.6
+     - +189.5
+     - +235.9
+     - +15.4
+     - +7.1
+     - +3.3
+   * - shift
+     - +853.9
+     - +937.5
+     - +982.5
+     - +15.4
+     - +7.1
+     - +3.3
+
+IR drop was 1.03% on VDD and 1.11% on VSS, power 157.0 mW at TT on the
+workload (both estimates, with typical-only SRAM views), clock-pin slew
+43.1 ps at TT, and the port skew at most 39.3 ps against 55.6 ps. The own
+checks passed: the chain reference, scan shift through all 16 chains
+(10,094 flops), the four-state simulation, and the cell targets (SLVT 7.7%,
+utilization 50.3%).
+
+The one real miss is the slew of one pin. ``rf_in_data[198]``'s port buffer,
+a BUFx2 at (278, 144) um by the north edge, drives a 124 um net to the delay
+cell that global route put in front of its register at (277, 20) um. Global
+route estimated the net at 19.5 fF of wire and 0.179 ns of slew; the
+extraction gives 26.6 fF and 0.3201 ns.
+
+The B0 ECO
+----------
+
+The B0 ECO ran beside A0's sign-off on the new scripts: 42 cells added
+(7 flops, on ungated leaves and in one chain ahead of
+``u_core.u_queue.stored[11][59]``), none resized or moved, with estimates of
++501.1 ps of setup and +12.2 ps of hold through the new cells and 0.199 ns of
+slew on them. It took the wires of 874 nets away. Its detailed route, every
+net regular, reached 40% of its first pass in 12 minutes with 1,377 markers
+and 28 GB, and then the out-of-memory killer stopped it, as it had been set
+to do ahead of A0's sign-off. No B0 database, GDS or sign-off came from run
+r8.
+
+Fixes tried for the slew after the run
+--------------------------------------
+
+Both were judged at global route on run r8's placed database (``make grt``
+from ``4_gpl.odb``), not routed.
