@@ -1,5 +1,5 @@
 Run r8: timing closed ahead of a detailed route that ends the routing
-====================================================================
+=====================================================================
 
 Run r7 reached sign-off with every A0 routing, LVS and DRC item at a net of
 the held route, which wired the repair made on the routed database, and with
