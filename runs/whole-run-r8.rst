@@ -297,3 +297,49 @@ Fixes tried for the slew after the run
 
 Both were judged at global route on run r8's placed database (``make grt``
 from ``4_gpl.odb``), not routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - placement
+     - clock tree
+     - global route setup SS
+     - global route hold FF
+     - cells
+   * - none (run r8)
+     - +32.4
+     - +36.1
+     - +15.6
+     - +8.0
+     - 58,468
+   * - every net over 80 um buffered at placement and global route
+     - +38.3
+     - +33.0
+     - -15.8
+     - -10.3
+     - 60,429
+   * - BUFx4 in place of BUFx2 as input port buffers
+     - +28.5
+     - +29.4
+     - -2.9
+     - +8.0
+     - 58,485
+
+A wire-length bound of 80 um buffered 1,304 nets at placement and 374 more
+at global route (the resizer warns that a bound under 151 um adds wire
+delay), and the hold repair then left -10.3 ps at FF on the return stack's
+read registers while setup fell to -15.8 ps on ``block_p2`` to
+``read_stored``. It was committed (0cbd774) and reverted (863fe93). Stronger
+input buffers load every input port more, and the worst path at global
+route, ``fq_ready`` to the payload register file's read enable, fell from
++15.6 to -2.9 ps. Neither was kept. A fix limited to the refill bus's long
+nets, or to nets whose estimated slew lies near the limit, is the next one
+to judge.
+
+Not checked
+-----------
+
+The positions of pass 0's markers, which the router does not write. The two
+slew fixes were not routed. The B0 database was not built, so B0 has no
+figure of its own from this run beyond the ECO's estimates.
