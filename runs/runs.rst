@@ -353,3 +353,25 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - 58,510
      - not run
      - ``whole-run-r8.rst``
+   * - r8w
+     - 0cbd774 (reverted)
+     - global route from r8's placed database, every net over 80 um buffered
+     - -15.8
+     - -29.8
+     - -10.3 (FF)
+     - 0
+     - not run
+     - 60,429
+     - 51.1%
+     - ``whole-run-r8.rst``
+   * - r8p
+     - not committed
+     - global route from r8's placed database, BUFx4 input port buffers
+     - -2.9
+     - -2.9
+     - +8.0 (FF)
+     - 0
+     - not run
+     - 58,485
+     - 50.4%
+     - ``whole-run-r8.rst``
