@@ -4,12 +4,9 @@ estimate_parasitics -placement
 
 # Port buffers, then slew, capacitance and fanout. The resizer leaves constant nets alone, so with scan_en and
 # scan_mode held by case analysis the 9,700 scan enables were never buffered and sign-off found their slew at 281 ns
-# (run a0). The case analysis is lifted for this step only. Input buffers drive the block's longest nets, from the
-# edges to registers deep inside, so they are BUFx4: run r8's sign-off found rf_in_data[198]'s BUFx2 at 0.3201 ns
-# of slew over a 124 um net, where global route had estimated 0.179 ns.
+# (run a0). The case analysis is lifted for this step only.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
-buffer_ports -outputs
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
