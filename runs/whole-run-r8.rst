@@ -239,7 +239,13 @@ tool ended SIGNOFF FAIL with 23 checks passed:
     SIGNOFF FAIL bpu (not signed off): 23 passed; failed: routing, drc, lvs, slack, electrical
 
 Routing, DRC, LVS and slack found nothing: they failed on run r7's pending
-rows, which are removed. Sign-off slack, in ps:
+rows, which are removed. The tool was run again on the same build with the
+new pending rows (``signoff run signoff/bpu.toml -j 8`` at 423c760, 34
+minutes)::
+
+    SIGNOFF OPEN bpu (not signed off): 28 passed; open: electrical
+
+ Sign-off slack, in ps:
 
 .. list-table::
    :header-rows: 1

@@ -56,8 +56,10 @@ IR drop.
 A0 is **not signed off**. In run r8 the sign-off tool ended SIGNOFF FAIL
 for A0 with 23 checks passed. Routing, DRC, LVS and slack failed only because
 their pending rows from run r7 no longer matched anything, and those rows are
-removed. The one real miss is the electrical check, with one pin 0.13 ps over
-the slew limit. Global route had estimated that net's slew at 0.179 ns, 44%
+removed. A second sign-off of the same build with the new pending rows
+(`signoff run signoff/bpu.toml -j 8`, at 423c760) ended SIGNOFF OPEN with 28
+checks passed and the electrical check open. That check's one miss is one
+pin 0.13 ps over the slew limit. Global route had estimated that net's slew at 0.179 ns, 44%
 below the extracted figure. The detailed route is now the last routing step,
 with no repair after it, and it ended with no marker. The project's own checks
 passed: scan shift through all 16 chains (10,094 flops), the chain reference,
