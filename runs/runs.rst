@@ -375,3 +375,14 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - 58,485
      - 50.4%
      - ``whole-run-r8.rst``
+   * - r8b
+     - placement change committed after d221fe6
+     - global route from r8's placed database, BUFx4 for the refill input port buffers
+     - +37.2
+     - 0
+     - +8.0 (FF)
+     - 0
+     - not run
+     - 58,458
+     - 50.3%
+     - ``whole-run-r8.rst``

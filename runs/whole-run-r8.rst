@@ -331,6 +331,12 @@ from ``4_gpl.odb``), not routed.
      - -2.9
      - +8.0
      - 58,485
+   * - BUFx4 for the 289 refill input port buffers alone
+     - +32.4
+     - +37.0
+     - +37.2
+     - +8.0
+     - 58,458
 
 A wire-length bound of 80 um buffered 1,304 nets at placement and 374 more
 at global route (the resizer warns that a bound under 151 um adds wire
@@ -339,9 +345,12 @@ read registers while setup fell to -15.8 ps on ``block_p2`` to
 ``read_stored``. It was committed (0cbd774) and reverted (863fe93). Stronger
 input buffers load every input port more, and the worst path at global
 route, ``fq_ready`` to the payload register file's read enable, fell from
-+15.6 to -2.9 ps. Neither was kept. A fix limited to the refill bus's long
-nets, or to nets whose estimated slew lies near the limit, is the next one
-to judge.
++15.6 to -2.9 ps. Neither was kept. The third trial makes only the refill
+inputs' 289 port buffers BUFx4, since the failing net is one of them and
+those nets run from the north edge to registers anywhere along the strip.
+Global route then ended at +37.2 ps of setup and +8.0 ps of hold at FF, and
+that change is in the flow from the commit after this record. Whether it
+clears the slew at sign-off is not known until the next routed run.
 
 Not checked
 -----------

@@ -7,6 +7,16 @@ estimate_parasitics -placement
 # (run a0). The case analysis is lifted for this step only.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports -inputs -outputs
+
+# The refill inputs run from the north edge to registers anywhere along the strip, and run r8's sign-off found one
+# of their BUFx2 port buffers at 0.3201 ns of slew over a 124 um net that global route had estimated at 0.179 ns.
+# Their 289 port buffers are therefore BUFx4.
+foreach inst [get_cells input*] {
+    set pin [get_pins -of_objects $inst -filter "direction == input"]
+    if {[string match rf_in_* [get_full_name [get_nets -of_objects $pin]]]} {
+        replace_cell $inst BUFx4_ASAP7_75t_L
+    }
+}
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
