@@ -59,8 +59,12 @@ their pending rows from run r7 no longer matched anything, and those rows are
 removed. A second sign-off of the same build with the new pending rows
 (`signoff run signoff/bpu.toml -j 8`, at 423c760) ended SIGNOFF OPEN with 28
 checks passed and the electrical check open. That check's one miss is one
-pin 0.13 ps over the slew limit. Global route had estimated that net's slew at 0.179 ns, 44%
-below the extracted figure. The detailed route is now the last routing step,
+pin 0.13 ps over the slew limit. Global route had estimated that net's slew
+at 0.179 ns, 44% below the extracted figure. After the run the refill
+inputs' port buffers were made BUFx4 (26ccf11), which global route judged at
++37.2 ps of setup from run r8's placement. That change has not been routed
+or signed off, so the flow at the head of this repository is one placement
+change ahead of the figures above. The detailed route is now the last routing step,
 with no repair after it, and it ended with no marker. The project's own checks
 passed: scan shift through all 16 chains (10,094 flops), the chain reference,
 the four-state simulation and the cell targets, and A0's views were all
