@@ -64,15 +64,19 @@ ci:
 	bash .ci/run
 
 # The whole run: A0's views and every own check run one after another, even when an earlier one fails, beside the
-# sign-off tool, which reads only the final database, GDS and netlist, and beside the B0 ECO on the final database
-# with its views, own checks and sign-off. SIGNOFF_FLAGS passes options such as -j to the sign-off tool.
+# B0 ECO on the final database; then the sign-off tool on A0, which reads only the final database, GDS and netlist,
+# beside B0's views, own checks and sign-off. The ECO's detailed route takes about 30 GB, so it does not run beside
+# a sign-off run. SIGNOFF_FLAGS passes options such as -j to the sign-off tool.
 OWN_STEPS = views-a0 scan-chains "scan-shift DB=$(BUILD_DIR)/6_final.odb" fourstate cell-targets
 SIGNOFF_FLAGS ?=
 
 # B0's synthesis needs nothing of A0's layout, so it runs beside the A0 flow.
 signoff:
 	$(MAKE) --no-print-directory -j 2 gds $(B0_NETLIST)
-	$(MAKE) --no-print-directory -k -j 3 own-steps signoff-tool b0-signoff
+	@failed=0; \
+	$(MAKE) --no-print-directory -k -j 2 own-steps b0-eco || failed=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-tool b0-signoff || failed=1; \
+	exit $$failed
 
 own-steps:
 	@failed=0; \
