@@ -64,9 +64,9 @@ ci:
 	bash .ci/run
 
 # The whole run: A0's views and every own check run one after another, even when an earlier one fails, beside the
-# B0 ECO on the final database; then the sign-off tool on A0, which reads only the final database, GDS and netlist,
-# beside B0's views, own checks and sign-off. The ECO's detailed route takes about 30 GB, so it does not run beside
-# a sign-off run. SIGNOFF_FLAGS passes options such as -j to the sign-off tool.
+# sign-off tool on A0, which reads only the final database, GDS and netlist. The B0 ECO, its views, own checks and
+# sign-off follow alone, since the ECO's detailed route takes about 30 GB. SIGNOFF_FLAGS passes options such as -j
+# to the sign-off tool.
 OWN_STEPS = views-a0 scan-chains "scan-shift DB=$(BUILD_DIR)/6_final.odb" fourstate cell-targets
 SIGNOFF_FLAGS ?=
 
@@ -74,8 +74,8 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory -j 2 gds $(B0_NETLIST)
 	@failed=0; \
-	$(MAKE) --no-print-directory -k -j 2 own-steps b0-eco || failed=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-tool b0-signoff || failed=1; \
+	$(MAKE) --no-print-directory -k -j 2 own-steps signoff-tool || failed=1; \
+	$(MAKE) --no-print-directory b0-signoff || failed=1; \
 	exit $$failed
 
 own-steps:
