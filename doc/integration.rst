@@ -133,7 +133,8 @@ Clocks
 The two clocks need no phase or frequency relation. The block builds its own
 clock tree from each clock pin, and the port budgets below count from the mean
 clock arrival at its port registers. The figures below are from the sign-off
-clock check of run r8 on A0. No B0 database of run r8 was completed.
+clock check of run r9 on A0. No B0 database of the current scripts has been
+completed.
 
 .. list-table::
    :header-rows: 1
@@ -146,16 +147,16 @@ clock check of run r8 on A0. No B0 database of run r8 was completed.
      - skew at the port registers, SS
      - port registers
    * - ``core_clk``
-     - 332.2 ps
-     - 247.9 ps
-     - 201.7 ps
-     - 39.3 ps
+     - 330.6 ps
+     - 246.4 ps
+     - 200.3 ps
+     - 39.7 ps
      - 1,150
    * - ``fabric_clk``
-     - 146.2 ps
-     - 108.1 ps
-     - 87.8 ps
-     - 15.7 ps
+     - 151.1 ps
+     - 112.0 ps
+     - 91.2 ps
+     - 19.6 ps
      - 85
 
 Resets
@@ -393,14 +394,14 @@ the status bit and the handshakes.
      -
      - 10,094 in all
 
-The lengths are those of A0's chain reference of run r8, which
+The lengths are those of A0's chain reference of run r9, which
 ``make scan-chains`` writes from the placed database to
 ``build/bpu/reports/scan_chains.txt``, and the shift simulation of the final
 netlist shifted every chain at these lengths. B0 puts its seven new flops
 into the nearest chain of ``core_clk``, which its chain reference names, and
 that reference is written from its final database to
-``build/bpu_b0/reports/scan_chains.txt``. No B0 database of run r8 was
-completed, so the B0 lengths are not given here. Each reference lists the
+``build/bpu_b0/reports/scan_chains.txt``. No B0 database of the current
+scripts has been completed, so the B0 lengths are not given here. Each reference lists the
 flops of every chain in shift order, from the one behind ``scan_in`` to the
 one in front of ``scan_out``.
 
@@ -495,7 +496,7 @@ unchanged.
 
 The macro figures are planning values. The block holds its static drop to 3%
 of the supply on each rail, measured from its M7 pins with ideal supplies
-there. The sign-off power check of run r8 gave 157.0 mW for A0 on the
+there. The sign-off power check of run r9 gave 157.1 mW for A0 on the
 sustained workload at TT, and its IR drop check found these drops.
 
 .. list-table::
@@ -504,7 +505,7 @@ sustained workload at TT, and its IR drop check found these drops.
 
    * - rail
      - limit
-     - A0, run r8
+     - A0, run r9
      - worst at
    * - ``VDD``
      - 3%

@@ -386,3 +386,14 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - 58,458
      - 50.3%
      - ``whole-run-r8.rst``
+   * - r9
+     - 5ce7135, sign-off at 3aca720
+     - detailed route to no marker, the last routing step, with BUFx4 refill port buffers, and sign-off of A0
+     - +31.6
+     - 0
+     - +1.4 (FF)
+     - 0
+     - 0 router markers; sign-off routing, DRC and LVS clean; 17 pins over the slew limit at SS on one net
+     - 58,458
+     - 50.3%
+     - ``whole-run-r9.rst``

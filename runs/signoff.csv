@@ -19,19 +19,19 @@ bpu,bench_stopped_cycles,3
 bpu,bench_table_write_cycles,255
 bpu,bench_write_bubble_cycles,245
 bpu,bench_write_bubble_percent,2.72
-bpu,cell_area_um2,8436.64
+bpu,cell_area_um2,8444.79
 bpu,core_area_um2,40461.9
 bpu,die_area_um2,42322.6
 bpu,excepted_endpoints,504
 bpu,exceptions,13
-bpu,hold_slack_ns,0.003255
+bpu,hold_slack_ns,0.001392
 bpu,max_delays_ns,1.111
 bpu,period_ns,1.111
-bpu,power_mw,157.002
-bpu,setup_slack_ns,0.007551
+bpu,power_mw,157.05
+bpu,setup_slack_ns,0.031624
 bpu,synth_cells,52674
 bpu,timed_endpoints,44520
-bpu,wire_length_um,624383
+bpu,wire_length_um,623166
 bpu_b0,bench_blocks_per_kcycle,422
 bpu_b0,bench_cycles,9422
 bpu_b0,bench_lost_predict_cycles,0

@@ -13,7 +13,7 @@ eight event counters. The block `bpu` is hardened flat in ASAP7 at 900 MHz with
 
 ![Routed block](runs/layout.png)
 
-The routed block of run r8 (final database, 288 x 147 um die): macros grey,
+The routed block of run r9 (final database, 288 x 147 um die): macros grey,
 cells coloured by unit (queue blue, return stack teal, P3 prediction yellow,
 P0 next-block logic red, L0 buffer pink, path history green, indirect tables
 magenta, BTB orange, commit purple, refill pipeline dark blue, AHB subordinate
@@ -25,55 +25,50 @@ The RTL was frozen at commit 8d24b75, and two changes have been made since,
 each with its reason: the return stack's read (7f27dd4, from run a0's worst
 setup path) and the redirect's restore from a registered checkpoint
 (d682e1a, from run r7's worst setup path), which makes the first block after
-a redirect issue one cycle later. The A0 figures come from run r8 (records in
+a redirect issue one cycle later. The A0 figures come from run r9 (records in
 [runs/runs.rst](runs/runs.rst) and
-[runs/whole-run-r8.rst](runs/whole-run-r8.rst)): the A0 flow from a clean
-clone of 99fc4d6 to GDS, then `make signoff` with the clone brought forward
-to 04d5658, which changed no A0 stage input. The testbench figures are from
-sign-off's checks in that run. Every slack that passes through an SRAM rests
-on the kit's typical-only SRAM views and is an estimate, and so do power and
-IR drop.
+[runs/whole-run-r9.rst](runs/whole-run-r9.rst)): `make signoff` on a clean
+clone of 5ce7135, which built A0 to GDS and was then started again on the
+same clone at 3aca720 to run A0's sign-off ahead of the B0 ECO. No stage input
+changed between the two. The testbench figures are from sign-off's checks in
+that run. Every slack that passes through an SRAM rests on the kit's
+typical-only SRAM views and is an estimate, and so do power and IR drop.
 
-| target | specification | measured (run r8) | status |
+| target | specification | measured (run r9) | status |
 |---|---|---|---|
-| setup at SS, func | met at 900 MHz | +32.4 ps after placement (ideal clocks), +36.1 ps after the tree, +15.6 ps after global route, +7.6 ps after the detailed route; sign-off +7.6 ps at SS, +189.5 ps at TT, +235.9 ps at FF | met |
-| hold at SS, TT and FF, func and shift | met | sign-off: met at every corner in both modes, worst +3.3 ps at FF | met |
-| setup in shift | met at 100 MHz | +853.9 ps at SS | met |
-| SLVT share of cells | at most 35% | 7.7% of 58,468 cells in the final database | met |
-| global-route overflow in the macro channels | none | 0; channels between the macro columns 44.0 to 51.9% used | met |
+| setup at SS, func | met at 900 MHz | +32.4 ps after placement (ideal clocks), +37.0 ps after the tree, +37.2 ps after global route, +31.6 ps after the detailed route; sign-off +31.6 ps at SS, +183.6 ps at TT, +229.5 ps at FF | met |
+| hold at SS, TT and FF, func and shift | met | sign-off: met at every corner in both modes, worst +1.4 ps at FF, +6.5 ps at TT, +13.7 ps at SS | met |
+| setup in shift | met at 100 MHz | +852.5 ps at SS | met |
+| SLVT share of cells | at most 35% | 7.6% of 58,458 cells in the final database | met |
+| global-route overflow in the macro channels | none | 0; channels between the macro columns 44.0 to 52.1% used | met |
 | detailed route, every macro and boundary pin reached | clean | the router ended with no marker after eight passes; sign-off's routing, DRC (87 of 435 windows) and LVS checks pass | met |
 | static IR drop | at most 3% per rail | 1.03% on VDD, 1.11% on VSS (an estimate, macro power is the plan's figure) | met |
-| clock-pin slew, skew at the port registers | at most 60 ps slew | 43.1 ps at TT; port skew at most 39.3 ps against 55.6 | met |
-| slew at every pin | at most 0.32 ns | one pin over at SS, input_hold_5314534/A at 0.3201 ns, on a 124 um net from an input's port buffer | open |
+| clock-pin slew, skew at the port registers | at most 60 ps slew | 43.7 ps at TT; port skew at most 39.7 ps against 55.6 | met |
+| slew at every pin | at most 0.32 ns | 17 pins over at SS, all loads of one net from a placement repair buffer (worst 0.3549 ns), and at FF 5 pins of a second such net up to 0.3215 ns | open |
 | lost prediction cycles in the sustained workload | 0 | 0 | met |
 | throughput with the queue not full | one block per cycle, less bubble, redirect and flush cycles | 1.000 blocks per eligible cycle in the workload (7,872 in 7,872), write bubbles 2.72% of its cycles, and 414 blocks per 1,000 cycles with fetch stalls (table below) | met |
-| placed cells | about 50,000 | 53,937 after placement (52,695 synthesized), 58,468 final | near plan |
-| utilization | 48% at the floorplan | 48.8% after placement, 50.3% final, of a 283.824 x 142.560 um core | met |
+| placed cells | about 50,000 | 53,937 after placement (52,695 synthesized), 58,458 final | near plan |
+| utilization | 48% at the floorplan | 48.9% after placement, 50.3% final, of a 283.824 x 142.560 um core | met |
 | coverage of lines and branches | 90% | 100% of lines, 99.7% of branches | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control; the survivor is listed below | met |
-| B0 change | at most 200 cells added, 800 moved, signed off | not signed off: run r8's B0 ECO estimated 42 cells added (7 flops), none resized or moved, +501.1 ps of setup and +12.2 ps of hold through the new cells, and its detailed route was stopped by the out-of-memory killer beside A0's sign-off | open |
+| B0 change | at most 200 cells added, 800 moved, signed off | not signed off: run r9's B0 ECO starts after A0's sign-off and had not finished when these figures were written; on run r8's A0 database the ECO estimated 42 cells added (7 flops), none resized or moved, +501.1 ps of setup and +12.2 ps of hold through the new cells | open |
 
-A0 is **not signed off**. In run r8 the sign-off tool ended SIGNOFF FAIL
-for A0 with 23 checks passed. Routing, DRC, LVS and slack failed only because
-their pending rows from run r7 no longer matched anything, and those rows are
-removed. A second sign-off of the same build with the new pending rows
-(`signoff run signoff/bpu.toml -j 8`, at 423c760) ended SIGNOFF OPEN with 28
-checks passed and the electrical check open. That check's one miss is one
-pin 0.13 ps over the slew limit. Global route had estimated that net's slew
-at 0.179 ns, 44% below the extracted figure. After the run the refill
-inputs' port buffers were made BUFx4 (26ccf11), which global route judged at
-+37.2 ps of setup from run r8's placement. That change has not been routed
-or signed off, so the flow at the head of this repository is one placement
-change ahead of the figures above. The detailed route is now the last routing step,
-with no repair after it, and it ended with no marker. The project's own checks
-passed: scan shift through all 16 chains (10,094 flops), the chain reference,
-the four-state simulation and the cell targets, and A0's views were all
-built. B0 was not signed off. Its sign-off in run r7 used the held route
-and the earlier B0 patch, and both have changed since. The RTL patch now
-registers the counter's training condition, and the ECO script now repairs
-slew and hold and routes with every net regular. Run r8 had no memory for
-the B0 route beside A0's sign-off. `signoff/pending` lists every miss with
-its figure.
+A0 is **not signed off**. In run r9 the sign-off tool ended SIGNOFF OPEN for
+A0, with 27 checks passed and the electrical check open (`make signoff`
+with `-j 4 --record`, 64 minutes).
+The one open check is slew. Every pin over the limit at SS is a load of one
+net, a BUFx5 that placement's repair put in the fan-out of the P3 block
+register `block_p2[66]`, driving 31 gates over 156 um of M3 and M4. Global
+route estimated its slew at 0.267 ns, under the 0.288 ns bound of its repair,
+and the extraction gives 0.355 ns. Run r8's miss, behind a refill input's
+port buffer, is gone with the BUFx4 refill port buffers (26ccf11). Setup and
+hold are met at every corner with the detailed route as the last routing
+step and no repair after it. The project's own checks passed: scan shift
+through all 16 chains (10,094 flops), the chain reference, the four-state
+simulation and the cell targets, and A0's views were all built. B0 was not
+signed off: its ECO runs after A0's sign-off, alone for memory, and had not
+finished when this was written. `signoff/pending` lists every miss with its
+figure.
 
 ### Throughput
 
@@ -120,7 +115,12 @@ Known weaknesses:
 - The B0 ECO routes its changes with the router's incremental flow, every
   net regular. On run r8's A0 database it took 874 nets' wires away, and its
   first pass stood at 1,377 markers at 40% after 12 minutes, at 28 GB, when the
-  out-of-memory killer stopped it beside A0's sign-off. It must run alone.
+  out-of-memory killer stopped it beside A0's sign-off. `make signoff` now
+  runs it alone, after A0's sign-off, and no B0 route has yet completed on the
+  current scripts.
+- Global route's slew estimate is low on long resistive nets: 0.267 ns
+  against 0.355 ns extracted in run r9, and 0.179 ns against 0.320 ns in run
+  r8. The 10% slew margin of the global-route repair does not cover that.
 - The B0 ECO resizes A0 cells on its failing paths only where the larger
   cell fits in place, so a path whose cells have no room beside them keeps
   A0's sizes.
