@@ -397,3 +397,14 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - 58,458
      - 50.3%
      - ``whole-run-r9.rst``
+   * - r9 B0
+     - 3aca720
+     - B0 ECO to its global route (estimates); its detailed route had not finished when recorded
+     - +502.0 through the new cells (estimate)
+     - not run
+     - +18.2 through the new cells (estimate)
+     - 0
+     - not run
+     - 58,500
+     - not run
+     - ``whole-run-r9.rst``

@@ -176,8 +176,16 @@ B0
 --
 
 The B0 ECO runs after A0's sign-off, alone, since its detailed route takes
-about 30 GB. It had not finished when this record was written, so this run
-has no B0 figure.
+about 30 GB. On run r9's A0 database it added 42 cells (7 flops) and resized
+or moved none, and took the wires of 874 nets away, 60 of them rewired. Its
+estimates before the detailed route::
+
+    b0_eco: estimate: setup 31.6 ps worst, 502.0 ps through the new cells; hold 4.7 ps worst, 18.2 ps through the new cells
+    b0_eco: estimate: slew 354.9 ps worst (limit 320), 198.3 ps on the new cells (u_core.u_commit.alternate_right_c3_reg/SI), 22 slew and 0 capacitance violations
+
+The 22 slew violations are A0's own pins on the two repair nets above. The
+ECO's detailed route had not finished when this record was written, so this
+run has no B0 database or sign-off.
 
 Not checked
 -----------

@@ -51,7 +51,7 @@ typical-only SRAM views and is an estimate, and so do power and IR drop.
 | utilization | 48% at the floorplan | 48.9% after placement, 50.3% final, of a 283.824 x 142.560 um core | met |
 | coverage of lines and branches | 90% | 100% of lines, 99.7% of branches | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control; the survivor is listed below | met |
-| B0 change | at most 200 cells added, 800 moved, signed off | not signed off: run r9's B0 ECO starts after A0's sign-off and had not finished when these figures were written; on run r8's A0 database the ECO estimated 42 cells added (7 flops), none resized or moved, +501.1 ps of setup and +12.2 ps of hold through the new cells | open |
+| B0 change | at most 200 cells added, 800 moved, signed off | not signed off: on run r9's A0 database the ECO added 42 cells (7 flops) and resized or moved none, with estimates of +502.0 ps of setup and +18.2 ps of hold through the new cells, and its detailed route had not finished when these figures were written | open |
 
 A0 is **not signed off**. In run r9 the sign-off tool ended SIGNOFF OPEN for
 A0, with 27 checks passed and the electrical check open (`make signoff`
