@@ -65,7 +65,7 @@ B0_ECO_INPUTS := $(A0_BUILD_DIR)/6_final.odb $(A0_BUILD_DIR)/1_synth.v $(B0_NETL
 # the final stage writes the extracted parasitics beside the database
 A0_SPEF := $(A0_BUILD_DIR)/6_final.spef
 
-$(B0_BUILD_DIR)/6_final.odb $(B0_BUILD_DIR)/6_final.def &: $(B0_ECO_INPUTS) eco/b0_eco.py
+$(B0_BUILD_DIR)/6_final.odb $(B0_BUILD_DIR)/6_final.def &: $(B0_ECO_INPUTS) eco/b0_eco.py $(SCRIPTS)/eco_route.py
 	mkdir -p $(B0_LOG_DIR) $(B0_REPORT_DIR)
 	$(PYTHON_OPENROAD) eco/b0_eco.py $(B0_ECO_INPUTS) $(B0_BUILD_DIR)/6_final.odb.partial --spef $(A0_SPEF) \
 	  --def $(B0_BUILD_DIR)/6_final.def.partial > $(B0_LOG_DIR)/6_eco.log 2>&1 || { tail -40 $(B0_LOG_DIR)/6_eco.log; exit 1; }
@@ -74,7 +74,7 @@ $(B0_BUILD_DIR)/6_final.odb $(B0_BUILD_DIR)/6_final.def &: $(B0_ECO_INPUTS) eco/
 	@grep -e "^b0_eco: cells" -e "^b0_eco: estimate" -e "^b0_eco: fill" -e "violations left" $(B0_LOG_DIR)/6_eco.log
 
 # the ECO up to its global route, without the detailed route, for its counts and estimates
-b0-eco-grt: $(B0_ECO_INPUTS) eco/b0_eco.py
+b0-eco-grt: $(B0_ECO_INPUTS) eco/b0_eco.py $(SCRIPTS)/eco_route.py
 	mkdir -p $(B0_LOG_DIR)
 	$(PYTHON_OPENROAD) eco/b0_eco.py $(B0_ECO_INPUTS) $(B0_BUILD_DIR)/6_eco_grt.odb --spef $(A0_SPEF) --no-route \
 	  > $(B0_LOG_DIR)/6_eco_grt.log 2>&1 || { tail -40 $(B0_LOG_DIR)/6_eco_grt.log; exit 1; }

@@ -54,12 +54,15 @@ GRT_INPUTS := $(BUILD_DIR)/6_1_cts.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,lo
 GRT_SETTINGS := $(LAYOUT_SETTINGS) REPAIR_TNS_PERCENT SETUP_MARGIN
 ROUTE_INPUTS := $(BUILD_DIR)/6_2_grt.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl drt.tcl)
 ROUTE_SETTINGS := $(LAYOUT_SETTINGS) ROUTE_ITERATIONS
-FINAL_INPUTS := $(BUILD_DIR)/6_3_route.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl final.tcl)
+REPAIR_INPUTS := $(BUILD_DIR)/6_3_route.odb $(BUILD_DIR)/6_3_route.spef $(CONSTRAINTS) \
+	$(addprefix $(SCRIPTS)/,eco_route.py route_repair.py)
+REPAIR_SETTINGS := $(LAYOUT_SETTINGS) ROUTE_ITERATIONS
+FINAL_INPUTS := $(BUILD_DIR)/6_4_repair.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl final.tcl)
 FINAL_SETTINGS := $(LAYOUT_SETTINGS) FILL_CELLS
 GDS_INPUTS := $(BUILD_DIR)/6_final.def $(SCRIPTS)/gds.py
 GDS_SETTINGS := KLAYOUT_TECH TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS
 
-.PHONY: synth floorplan pdn gpl place cts grt route final gds FORCE
+.PHONY: synth floorplan pdn gpl place cts grt route repair final gds FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -69,6 +72,7 @@ place: $(BUILD_DIR)/5_place.odb
 cts: $(BUILD_DIR)/6_1_cts.odb
 grt: $(BUILD_DIR)/6_2_grt.odb
 route: $(BUILD_DIR)/6_3_route.odb
+repair: $(BUILD_DIR)/6_4_repair.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -92,6 +96,7 @@ $(eval $(call stamp,place,$(PLACE_INPUTS),$(OPENROAD) -version,$(PLACE_SETTINGS)
 $(eval $(call stamp,cts,$(CTS_INPUTS),$(OPENROAD) -version,$(CTS_SETTINGS)))
 $(eval $(call stamp,grt,$(GRT_INPUTS),$(OPENROAD) -version,$(GRT_SETTINGS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS),$(OPENROAD) -version,$(ROUTE_SETTINGS)))
+$(eval $(call stamp,repair,$(REPAIR_INPUTS),$(OPENROAD) -version,$(REPAIR_SETTINGS)))
 $(eval $(call stamp,final,$(FINAL_INPUTS),$(OPENROAD) -version,$(FINAL_SETTINGS)))
 $(eval $(call stamp,gds,$(GDS_INPUTS),$(KLAYOUT) -v,$(GDS_SETTINGS)))
 
@@ -148,9 +153,19 @@ $(BUILD_DIR)/6_3_route.odb: $(STAMP_DIR)/route
 	mv $@.partial $@
 	@cat $(REPORT_DIR)/6_3_route.txt
 
+# the route stage writes the extracted parasitics beside its database
+$(BUILD_DIR)/6_3_route.spef: $(BUILD_DIR)/6_3_route.odb ;
+
+# Nets over the slew bound on extracted wires are repaired on the routed database, and the router's own incremental
+# route joins the changed nets.
+$(BUILD_DIR)/6_4_repair.odb: $(STAMP_DIR)/repair
+	$(call run,6_4_repair,$(PYTHON_OPENROAD) $(SCRIPTS)/route_repair.py $(BUILD_DIR)/6_3_route.odb $(BUILD_DIR)/6_3_route.spef $@.partial)
+	mv $@.partial $@
+	@grep -E "^route_repair: (extracted|estimated|cells|.*routed anew)" $(LOG_DIR)/6_4_repair.log
+
 # fill, supplies and the hand-off database with its DEF
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def &: $(STAMP_DIR)/final
-	$(call run,6_final,INPUT_DB=$(BUILD_DIR)/6_3_route.odb OUTPUT_DB=$(BUILD_DIR)/6_final.odb.partial OUTPUT_DEF=$(BUILD_DIR)/6_final.def.partial $(TCL_OPENROAD) $(SCRIPTS)/final.tcl)
+	$(call run,6_final,INPUT_DB=$(BUILD_DIR)/6_4_repair.odb OUTPUT_DB=$(BUILD_DIR)/6_final.odb.partial OUTPUT_DEF=$(BUILD_DIR)/6_final.def.partial $(TCL_OPENROAD) $(SCRIPTS)/final.tcl)
 	mv $(BUILD_DIR)/6_final.def.partial $(BUILD_DIR)/6_final.def
 	mv $(BUILD_DIR)/6_final.odb.partial $(BUILD_DIR)/6_final.odb
 	@cat $(REPORT_DIR)/6_final.txt

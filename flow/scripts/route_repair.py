@@ -1,0 +1,125 @@
+import argparse
+import os
+import re
+
+import odb
+
+from eco_route import (Session, changes, detailed_route, env, estimate, fail, global_route, held, neighbours,
+                       parasitics, place, say, signal_nets, timing)
+
+# Global route's estimate read 0.267 ns on a net that extracted at 0.355 ns in run r9, so nets over the 10% bound
+# on extracted wires are chosen, and the nets that their repair makes, which only placement can estimate, are
+# repaired again against a 30% bound.
+SELECT_MARGIN = 10
+NEW_NET_MARGIN = 30
+VIOLATION = re.compile(r"^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+) \(VIOLATED\)$")
+
+
+def violations(tcl, check):
+    """Pins over a limit, read from the violator report of one check."""
+    tcl(f"tee -variable repair_report {{report_check_types -{check} -violators}}")
+    found = []
+    for line in tcl.design.evalTclString("set repair_report").splitlines():
+        line = line.strip()
+        if "VIOLATED" in line:
+            match = VIOLATION.match(line)
+            if match is None:
+                fail(f"unparsed line in the {check} report: {line}")
+            found.append((match.group(1), float(match.group(3)), float(match.group(4))))
+    return found
+
+
+def summary(tcl, what):
+    slews = violations(tcl, "max_slew")
+    capacitances = violations(tcl, "max_capacitance")
+    setup = float(tcl.value("sta::time_sta_ui [sta::worst_slack_cmd max]"))
+    hold = float(tcl.value("sta::time_sta_ui [sta::worst_slack_cmd min]"))
+    worst = min(slews, key=lambda item: item[2], default=None)
+    say(f"{what}: {len(slews)} slew violations" + (f" (worst {worst[0]} {worst[1]:.1f} ps)" if worst else "")
+        + f", {len(capacitances)} capacitance violations, setup {setup:.1f} ps, hold {hold:.1f} ps")
+
+
+def new_nets(block, cells):
+    return set().union(*(signal_nets(inst) for inst in cells)) if cells else set()
+
+
+def repair_design(tcl, margin):
+    # the scan controls' case analysis is lifted, as at global route, so that scan-enable pins are repaired too
+    tcl("unset_case_analysis [get_ports {scan_en scan_mode}]")
+    tcl(f"repair_design -slew_margin {margin} -cap_margin {margin}")
+    tcl("set_case_analysis 0 [get_ports {scan_en scan_mode}]")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("routed", help="database of the detailed route")
+    parser.add_argument("spef", help="parasitics extracted from it")
+    parser.add_argument("output", help="database to write")
+    arguments = parser.parse_args()
+    report = os.path.join(env["REPORT_DIR"], "6_4_repair_drc.rpt")
+
+    tcl = Session(arguments.routed)
+    block = tcl.block
+    start = {inst.getName(): ((inst.getLocation(), inst.getOrient()), inst.getMaster().getName())
+             for inst in block.getInsts()}
+    timing(tcl)
+    tcl("global_route -start_incremental")
+    parasitics(tcl, arguments.spef, set())
+    summary(tcl, "extracted")
+
+    # every net over the bound on its extracted wires
+    repair_design(tcl, SELECT_MARGIN)
+    added = [inst for inst in block.getInsts() if inst.getName() not in start]
+    resized, moved = changes(block, start)
+    changed = added + resized
+    if not changed:
+        say("no net over the bound, nothing changed")
+        odb.write_db(block.getDataBase(), arguments.output)
+        return
+    estimate(tcl, new_nets(block, changed))
+
+    # the repaired nets again, on their placement estimates, every other cell and net held
+    nets = new_nets(block, changed)
+    before = {inst.getName() for inst in block.getInsts()}
+    with held(block, {inst.getName() for inst in changed}, nets):
+        repair_design(tcl, NEW_NET_MARGIN)
+    added += [inst for inst in block.getInsts() if inst.getName() not in before]
+    resized, moved = changes(block, start)
+    changed = added + [inst for inst in resized if inst not in added]
+    estimate(tcl, new_nets(block, changed))
+    place(block, tcl, changed)
+    resized, moved = changes(block, start)
+    say(f"cells added {len(added)}, resized {len(resized)}, moved {len(moved)}")
+    for inst in added + resized:
+        say(f"changed {inst.getName()} {inst.getMaster().getName()}")
+    estimate(tcl, new_nets(block, changed + moved))
+    summary(tcl, "estimated")
+
+    # nets whose pins changed or moved, and those of their neighbours
+    changed = added + [inst for inst in resized + moved if inst not in added]
+    rewired = new_nets(block, changed)
+    touched = rewired | neighbours(block, changed)
+    say(f"{len(touched)} nets lose their wires, {len(rewired)} of them on changed cells")
+    global_route(block, tcl, touched)
+    violations_left = detailed_route(block, tcl, report)
+    say(f"{len(touched)} nets routed anew, {violations_left} violations left by the router")
+    tcl("check_placement -verbose")
+    tcl("add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power")
+    tcl("add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground")
+    tcl("global_connect")
+    odb.write_db(block.getDataBase(), arguments.output)
+    if violations_left:
+        fail(f"the router left {violations_left} violations, see {report}")
+
+    # Extraction drops the router's patches from the database in memory, so it follows the write.
+    spef = re.sub(r"\.odb(\.partial)?$", "", arguments.output) + ".spef"
+    tcl("define_process_corner -ext_model_index 0 X")
+    tcl(f"extract_parasitics -ext_model_file {env['PLATFORM_DIR']}/rcx_patterns.rules")
+    tcl(f"write_spef {spef}")
+    for corner in ("slow", "fast"):
+        tcl(f"read_spef -corner {corner} {spef}")
+    summary(tcl, "extracted after the repair")
+
+
+if __name__ == "__main__":
+    main()
