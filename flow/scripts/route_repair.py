@@ -9,7 +9,9 @@ from eco_route import (Session, changes, detailed_route, env, estimate, fail, gl
 
 # Global route's estimate read 0.267 ns on a net that extracted at 0.355 ns in run r9, so nets over the 10% bound
 # on extracted wires are chosen, and the nets that their repair makes, which only placement can estimate, are
-# repaired again against a 30% bound.
+# repaired again against a 30% bound. The first repair left r9's net8329 as it was, whose slew at the fast corner
+# (0.322 ns) is 1.24 times that at the slow one, so every net still over the bound at either corner joins the
+# second repair.
 SELECT_MARGIN = 10
 NEW_NET_MARGIN = 30
 VIOLATION = re.compile(r"^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+) \(VIOLATED\)$")
@@ -27,6 +29,14 @@ def violations(tcl, check):
                 fail(f"unparsed line in the {check} report: {line}")
             found.append((match.group(1), float(match.group(3)), float(match.group(4))))
     return found
+
+
+def over_bound(tcl, limit, margin):
+    """Nets with a pin over the bound at either corner, read with the design's slew limit lowered to the bound."""
+    tcl(f"set_max_transition {limit * (1 - margin / 100):.1f} [current_design]")
+    pins = violations(tcl, "max_slew")
+    tcl(f"set_max_transition {limit:.1f} [current_design]")
+    return {tcl.value(f"get_full_name [get_nets -of_objects [get_pins {{{pin}}}]]") for pin, slew, slack in pins}
 
 
 def summary(tcl, what):
@@ -66,22 +76,28 @@ def main():
     tcl("global_route -start_incremental")
     parasitics(tcl, arguments.spef, set())
     summary(tcl, "extracted")
+    limit = float(tcl.value("sta::max_slew_check_limit"))
 
     # every net over the bound on its extracted wires
     repair_design(tcl, SELECT_MARGIN)
     added = [inst for inst in block.getInsts() if inst.getName() not in start]
     resized, moved = changes(block, start)
     changed = added + resized
-    if not changed:
+    estimate(tcl, new_nets(block, changed))
+    left = over_bound(tcl, limit, SELECT_MARGIN)
+    say(f"{len(left)} nets over the bound after the first repair: {', '.join(sorted(left))}")
+    if not changed and not left:
         say("no net over the bound, nothing changed")
         odb.write_db(block.getDataBase(), arguments.output)
         return
-    estimate(tcl, new_nets(block, changed))
 
-    # the repaired nets again, on their placement estimates, every other cell and net held
-    nets = new_nets(block, changed)
+    # the repaired nets again, on their placement estimates, and every net still over the bound, every other cell and
+    # net held
+    nets = new_nets(block, changed) | left
     before = {inst.getName() for inst in block.getInsts()}
-    with held(block, {inst.getName() for inst in changed}, nets):
+    drivers = {inst.getName() for inst in changed} | {iterm.getInst().getName() for name in left
+                                                      for iterm in block.findNet(name).getITerms() if iterm.isOutputSignal()}
+    with held(block, drivers, nets):
         repair_design(tcl, NEW_NET_MARGIN)
     added += [inst for inst in block.getInsts() if inst.getName() not in before]
     resized, moved = changes(block, start)
@@ -94,6 +110,8 @@ def main():
         say(f"changed {inst.getName()} {inst.getMaster().getName()}")
     estimate(tcl, new_nets(block, changed + moved))
     summary(tcl, "estimated")
+    left = over_bound(tcl, limit, SELECT_MARGIN)
+    say(f"{len(left)} nets over the bound on estimates: {', '.join(sorted(left))}")
 
     # nets whose pins changed or moved, and those of their neighbours
     changed = added + [inst for inst in resized + moved if inst not in added]
