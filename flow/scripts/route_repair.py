@@ -95,9 +95,10 @@ def main():
     # net held
     nets = new_nets(block, changed) | left
     before = {inst.getName() for inst in block.getInsts()}
-    drivers = {inst.getName() for inst in changed} | {iterm.getInst().getName() for name in left
-                                                      for iterm in block.findNet(name).getITerms() if iterm.isOutputSignal()}
-    with held(block, drivers, nets):
+    # the loads are free as well, since a buffer in front of them reconnects their pins
+    cells = {inst.getName() for inst in changed} | {iterm.getInst().getName() for name in nets
+                                                    for iterm in block.findNet(name).getITerms()}
+    with held(block, cells, nets):
         repair_design(tcl, NEW_NET_MARGIN)
     added += [inst for inst in block.getInsts() if inst.getName() not in before]
     resized, moved = changes(block, start)
