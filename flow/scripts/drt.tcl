@@ -2,9 +2,9 @@ source [file join [file dirname [info script]] load_corners.tcl]
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 
-# Detailed route on the global route's guides, the last routing step. The router runs until no marker is left or
-# until its own bound of 64 passes. Each pass's markers are written beside the final report, so the first
-# passes can be read by layer and place.
+# Detailed route on the global route's guides; only the route repair stage rewires after it. The router runs
+# until no marker is left or until its own bound of 64 passes. Each pass's markers are written beside the final
+# report, so the first passes can be read by layer and place.
 set violations_file [file join $::env(REPORT_DIR) 6_3_route_drc.rpt]
 detailed_route \
     -output_drc $violations_file \

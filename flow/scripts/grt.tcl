@@ -27,13 +27,16 @@ global_route -start_incremental
 
 # Slew and capacitance against the routed wires, with the scan controls' case analysis lifted as in placement.
 # Run r1's sign-off found 37 clock-gate scan-enable pins at up to 0.394 ns (limit 0.32), which no stage after
-# placement had repaired, and run r2's estimate left a 97-pin net at 0.326 ns, so the limits carry a 10% margin.
+# placement had repaired, and run r2's estimate left a 97-pin net at 0.326 ns, so capacitance carries a 10% margin.
+# The estimate is low on resistive nets: run r9's net9613 was estimated here at 0.267 ns and extracted after the
+# detailed route at 0.355 ns, 1.33 times as much. The route repair stage repairs extracted slews to 0.288 ns (the
+# limit less 10%), so this stage aims at 0.288 / 1.33 = 0.217 ns, a 32% margin, rounded up to 35%.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 35 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Setup to the margin on the routed estimates, with sizing, buffering and cloning, then hold at both corners.
-# The detailed route is the last routing step and no repair follows it, so this pass must leave the margin.
+# Only the slew repair of extracted wires follows the detailed route, so this pass must leave the margin.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) -max_iterations 100
 # Hold repair may use the kit's delay cells, which the *xp* pattern of DONT_USE bars. With BUFx2 alone it took
 # 4,534 buffers after the tree and left -35 ps at FF (run be1); with the delay cells hold closed at both corners.

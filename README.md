@@ -185,7 +185,7 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make scan-chains`, `make scan-shift DB=...` | chain reference and the scan shift simulation of a netlist |
 | `make fourstate` | four-state Icarus simulation after reset |
 | `make formal` | the two proofs that the surviving mutant changes no port, about five minutes |
-| `make cts grt route final gds` | clock tree, global route, detailed route (the last routing step, run until no marker is left), fill and GDS |
+| `make cts grt route repair final gds` | clock tree, global route, detailed route (run until no marker is left), slew repair on the extracted wires with the router's incremental route, fill and GDS |
 | `make views` | hand-off views of A0 and B0 under `build/bpu/views` and `build/bpu_b0/views`: GDS, LEF, netlist, Liberty and SPEF at SS and FF, and SDC of modes func and shift |
 | `make signoff` | the whole flow to GDS, the views, the project's own checks and every sign-off check, and the same for B0 |
 | `make excerpts` | short excerpts of the sign-off timing reports (worst path of each group, per mode, corner and check) and of the global-route usage of A0 and B0, written to `runs/excerpts`; `make signoff` writes them after each sign-off, and `EXCERPT_FROM` names another build folder |
