@@ -408,3 +408,25 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - 58,500
      - not run
      - ``whole-run-r9.rst``
+   * - r10
+     - a35d0ed, stages to the detailed route reused from run r9's build
+     - route repair stage on run r9's routed database: 12 buffers, then the incremental route, ended with the machine
+     - +44.9 (estimate)
+     - 0
+     - +4.7 (FF, estimate)
+     - not run
+     - 5,591 router markers after the second run's first pass
+     - 58,470
+     - not run
+     - ``whole-run-r11.rst``
+   * - r11
+     - add9bb5
+     - whole run from an empty build folder, global-route slew margin 35%, and sign-off of A0
+     - +47.4
+     - 0
+     - +0.3 (FF)
+     - 0
+     - 0 router markers; sign-off routing, DRC, LVS and electrical clean
+     - 58,707
+     - 50.4%
+     - ``whole-run-r11.rst``

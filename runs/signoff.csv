@@ -19,19 +19,19 @@ bpu,bench_stopped_cycles,3
 bpu,bench_table_write_cycles,255
 bpu,bench_write_bubble_cycles,245
 bpu,bench_write_bubble_percent,2.72
-bpu,cell_area_um2,8444.79
+bpu,cell_area_um2,8482.13
 bpu,core_area_um2,40461.9
 bpu,die_area_um2,42322.6
 bpu,excepted_endpoints,504
 bpu,exceptions,13
-bpu,hold_slack_ns,0.001392
+bpu,hold_slack_ns,0.000315
 bpu,max_delays_ns,1.111
 bpu,period_ns,1.111
-bpu,power_mw,157.05
-bpu,setup_slack_ns,0.031624
+bpu,power_mw,157.071
+bpu,setup_slack_ns,0.047354
 bpu,synth_cells,52674
 bpu,timed_endpoints,44520
-bpu,wire_length_um,623166
+bpu,wire_length_um,622616
 bpu_b0,bench_blocks_per_kcycle,422
 bpu_b0,bench_cycles,9422
 bpu_b0,bench_lost_predict_cycles,0

@@ -13,7 +13,7 @@ eight event counters. The block `bpu` is hardened flat in ASAP7 at 900 MHz with
 
 ![Routed block](runs/layout.png)
 
-The routed block of run r9 (final database, 288 x 147 um die): macros grey,
+The routed block of run r11 (final database, 288 x 147 um die): macros grey,
 cells coloured by unit (queue blue, return stack teal, P3 prediction yellow,
 P0 next-block logic red, L0 buffer pink, path history green, indirect tables
 magenta, BTB orange, commit purple, refill pipeline dark blue, AHB subordinate
@@ -25,45 +25,42 @@ The RTL was frozen at commit 8d24b75, and two changes have been made since,
 each with its reason: the return stack's read (7f27dd4, from run a0's worst
 setup path) and the redirect's restore from a registered checkpoint
 (d682e1a, from run r7's worst setup path), which makes the first block after
-a redirect issue one cycle later. The A0 figures come from run r9 (records in
+a redirect issue one cycle later. The A0 figures come from run r11 (records in
 [runs/runs.rst](runs/runs.rst) and
-[runs/whole-run-r9.rst](runs/whole-run-r9.rst)): `make signoff` on a clean
-clone of 5ce7135, which built A0 to GDS and was then started again on the
-same clone at 3aca720 to run A0's sign-off ahead of the B0 ECO. No stage input
-changed between the two. The testbench figures are from sign-off's checks in
-that run. Every slack that passes through an SRAM rests on the kit's
+[runs/whole-run-r11.rst](runs/whole-run-r11.rst)): `make signoff
+THREADS=14` on a clean clone of add9bb5 with an empty build folder. The
+testbench figures are from sign-off's checks in that run. Every slack that passes through an SRAM rests on the kit's
 typical-only SRAM views and is an estimate, and so do power and IR drop.
 
-| target | specification | measured (run r9) | status |
+| target | specification | measured (run r11) | status |
 |---|---|---|---|
-| setup at SS, func | met at 900 MHz | +32.4 ps after placement (ideal clocks), +37.0 ps after the tree, +37.2 ps after global route, +31.6 ps after the detailed route; sign-off +31.6 ps at SS, +183.6 ps at TT, +229.5 ps at FF | met |
-| hold at SS, TT and FF, func and shift | met | sign-off: met at every corner in both modes, worst +1.4 ps at FF, +6.5 ps at TT, +13.7 ps at SS | met |
-| setup in shift | met at 100 MHz | +852.5 ps at SS | met |
-| SLVT share of cells | at most 35% | 7.6% of 58,458 cells in the final database | met |
-| global-route overflow in the macro channels | none | 0; channels between the macro columns 44.0 to 52.1% used | met |
-| detailed route, every macro and boundary pin reached | clean | the router ended with no marker after eight passes; sign-off's routing, DRC (87 of 435 windows) and LVS checks pass | met |
+| setup at SS, func | met at 900 MHz | +32.4 ps after placement (ideal clocks), +37.0 ps after the tree, +32.7 ps after global route, +47.4 ps after the detailed route; sign-off +47.4 ps at SS, +184.2 ps at TT, +229.0 ps at FF | met |
+| hold at SS, TT and FF, func and shift | met | sign-off: met at every corner in both modes, worst +0.3 ps at FF, +6.3 ps at TT, +15.4 ps at SS, all on the input `dp_hint_taken[0]` | met |
+| setup in shift | met at 100 MHz | +849.6 ps at SS | met |
+| SLVT share of cells | at most 35% | 7.5% of 58,707 cells in the final database | met |
+| global-route overflow in the macro channels | none | 0; channels between the macro columns 44.1 to 52.1% used | met |
+| detailed route, every macro and boundary pin reached | clean | the router ended with no marker after eight passes (65 minutes on 14 threads); sign-off's routing, DRC (87 of 435 windows) and LVS checks pass | met |
 | static IR drop | at most 3% per rail | 1.03% on VDD, 1.11% on VSS (an estimate, macro power is the plan's figure) | met |
-| clock-pin slew, skew at the port registers | at most 60 ps slew | 43.7 ps at TT; port skew at most 39.7 ps against 55.6 | met |
-| slew at every pin | at most 0.32 ns | 17 pins over at SS, all loads of one net from a placement repair buffer (worst 0.3549 ns), and at FF 5 pins of a second such net up to 0.3215 ns | open |
+| clock-pin slew, skew at the port registers | at most 60 ps slew | 46.0 ps at TT; port skew at most 38.8 ps against 55.6 | met |
+| slew at every pin | at most 0.32 ns | no pin over at any corner; worst 0.2628 ns at SS, 0.2618 ns at FF | met |
 | lost prediction cycles in the sustained workload | 0 | 0 | met |
 | throughput with the queue not full | one block per cycle, less bubble, redirect and flush cycles | 1.000 blocks per eligible cycle in the workload (7,872 in 7,872), write bubbles 2.72% of its cycles, and 414 blocks per 1,000 cycles with fetch stalls (table below) | met |
-| placed cells | about 50,000 | 53,937 after placement (52,695 synthesized), 58,458 final | near plan |
-| utilization | 48% at the floorplan | 48.9% after placement, 50.3% final, of a 283.824 x 142.560 um core | met |
+| placed cells | about 50,000 | 53,937 after placement (52,695 synthesized), 58,707 final | near plan |
+| utilization | 48% at the floorplan | 48.9% after placement, 50.4% final, of a 283.824 x 142.560 um core | met |
 | coverage of lines and branches | 90% | 100% of lines, 99.7% of branches | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control; the survivor is listed below | met |
-| B0 change | at most 200 cells added, 800 moved, signed off | not signed off: on run r9's A0 database the ECO added 42 cells (7 flops) and resized or moved none, with estimates of +502.0 ps of setup and +18.2 ps of hold through the new cells, and its detailed route had not finished when these figures were written | open |
+| B0 change | at most 200 cells added, 800 moved, signed off | not signed off: on run r11's A0 database the ECO added 42 cells (7 flops) and resized or moved none, with estimates of +504.8 ps of setup and +18.4 ps of hold through the new cells, and its detailed route had not finished when these figures were written | open |
 
-A0 is **not signed off**. In run r9 the sign-off tool ended SIGNOFF OPEN for
-A0, with 27 checks passed and the electrical check open (`make signoff`
-with `-j 4 --record`, 64 minutes).
-The one open check is slew. Every pin over the limit at SS is a load of one
-net, a BUFx5 that placement's repair put in the fan-out of the P3 block
-register `block_p2[66]`, driving 31 gates over 156 um of M3 and M4. Global
-route estimated its slew at 0.267 ns, under the 0.288 ns bound of its repair,
-and the extraction gives 0.355 ns. Run r8's miss, behind a refill input's
-port buffer, is gone with the BUFx4 refill port buffers (26ccf11). Setup and
-hold are met at every corner with the detailed route as the last routing
-step and no repair after it. The project's own checks passed: scan shift
+A0 is **not yet signed off**. In run r11 every check of the sign-off tool
+passed but one item: the tool ended SIGNOFF FAIL for A0 because
+`signoff/pending` still held the row of run r9's slew miss, and a pending row
+under which nothing fails is itself a failure. That miss is gone: global
+route now repairs slew to a 35% margin, taken from run r9's ratio of
+extracted to estimated slew (add9bb5), and the route repair stage found no
+net over its bound on the extracted wires and changed nothing. The row has
+been taken out; a sign-off run of A0 without it has not yet been recorded.
+Setup and hold are met at every corner in both modes, with 0.3 ps of hold
+left at FF on one input path. The project's own checks passed: scan shift
 through all 16 chains (10,094 flops), the chain reference, the four-state
 simulation and the cell targets, and A0's views were all built. B0 was not
 signed off: its ECO runs after A0's sign-off, alone for memory, and had not
@@ -120,7 +117,13 @@ Known weaknesses:
   current scripts.
 - Global route's slew estimate is low on long resistive nets: 0.267 ns
   against 0.355 ns extracted in run r9, and 0.179 ns against 0.320 ns in run
-  r8. The 10% slew margin of the global-route repair does not cover that.
+  r8. The global-route repair's 35% margin rests on the first ratio, measured
+  on one net; the ratio over all nets was not measured. The route repair
+  stage catches a net that the margin misses, at the cost of an incremental
+  route of about the time of the full detailed route (run r10).
+- Hold at FF passes by 0.3 ps in run r11, on the input `dp_hint_taken[0]`
+  into `hint_direction[0]`. Global route gives input hold paths a 30 ps
+  margin on estimated wires; this path's slack there was not read.
 - The B0 ECO resizes A0 cells on its failing paths only where the larger
   cell fits in place, so a path whose cells have no room beside them keeps
   A0's sizes.
