@@ -133,7 +133,7 @@ Clocks
 The two clocks need no phase or frequency relation. The block builds its own
 clock tree from each clock pin, and the port budgets below count from the mean
 clock arrival at its port registers. The figures below are from the sign-off
-clock check of run r9 on A0. No B0 database of the current scripts has been
+clock check of run r11 on A0. No B0 database of the current scripts has been
 completed.
 
 .. list-table::
@@ -147,15 +147,15 @@ completed.
      - skew at the port registers, SS
      - port registers
    * - ``core_clk``
-     - 330.6 ps
-     - 246.4 ps
-     - 200.3 ps
-     - 39.7 ps
+     - 331.5 ps
+     - 247.0 ps
+     - 200.9 ps
+     - 38.8 ps
      - 1,150
    * - ``fabric_clk``
-     - 151.1 ps
-     - 112.0 ps
-     - 91.2 ps
+     - 150.1 ps
+     - 111.4 ps
+     - 90.8 ps
      - 19.6 ps
      - 85
 
@@ -394,7 +394,7 @@ the status bit and the handshakes.
      -
      - 10,094 in all
 
-The lengths are those of A0's chain reference of run r9, which
+The lengths are those of A0's chain reference of run r11, which
 ``make scan-chains`` writes from the placed database to
 ``build/bpu/reports/scan_chains.txt``, and the shift simulation of the final
 netlist shifted every chain at these lengths. B0 puts its seven new flops
@@ -496,7 +496,7 @@ unchanged.
 
 The macro figures are planning values. The block holds its static drop to 3%
 of the supply on each rail, measured from its M7 pins with ideal supplies
-there. The sign-off power check of run r9 gave 157.1 mW for A0 on the
+there. The sign-off power check of run r11 gave 157.1 mW for A0 on the
 sustained workload at TT, and its IR drop check found these drops.
 
 .. list-table::
@@ -505,7 +505,7 @@ sustained workload at TT, and its IR drop check found these drops.
 
    * - rail
      - limit
-     - A0, run r9
+     - A0, run r11
      - worst at
    * - ``VDD``
      - 3%
