@@ -525,6 +525,43 @@ def repair_hold(block, tcl, added):
     say(f"hold repair: {count} delay cells added")
 
 
+def repair_hold_a0(block, tcl, added):
+    """A delay cell in front of each A0 endpoint under the A0 flow's 8 ps of hold slack at either loaded corner,
+    where its setup slack can spare the cell. The ECO routes every net again, so A0's own hold paths take new wires:
+    run r11's A0 signed off with 0.3 ps of hold at FF, from the input dp_hint_taken[0] to a flop behind a long
+    wire, and a small change of that wire would break it in B0."""
+    tcl("""proc eco_a0_hold_pins {margin} {
+        set pins {}
+        foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
+                              -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set pin [$path_end pin]
+            if {[get_property $pin slack_max] > 3 * $margin} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+        return [lsort -unique $pins]
+    }""")
+    found = tcl.value(f"eco_a0_hold_pins {HOLD_MARGIN}").split()
+    ports = [pin for pin in found if "/" not in pin]
+    if ports:
+        fail(f"hold under {HOLD_MARGIN} ps at output ports, which a delay cell in the block cannot mend here:"
+             f" {', '.join(ports)}")
+    count = 0
+    for pin in found:
+        before = {inst.getName() for inst in block.getInsts()}
+        name = f"eco_a0_hold_{count}"
+        tcl(f"insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_nets -of_objects [get_pins {{{pin}}}]]"
+            f" -load_pins [get_pins {{{pin}}}] -buffer_name {name} -net_name {name}")
+        new = [inst for inst in block.getInsts() if inst.getName() not in before]
+        if len(new) != 1:
+            fail(f"insert_buffer made {len(new)} cells in front of {pin}")
+        added.append(new[0])
+        estimate(tcl, signal_nets(new[0]))
+        say(f"A0 hold repair: {new[0].getName()} in front of {pin}")
+        count += 1
+    say(f"A0 hold repair: {count} delay cells added")
+
+
 def pattern(inst, pin):
     """A pin pattern that finds the pin whatever becomes of the escaped brackets in the instance name on their way
     through nested Tcl lists, where STA missed them (STA-0363); a bracket matches as any one character."""
@@ -708,6 +745,33 @@ def fill_back(block, start, changed, fillers):
     say(f"fill cells: {len(fillers) - restored} taken out, {created} added")
 
 
+# Run r11's ECO took the wires of only its changed nets and their neighbours' (868 nets) and routed them among A0's
+# wires: three router runs stopped with DRT-1231 on the scan-enable pins of flops that the ECO had not touched, and
+# the fourth ended with 3,513 markers. The whole block is therefore routed again from its guides, like the A0 flow's
+# detailed route, which ended with no marker: A0's guides stand for the nets that the ECO did not change, and the
+# incremental global route's for the rest.
+def unwire_all(block):
+    """Every signal net loses its wires and keeps its guides; a net that the router must route and that has no
+    guide stops the ECO."""
+    routed = 0
+    unguided = []
+    for net in block.getNets():
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if len(net.getITerms()) + len(net.getBTerms()) < 2:
+            continue
+        if not net.getGuides():
+            unguided.append(net.getName())
+            continue
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        routed += 1
+    if unguided:
+        fail(f"{len(unguided)} nets have no guide, among them {', '.join(sorted(unguided)[:10])}")
+    say(f"{routed} signal nets lose their wires and keep their guides")
+    return routed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("a0", help="routed A0 database")
@@ -768,6 +832,7 @@ def main():
     repair(block, tcl, eco.added)
     resized = resize_paths(block, tcl, eco.added)
     repair_hold(block, tcl, eco.added)
+    repair_hold_a0(block, tcl, eco.added)
 
     # the larger cells of the setup repairs load the ECO's nets more
     repair_design(block, tcl, eco.added)
@@ -789,8 +854,9 @@ def main():
     if not arguments.no_route:
         report = os.path.join(work, "reports", "6_eco_drc.rpt")
         os.makedirs(os.path.dirname(report), exist_ok=True)
+        routed = unwire_all(block)
         violations = detailed_route(block, tcl, report)
-        say(f"{len(touched)} nets routed anew, {violations} violations left by the router")
+        say(f"{routed} nets routed anew from their guides, {violations} violations left by the router")
         fill_back(block, start, changed, fillers)
         tcl("check_placement -verbose")
 
