@@ -1125,9 +1125,16 @@ repairs, except that A0 cells on a path through the new logic that still
 misses the margin may be resized. Such a cell keeps its A0 size where the
 larger one does not fit its place, because legalization would move it and the
 frozen placement forbids that. Only the new and resized cells are legalized,
-with every other cell locked. The nets whose pins changed or moved, and those
-of the cells beside them, lose their wires and are routed again by the
-router's incremental flow, every net as a regular net.
+with every other cell locked. Since the detailed route gives every A0 path
+new wires, a delay cell also goes in front of each A0 endpoint whose hold
+slack is under the A0 flow's 8 ps at either corner, where its setup slack
+spares it. The nets whose pins changed or moved, and those of the cells
+beside them, are routed again by the incremental global route; then every
+signal net loses its wires and keeps its guide, and the detailed router routes
+the whole block from the guides, every net as a regular net, as the A0 flow
+does. Run r11's ECO had routed only the changed nets among A0's wires, and
+its router stopped three times on pins without access and ended with 3,513
+markers.
 
 B0 is signed off with its own configuration, which includes the same limits
 and adds the frozen items and its own targets. Those frozen items leave out
