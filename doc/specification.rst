@@ -1126,9 +1126,11 @@ misses the margin may be resized. Such a cell keeps its A0 size where the
 larger one does not fit its place, because legalization would move it and the
 frozen placement forbids that. Only the new and resized cells are legalized,
 with every other cell locked. Since the detailed route gives every A0 path
-new wires, a delay cell also goes in front of each A0 endpoint whose hold
-slack is under the A0 flow's 8 ps at either corner, where its setup slack
-spares it. The nets whose pins changed or moved, and those of the cells
+new wires, a delay cell also goes in front of each A0 data pin that A0's
+sign-off reports under 3 ps of hold in any mode and corner, where its setup
+slack spares it. These paths are read from sign-off's reports because the
+ECO's own session, with both corners loaded, reads A0's thinnest hold path
+8 ps better than sign-off does. The nets whose pins changed or moved, and those of the cells
 beside them, are routed again by the incremental global route; then every
 signal net loses its wires and keeps its guide, and the detailed router routes
 the whole block from the guides, every net as a regular net, as the A0 flow

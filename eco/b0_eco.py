@@ -525,41 +525,65 @@ def repair_hold(block, tcl, added):
     say(f"hold repair: {count} delay cells added")
 
 
-def repair_hold_a0(block, tcl, added):
-    """A delay cell in front of each A0 endpoint under the A0 flow's 8 ps of hold slack at either loaded corner,
-    where its setup slack can spare the cell. The ECO routes every net again, so A0's own hold paths take new wires:
-    run r11's A0 signed off with 0.3 ps of hold at FF, from the input dp_hint_taken[0] to a flop behind a long
-    wire, and a small change of that wire would break it in B0."""
-    tcl("""proc eco_a0_hold_pins {margin} {
-        set pins {}
-        foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
-                              -endpoint_path_count 1 -unique_paths_to_endpoint] {
-            set pin [$path_end pin]
-            if {[get_property $pin slack_max] > 3 * $margin} {
-                lappend pins [get_full_name $pin]
-            }
-        }
-        return [lsort -unique $pins]
-    }""")
-    found = tcl.value(f"eco_a0_hold_pins {HOLD_MARGIN}").split()
-    ports = [pin for pin in found if "/" not in pin]
-    if ports:
-        fail(f"hold under {HOLD_MARGIN} ps at output ports, which a delay cell in the block cannot mend here:"
-             f" {', '.join(ports)}")
+# Hold floor in ns for A0's own paths, read from A0's sign-off reports. The ECO's session, with both corners
+# loaded, read 8.4 ps of hold at the fast corner on run r12's thinnest A0 path, which sign-off at FF read as 0.3 ps,
+# so A0's paths are judged by sign-off's reports and not by the session. The floor is a choice, not a measurement:
+# the route from the same guides was expected to move a short path's wires by little.
+A0_HOLD_FLOOR = 0.003
+
+
+def thin_hold_pins(reports):
+    """Data pins of the A0 paths that sign-off reports under the hold floor, from its hold reports of every mode
+    and corner. A report whose every path is under the floor may hide more, and stops the ECO."""
+    found = {}
+    for report in reports:
+        with open(report) as lines:
+            text = lines.read()
+        paths = text.split("Startpoint:")[1:]
+        if not paths:
+            fail(f"{report} has no path")
+        slacks = []
+        for path in paths:
+            slack = re.search(r"^\s*(-?\d+\.\d+)\s+slack \(", path, flags=re.M)
+            arrival = re.search(r"^.*\s(\S+/\S+) \(\w+\)\s*\n\s*-?\d+\.\d+\s+data arrival time", path, flags=re.M)
+            if slack is None or arrival is None:
+                fail(f"a path in {report} has no slack or data pin")
+            slacks.append(float(slack.group(1)))
+            if slacks[-1] < A0_HOLD_FLOOR:
+                found[arrival.group(1)] = min(slacks[-1], found.get(arrival.group(1), 1.0))
+        if max(slacks) < A0_HOLD_FLOOR:
+            fail(f"every path in {report} is under the hold floor, so it may not list them all")
+    return found
+
+
+def repair_hold_a0(block, tcl, added, reports):
+    """A delay cell in front of each A0 data pin that A0's sign-off reports under the hold floor at any mode and
+    corner, where setup can spare it. The ECO routes every net again, so A0's own hold paths take new wires: run
+    r11's A0 signed off with 0.3 ps of hold at FF, from the input dp_hint_taken[0] to a flop behind a long wire."""
+    found = thin_hold_pins(reports)
     count = 0
-    for pin in found:
+    for pin, slack in sorted(found.items()):
+        instance, _, terminal = pin.rpartition("/")
+        inst = block.findInst(instance.replace("[", "\\[").replace("]", "\\]")) or block.findInst(instance)
+        if inst is None:
+            fail(f"sign-off reports {pin}, which the database does not have")
+        target = pattern(inst, terminal)
+        setup = float(tcl.value(f"get_property [get_pins {target}] slack_max"))
+        if setup < 3 * HOLD_MARGIN:
+            say(f"A0 hold repair: {pin} at {slack * 1000:.1f} ps of hold keeps its path, setup {setup:.1f} ps")
+            continue
         before = {inst.getName() for inst in block.getInsts()}
         name = f"eco_a0_hold_{count}"
-        tcl(f"insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_nets -of_objects [get_pins {{{pin}}}]]"
-            f" -load_pins [get_pins {{{pin}}}] -buffer_name {name} -net_name {name}")
+        tcl(f"insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_nets -of_objects [get_pins {target}]]"
+            f" -load_pins [get_pins {target}] -buffer_name {name} -net_name {name}")
         new = [inst for inst in block.getInsts() if inst.getName() not in before]
         if len(new) != 1:
             fail(f"insert_buffer made {len(new)} cells in front of {pin}")
         added.append(new[0])
         estimate(tcl, signal_nets(new[0]))
-        say(f"A0 hold repair: {new[0].getName()} in front of {pin}")
+        say(f"A0 hold repair: {new[0].getName()} in front of {pin}, sign-off hold {slack * 1000:.1f} ps")
         count += 1
-    say(f"A0 hold repair: {count} delay cells added")
+    say(f"A0 hold repair: {count} delay cells added for {len(found)} pins under {A0_HOLD_FLOOR * 1000:.0f} ps")
 
 
 def pattern(inst, pin):
@@ -780,6 +804,8 @@ def main():
     parser.add_argument("output", help="B0 database to write")
     parser.add_argument("--spef", required=True, help="parasitics extracted from the A0 database")
     parser.add_argument("--def", dest="def_path", help="DEF to write as well")
+    parser.add_argument("--a0-hold", nargs="+", required=True, metavar="REPORT",
+                        help="hold reports of A0's sign-off, every mode and corner")
     parser.add_argument("--no-route", action="store_true",
                         help="stop after the global route, on a database with the changed nets unrouted")
     arguments = parser.parse_args()
@@ -832,7 +858,7 @@ def main():
     repair(block, tcl, eco.added)
     resized = resize_paths(block, tcl, eco.added)
     repair_hold(block, tcl, eco.added)
-    repair_hold_a0(block, tcl, eco.added)
+    repair_hold_a0(block, tcl, eco.added, arguments.a0_hold)
 
     # the larger cells of the setup repairs load the ECO's nets more
     repair_design(block, tcl, eco.added)
