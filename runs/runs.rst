@@ -430,3 +430,14 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - 58,707
      - 50.4%
      - ``whole-run-r11.rst``
+   * - r12
+     - A0 flow at 62e16c4 from an empty build folder, sign-off at 9cde6dd
+     - whole A0 run repeated, A0 signed off (SIGNOFF PASS), then the B0 ECO with its whole-block route
+     - +47.4
+     - 0
+     - +0.3 (FF)
+     - 0
+     - 0 router markers; sign-off routing, DRC, LVS and electrical clean
+     - 58,707
+     - 50.4%
+     - ``whole-run-r12.rst``

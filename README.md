@@ -13,7 +13,7 @@ eight event counters. The block `bpu` is hardened flat in ASAP7 at 900 MHz with
 
 ![Routed block](runs/layout.png)
 
-The routed block of run r11 (final database, 288 x 147 um die): macros grey,
+The routed block of runs r11 and r12 (final database, 288 x 147 um die): macros grey,
 cells coloured by unit (queue blue, return stack teal, P3 prediction yellow,
 P0 next-block logic red, L0 buffer pink, path history green, indirect tables
 magenta, BTB orange, commit purple, refill pipeline dark blue, AHB subordinate
@@ -25,14 +25,16 @@ The RTL was frozen at commit 8d24b75, and two changes have been made since,
 each with its reason: the return stack's read (7f27dd4, from run a0's worst
 setup path) and the redirect's restore from a registered checkpoint
 (d682e1a, from run r7's worst setup path), which makes the first block after
-a redirect issue one cycle later. The A0 figures come from run r11 (records in
+a redirect issue one cycle later. The A0 figures come from run r12 (records in
 [runs/runs.rst](runs/runs.rst) and
-[runs/whole-run-r11.rst](runs/whole-run-r11.rst)): `make signoff
-THREADS=14` on a clean clone of add9bb5 with an empty build folder. The
-testbench figures are from sign-off's checks in that run. Every slack that passes through an SRAM rests on the kit's
+[runs/whole-run-r12.rst](runs/whole-run-r12.rst)): the A0 flow of `make
+signoff THREADS=14` on a clean clone of 62e16c4 with an empty build folder,
+and A0's own checks and sign-off after the clone was moved to 9cde6dd, whose
+changes touch no input of an A0 stage. Run r12 gave every figure of run r11
+(add9bb5) again. The testbench figures are from sign-off's checks in run r12. Every slack that passes through an SRAM rests on the kit's
 typical-only SRAM views and is an estimate, and so do power and IR drop.
 
-| target | specification | measured (run r11) | status |
+| target | specification | measured (run r12) | status |
 |---|---|---|---|
 | setup at SS, func | met at 900 MHz | +32.4 ps after placement (ideal clocks), +37.0 ps after the tree, +32.7 ps after global route, +47.4 ps after the detailed route; sign-off +47.4 ps at SS, +184.2 ps at TT, +229.0 ps at FF | met |
 | hold at SS, TT and FF, func and shift | met | sign-off: met at every corner in both modes, worst +0.3 ps at FF, +6.3 ps at TT, +15.4 ps at SS, all on the input `dp_hint_taken[0]` | met |
@@ -49,23 +51,20 @@ typical-only SRAM views and is an estimate, and so do power and IR drop.
 | utilization | 48% at the floorplan | 48.9% after placement, 50.4% final, of a 283.824 x 142.560 um core | met |
 | coverage of lines and branches | 90% | 100% of lines, 99.7% of branches | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control; the survivor is listed below | met |
-| B0 change | at most 200 cells added, 800 moved, signed off | not signed off: on run r11's A0 database the ECO added 42 cells (7 flops) and resized or moved none, with estimates of +504.8 ps of setup and +18.4 ps of hold through the new cells, and its detailed route had not finished when these figures were written | open |
+| B0 change | at most 200 cells added, 800 moved, signed off | not signed off: on run r12's A0 database the ECO added 43 cells (7 flops and one delay cell on A0's thinnest hold path) and resized or moved none, with estimates of +47.4 ps of setup and +4.3 ps of hold worst, and its detailed route of the whole block had not finished when these figures were written | open |
 
-A0 is **not yet signed off**. In run r11 every check of the sign-off tool
-passed but one item: the tool ended SIGNOFF FAIL for A0 because
-`signoff/pending` still held the row of run r9's slew miss, and a pending row
-under which nothing fails is itself a failure. That miss is gone: global
-route now repairs slew to a 35% margin, taken from run r9's ratio of
-extracted to estimated slew (add9bb5), and the route repair stage found no
-net over its bound on the extracted wires and changed nothing. The row has
-been taken out; a sign-off run of A0 without it has not yet been recorded.
-Setup and hold are met at every corner in both modes, with 0.3 ps of hold
-left at FF on one input path. The project's own checks passed: scan shift
-through all 16 chains (10,094 flops), the chain reference, the four-state
-simulation and the cell targets, and A0's views were all built. B0 was not
-signed off: its ECO runs after A0's sign-off, alone for memory, and had not
-finished when this was written. `signoff/pending` lists every miss with its
-figure.
+A0 is **signed off**. In run r12 the sign-off tool ended `SIGNOFF PASS bpu`
+(28 checks passed; frozen, antenna, rebuilt, levels, faults and record do
+not apply to A0) with no `bpu` row in `signoff/pending`. Setup and hold are
+met at every corner in both modes, with 0.3 ps of hold left at FF on one
+input path. The project's own checks passed: scan shift through all 16
+chains (10,094 flops), the chain reference, the four-state simulation and the
+cell targets, and A0's views were all built. Run r12 is not one clean-checkout
+`make signoff` of a single commit: its A0 flow was built at 62e16c4 and its
+sign-off ran at 9cde6dd, whose changes touch only the B0 ECO, the pending
+file and the specification (see the run record). B0 is not yet signed off:
+its ECO now routes the whole block again from the guides, and that route had
+not finished when this was written.
 
 ### Throughput
 
@@ -109,19 +108,22 @@ therefore receives 414 blocks per 1,000 cycles in A0 and 408 in B0
 
 Known weaknesses:
 
-- The B0 ECO routes its changes with the router's incremental flow, every
-  net regular. On run r8's A0 database it took 874 nets' wires away, and its
-  first pass stood at 1,377 markers at 40% after 12 minutes, at 28 GB, when the
-  out-of-memory killer stopped it beside A0's sign-off. `make signoff` now
-  runs it alone, after A0's sign-off, and no B0 route has yet completed on the
-  current scripts.
+- The B0 ECO takes every signal net's wires and routes the whole block again
+  from the guides, because its incremental route of only the changed nets in
+  run r11 stopped three times with DRT-1231 and ended with 3,513 markers. The
+  whole route costs about as much as A0's detailed route (65 minutes on 14
+  threads, 31 GB in A0) and gives every A0 path new wires. A0's paths under
+  3 ps of hold in its sign-off reports get a delay cell first; that floor is a
+  choice, not a measurement, and the ECO's own session reads A0's thinnest
+  hold path 8 ps better than sign-off does, so the ECO cannot judge A0's hold
+  by itself. `make b0-eco` therefore needs A0's sign-off reports.
 - Global route's slew estimate is low on long resistive nets: 0.267 ns
   against 0.355 ns extracted in run r9, and 0.179 ns against 0.320 ns in run
   r8. The global-route repair's 35% margin rests on the first ratio, measured
   on one net; the ratio over all nets was not measured. The route repair
   stage catches a net that the margin misses, at the cost of an incremental
   route of about the time of the full detailed route (run r10).
-- Hold at FF passes by 0.3 ps in run r11, on the input `dp_hint_taken[0]`
+- Hold at FF passes by 0.3 ps in runs r11 and r12, on the input `dp_hint_taken[0]`
   into `hint_direction[0]`. Global route gives input hold paths a 30 ps
   margin on estimated wires; this path's slack there was not read.
 - The B0 ECO resizes A0 cells on its failing paths only where the larger
@@ -193,13 +195,13 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make signoff` | the whole flow to GDS, the views, the project's own checks and every sign-off check, and the same for B0 |
 | `make excerpts` | short excerpts of the sign-off timing reports (worst path of each group, per mode, corner and check) and of the global-route usage of A0 and B0, written to `runs/excerpts`; `make signoff` writes them after each sign-off, and `EXCERPT_FROM` names another build folder |
 | `make b0-bench`, `make b0-synth` | the B0 change applied to a copy of the sources: its bench, and its synthesis beside A0 |
-| `make b0-eco`, `make b0-signoff` | the B0 ECO script on the final A0 database, then B0's own checks and sign-off (`signoff/bpu_b0.toml`) |
+| `make b0-eco`, `make b0-signoff` | the B0 ECO script on the final A0 database and A0's sign-off hold reports (so after A0's sign-off), then B0's own checks and sign-off (`signoff/bpu_b0.toml`) |
 | `make b0-power-grid` | B0's own check that its VDD and VSS special wires and vias equal A0's, sbox by sbox, because the sign-off tool's frozen check leaves the power grid out; part of `make b0-signoff` with `b0-scan-chains` and `b0-scan-shift` |
 | `make b0-eco-grt` | the B0 ECO script up to its global route, for its cell counts and timing estimates, without the detailed route |
 
-The test command is `bash .ci/run`. It passed (5 passed, 0 failed) in 19.8
-minutes on 15 cores on commit aafdd85, with an empty HOME, most of it in
-global placement and the mutant runs.
+The test command is `bash .ci/run`. It passed (5 passed, 0 failed) in 11.7
+minutes on 15 cores on commit 9cde6dd, with an empty HOME, beside the
+sign-off tool's run on A0.
 
 ## Documents
 
