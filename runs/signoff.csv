@@ -32,20 +32,36 @@ bpu,setup_slack_ns,0.047354
 bpu,synth_cells,52674
 bpu,timed_endpoints,44520
 bpu,wire_length_um,622616
-bpu_b0,bench_blocks_per_kcycle,422
-bpu_b0,bench_cycles,9422
+bpu_b0,bench_blocks_per_eligible_cycle,1
+bpu_b0,bench_blocks_per_kcycle,408
+bpu_b0,bench_cycles,9405
+bpu_b0,bench_debug_bubble_cycles,0
+bpu_b0,bench_eligible_cycles,7883
+bpu_b0,bench_flush_cycles,0
+bpu_b0,bench_issued_cycles,7883
 bpu_b0,bench_lost_predict_cycles,0
-bpu_b0,bench_table_write_cycles,270
-bpu_b0,cell_area_um2,8518.58
+bpu_b0,bench_measured_cycles,9004
+bpu_b0,bench_measured_lost_cycles,0
+bpu_b0,bench_override_squashed_blocks,3949
+bpu_b0,bench_overrides,1370
+bpu_b0,bench_queue_full_cycles,691
+bpu_b0,bench_redirect_edge_cycles,0
+bpu_b0,bench_redirect_restore_cycles,175
+bpu_b0,bench_room_cycles,8310
+bpu_b0,bench_stopped_cycles,3
+bpu_b0,bench_table_write_cycles,263
+bpu_b0,bench_write_bubble_cycles,252
+bpu_b0,bench_write_bubble_percent,2.8
+bpu_b0,cell_area_um2,8488.02
 bpu_b0,core_area_um2,40461.9
 bpu_b0,die_area_um2,42322.6
 bpu_b0,excepted_endpoints,506
 bpu_b0,exceptions,13
-bpu_b0,hold_slack_ns,0.007189
+bpu_b0,hold_slack_ns,0.003783
 bpu_b0,max_delays_ns,1.111
 bpu_b0,period_ns,1.111
-bpu_b0,power_mw,157.12
-bpu_b0,setup_slack_ns,-0.021119
-bpu_b0,synth_cells,52240
-bpu_b0,timed_endpoints,43649
-bpu_b0,wire_length_um,625235
+bpu_b0,power_mw,157.224
+bpu_b0,setup_slack_ns,0.0461
+bpu_b0,synth_cells,53072
+bpu_b0,timed_endpoints,44549
+bpu_b0,wire_length_um,623344

@@ -250,9 +250,9 @@ def congestion_excerpt(design, grt_log, channel_log, eco_log):
     tables = usage_tables(eco_log)
     lines += [f"ECO log: {eco_log}, {which(tables)}",
               f"A0 channels: {channel_log}", "",
-              f"B0 keeps A0's routing except for the nets that the ECO routes again, {rerouted.group(1)} in its global",
-              f"route and {routed.group(1)} in its detailed route. The usage table is the ECO's incremental global",
-              f"route, which counts the {rerouted.group(1)} rerouted nets alone.", ""]
+              f"B0 keeps A0's global routes except for the {rerouted.group(1)} nets that the ECO's incremental global",
+              f"route routes again; its detailed route routes {routed.group(1)} nets on those guides. The usage table",
+              f"is the ECO's incremental global route, which counts the {rerouted.group(1)} rerouted nets alone.", ""]
     lines += tables[-1]
     lines += ["", "No channel check runs on B0. A0's channel usage follows, without the rerouted nets.", ""]
     return lines + channels
