@@ -432,7 +432,7 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - ``whole-run-r11.rst``
    * - r12
      - A0 flow at 62e16c4 from an empty build folder, sign-off at 9cde6dd
-     - whole A0 run repeated, A0 signed off (SIGNOFF PASS), then the B0 ECO with its whole-block route
+     - whole A0 run repeated, A0 signed off (SIGNOFF PASS); B0 ECO with its whole-block route, 43 cells added, 0 moved, router clean after nine passes, B0 signed off (SIGNOFF PASS, setup +46.1, hold +3.8 at FF)
      - +47.4
      - 0
      - +0.3 (FF)

@@ -139,3 +139,102 @@ ECO added 43 cells (7 flops, one A0 hold delay cell in front of
 ``hint_direction[0]_reg/D``), resized and moved none, and estimated setup
 +47.4 ps worst and +266.2 ps through the new cells, hold +4.3 ps worst and
 +18.3 ps through the new cells, and slew 262.8 ps worst.
+
+B0 ECO: the run
+---------------
+
+``make b0-signoff`` ran the ECO on run r12's final A0 database and A0's
+sign-off hold reports. It added 43 cells (the 7 flops, 33 gates, 2 buffers
+from its slew repair and the A0 hold delay cell ``eco_a0_hold_014794`` in front
+of ``hint_direction[0]_reg/D``), removed, resized and moved none, and took
+the wires of all 60,237 signal nets. The router ended by itself with no
+marker after nine passes, in 69.7 minutes on 14 threads with a peak of
+35.1 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - markers left
+     - 22,450
+     - 3,526
+     - 2,335
+     - 54
+     - 13
+     - 9
+     - 9
+     - 1
+     - 0
+
+The markers per pass follow A0's own route (22,114, 3,589, 2,217, 88, 11, 7,
+7, 0). No DRT-1231 stop came. Fill was put back where the ECO changed
+nothing (218 fill cells taken out for new cells' sites, 23 added in the
+gaps). The ECO's log, route and fill took 75 minutes in all (17:34 to 18:49).
+
+B0's own checks passed: the power-grid compare (43,743 VDD and 45,179 VSS
+shapes, none lost or added), the chain reference (10,101 scan flops, A0's
+chains with the 7 new flops in one of them) and scan shift through all 16
+chains. The sign-off tool (``-j 4 --record``, last check at 1,729 s)
+ended::
+
+    SIGNOFF PASS bpu_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off slack, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - +46.1
+     - +185.2
+     - +233.1
+     - +14.2
+     - +8.2
+     - +3.8
+   * - shift
+     - +851.9
+     - +936.3
+     - +982.1
+     - +14.2
+     - +8.2
+     - +3.8
+
+The worst setup path at SS ends at ``u_core.u_predict.target_p3[9]``, and
+the worst hold path at FF at the scan input of
+``u_core.u_ras.g_entry[10].stored[2]``. The thinnest A0 hold path, which
+got the delay cell, no longer binds. The frozen items (ports, pins, pin
+order, outline, clock tree, placement) are unchanged, with the seven new
+flops listed as the clock tree's exceptions; the goals passed with 43 cells
+added and 0 moved. The tool counts 29,885 nets whose wires differ from A0's.
+The worst slew rose from A0's 0.2628 ns to 0.281 ns at SS (``_71917_/B``),
+against 0.32 ns and against the ECO's estimate of 0.2628 ns, since every net
+was routed again. IR drop was 1.03% on VDD and 1.11% on VSS and power
+157.2 mW at TT (estimates, typical-only SRAM views), clock-pin slew 43.0 ps,
+port skew at most 38.2 ps, coverage 100% of lines and 99.7% of branches, and
+the mutants check caught 30 of 30 and 19 of 20 in control.
+
+What stays open
+---------------
+
+Both levels pass, but no single commit has yet had a clean-checkout
+``make signoff`` from an empty build folder: run r12's A0 flow was built at
+62e16c4 and its sign-offs and B0 ECO ran at 9cde6dd, on stage stamps that
+were equal at both commits. That run, about four hours on 14 threads
+(85 minutes of A0 flow, 31 of A0 sign-off, 75 of ECO, 30 of B0 sign-off and
+the own checks between), is what release 1.0 needs.

@@ -17,7 +17,9 @@ The routed block of runs r11 and r12 (final database, 288 x 147 um die): macros 
 cells coloured by unit (queue blue, return stack teal, P3 prediction yellow,
 P0 next-block logic red, L0 buffer pink, path history green, indirect tables
 magenta, BTB orange, commit purple, refill pipeline dark blue, AHB subordinate
-white). The picture is drawn by `scripts/layout_picture.py`.
+white). The picture is drawn by `scripts/layout_picture.py`; B0's final
+database of run r12 is drawn the same way in
+[runs/layout-b0.png](runs/layout-b0.png).
 
 ## Targets and results
 
@@ -51,20 +53,24 @@ typical-only SRAM views and is an estimate, and so do power and IR drop.
 | utilization | 48% at the floorplan | 48.9% after placement, 50.4% final, of a 283.824 x 142.560 um core | met |
 | coverage of lines and branches | 90% | 100% of lines, 99.7% of branches | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control; the survivor is listed below | met |
-| B0 change | at most 200 cells added, 800 moved, signed off | not signed off: on run r12's A0 database the ECO added 43 cells (7 flops and one delay cell on A0's thinnest hold path) and resized or moved none, with estimates of +47.4 ps of setup and +4.3 ps of hold worst, and its detailed route of the whole block had not finished when these figures were written | open |
+| B0 change | at most 200 cells added, 800 moved, signed off | signed off in run r12: 43 cells added (7 flops, 35 gates and buffers, one delay cell on A0's thinnest hold path), 0 removed, resized or moved; the router ended with no marker after nine passes; sign-off setup +46.1 ps at SS and hold +3.8 ps at FF, worst slew 0.281 ns at SS | met |
 
-A0 is **signed off**. In run r12 the sign-off tool ended `SIGNOFF PASS bpu`
-(28 checks passed; frozen, antenna, rebuilt, levels, faults and record do
-not apply to A0) with no `bpu` row in `signoff/pending`. Setup and hold are
-met at every corner in both modes, with 0.3 ps of hold left at FF on one
-input path. The project's own checks passed: scan shift through all 16
-chains (10,094 flops), the chain reference, the four-state simulation and the
-cell targets, and A0's views were all built. Run r12 is not one clean-checkout
-`make signoff` of a single commit: its A0 flow was built at 62e16c4 and its
-sign-off ran at 9cde6dd, whose changes touch only the B0 ECO, the pending
-file and the specification (see the run record). B0 is not yet signed off:
-its ECO now routes the whole block again from the guides, and that route had
-not finished when this was written.
+A0 and B0 are **signed off**. In run r12 the sign-off tool ended
+`SIGNOFF PASS bpu` (28 checks passed; frozen, antenna, rebuilt, levels,
+faults and record do not apply to A0) and `SIGNOFF PASS bpu_b0` (29 checks
+passed, the frozen items and the goals of at most 200 cells added and 800
+moved among them), with `signoff/pending` empty. Setup and hold are met at
+every corner in both modes of both levels; A0 keeps 0.3 ps of hold at FF on
+one input path, which B0's ECO mends with a delay cell. The project's own
+checks passed for both: scan shift through all 16 chains (10,094 flops in
+A0, 10,101 in B0), the chain references, the four-state simulation, the cell
+targets and B0's power-grid compare, and both levels' views were built.
+
+Release 1.0 is **not yet marked**. It needs one commit whose clean-checkout
+`make signoff` gives both verdicts, and run r12 is not that: its A0 flow was
+built at 62e16c4 and its sign-offs and B0 ECO ran at 9cde6dd, whose changes
+touch no input of an A0 stage (every stage's content stamp was equal at both
+commits). Such a run takes about four hours on 14 threads.
 
 ### Throughput
 
@@ -76,8 +82,8 @@ with room and of eligible cycles are sums. The testbench fails when the
 classes do not add up to the window, or when the issued and idle cycles do
 not add up to the cycles with room. Every figure is printed as a `FIGURE`
 line and reaches the sign-off report with the prefix `bench_`. The figures
-come from the testbench of this revision, A0 from `signoff run
-signoff/bpu.toml` and B0 from `make b0-bench`, and not from run r7.
+come from the sign-off tool's bench checks of run r12, A0 from
+`signoff/bpu.toml` and B0 from `signoff/bpu_b0.toml`.
 
 | cycles of the window | figure | A0 | B0 |
 |---|---|---|---|
@@ -123,9 +129,12 @@ Known weaknesses:
   on one net; the ratio over all nets was not measured. The route repair
   stage catches a net that the margin misses, at the cost of an incremental
   route of about the time of the full detailed route (run r10).
-- Hold at FF passes by 0.3 ps in runs r11 and r12, on the input `dp_hint_taken[0]`
-  into `hint_direction[0]`. Global route gives input hold paths a 30 ps
-  margin on estimated wires; this path's slack there was not read.
+- A0's hold at FF passes by 0.3 ps in runs r11 and r12, on the input
+  `dp_hint_taken[0]` into `hint_direction[0]`. Global route gives input hold
+  paths a 30 ps margin on estimated wires; this path's slack there was not
+  read. B0 mends it with a delay cell; A0 keeps it.
+- B0's worst slew rose from A0's 0.2628 ns to 0.281 ns at SS once every net
+  was routed again, where the ECO estimated 0.2628 ns; the limit is 0.32 ns.
 - The B0 ECO resizes A0 cells on its failing paths only where the larger
   cell fits in place, so a path whose cells have no room beside them keeps
   A0's sizes.
