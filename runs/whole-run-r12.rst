@@ -229,6 +229,18 @@ was routed again. IR drop was 1.03% on VDD and 1.11% on VSS and power
 port skew at most 38.2 ps, coverage 100% of lines and 99.7% of branches, and
 the mutants check caught 30 of 30 and 19 of 20 in control.
 
+Release bars on run r12's build
+-------------------------------
+
+``signoff run --release -j 4`` ran on run r12's build for both levels at
+9943738, whose changes since 9cde6dd are records and the excerpt generator's
+words only, each with its own ``--out``. The release runs also compare the
+figures with ``runs/signoff.csv`` (the record check, 35 of 35 items), and
+both passed::
+
+    SIGNOFF PASS bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bpu_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 What stays open
 ---------------
 

@@ -70,7 +70,9 @@ Release 1.0 is **not yet marked**. It needs one commit whose clean-checkout
 `make signoff` gives both verdicts, and run r12 is not that: its A0 flow was
 built at 62e16c4 and its sign-offs and B0 ECO ran at 9cde6dd, whose changes
 touch no input of an A0 stage (every stage's content stamp was equal at both
-commits). Such a run takes about four hours on 14 threads.
+commits). Such a run takes about four hours on 14 threads. The sign-off
+tool's release bars (`signoff run --release`) passed for both levels on run
+r12's build at 9943738, where the records of run r12 were compared as well.
 
 ### Throughput
 
@@ -208,9 +210,9 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make b0-power-grid` | B0's own check that its VDD and VSS special wires and vias equal A0's, sbox by sbox, because the sign-off tool's frozen check leaves the power grid out; part of `make b0-signoff` with `b0-scan-chains` and `b0-scan-shift` |
 | `make b0-eco-grt` | the B0 ECO script up to its global route, for its cell counts and timing estimates, without the detailed route |
 
-The test command is `bash .ci/run`. It passed (5 passed, 0 failed) in 11.7
-minutes on 15 cores on commit 9cde6dd, with an empty HOME, beside the
-sign-off tool's run on A0.
+The test command is `bash .ci/run`. It passed (5 passed, 0 failed) in 10.0
+minutes on 15 cores on commit 827cb3b, with an empty HOME, beside the sign-off
+tool's release runs.
 
 ## Documents
 
