@@ -511,18 +511,23 @@ def repair_hold(block, tcl, added):
         if not found:
             break
         for pin in found:
-            # insert_buffer appends a number to the names that it is given
-            before = {inst.getName() for inst in block.getInsts()}
-            name = f"eco_hold_{count}"
-            tcl(f"insert_buffer -buffer_cell {cell}_ASAP7_75t_R -net [get_nets -of_objects [get_pins {{{pin}}}]]"
-                f" -load_pins [get_pins {{{pin}}}] -buffer_name {name} -net_name {name}")
-            new = [inst for inst in block.getInsts() if inst.getName() not in before]
-            if len(new) != 1:
-                fail(f"insert_buffer made {len(new)} cells in front of {pin}")
-            added.append(new[0])
-            estimate(tcl, signal_nets(new[0]))
+            delay_cell(block, tcl, added, f"{{{pin}}}", cell, f"eco_hold_{count}")
             count += 1
     say(f"hold repair: {count} delay cells added")
+
+
+def delay_cell(block, tcl, added, pin, cell, name):
+    """A delay cell in front of one pin, given as a Tcl pattern; insert_buffer appends a number to the names that
+    it is given."""
+    before = {inst.getName() for inst in block.getInsts()}
+    tcl(f"insert_buffer -buffer_cell {cell}_ASAP7_75t_R -net [get_nets -of_objects [get_pins {pin}]]"
+        f" -load_pins [get_pins {pin}] -buffer_name {name} -net_name {name}")
+    new = [inst for inst in block.getInsts() if inst.getName() not in before]
+    if len(new) != 1:
+        fail(f"insert_buffer made {len(new)} cells in front of {pin}")
+    added.append(new[0])
+    estimate(tcl, signal_nets(new[0]))
+    return new[0]
 
 
 # Hold floor in ns for A0's own paths, read from A0's sign-off reports. The ECO's session, with both corners
@@ -572,16 +577,8 @@ def repair_hold_a0(block, tcl, added, reports):
         if setup < 3 * HOLD_MARGIN:
             say(f"A0 hold repair: {pin} at {slack * 1000:.1f} ps of hold keeps its path, setup {setup:.1f} ps")
             continue
-        before = {inst.getName() for inst in block.getInsts()}
-        name = f"eco_a0_hold_{count}"
-        tcl(f"insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_nets -of_objects [get_pins {target}]]"
-            f" -load_pins [get_pins {target}] -buffer_name {name} -net_name {name}")
-        new = [inst for inst in block.getInsts() if inst.getName() not in before]
-        if len(new) != 1:
-            fail(f"insert_buffer made {len(new)} cells in front of {pin}")
-        added.append(new[0])
-        estimate(tcl, signal_nets(new[0]))
-        say(f"A0 hold repair: {new[0].getName()} in front of {pin}, sign-off hold {slack * 1000:.1f} ps")
+        new = delay_cell(block, tcl, added, target, "HB1xp67", f"eco_a0_hold_{count}")
+        say(f"A0 hold repair: {new.getName()} in front of {pin}, sign-off hold {slack * 1000:.1f} ps")
         count += 1
     say(f"A0 hold repair: {count} delay cells added for {len(found)} pins under {A0_HOLD_FLOOR * 1000:.0f} ps")
 

@@ -71,7 +71,7 @@ A0_HOLD_REPORTS = $(wildcard $(A0_SIGNOFF_DIR)/timing/*/*/hold.rpt)
 
 $(B0_BUILD_DIR)/6_final.odb $(B0_BUILD_DIR)/6_final.def &: $(B0_ECO_INPUTS) eco/b0_eco.py $(SCRIPTS)/eco_route.py $(A0_HOLD_REPORTS)
 	mkdir -p $(B0_LOG_DIR) $(B0_REPORT_DIR)
-	$(PYTHON_OPENROAD) eco/b0_eco.py $(B0_ECO_INPUTS) $(B0_BUILD_DIR)/6_final.odb.partial --spef $(A0_SPEF) \
+	PYTHONHASHSEED=0 $(PYTHON_OPENROAD) eco/b0_eco.py $(B0_ECO_INPUTS) $(B0_BUILD_DIR)/6_final.odb.partial --spef $(A0_SPEF) \
 	  --a0-hold $(A0_HOLD_REPORTS) --def $(B0_BUILD_DIR)/6_final.def.partial > $(B0_LOG_DIR)/6_eco.log 2>&1 || { tail -40 $(B0_LOG_DIR)/6_eco.log; exit 1; }
 	mv $(B0_BUILD_DIR)/6_final.def.partial $(B0_BUILD_DIR)/6_final.def
 	mv $(B0_BUILD_DIR)/6_final.odb.partial $(B0_BUILD_DIR)/6_final.odb
@@ -80,7 +80,7 @@ $(B0_BUILD_DIR)/6_final.odb $(B0_BUILD_DIR)/6_final.def &: $(B0_ECO_INPUTS) eco/
 # the ECO up to its global route, without the detailed route, for its counts and estimates
 b0-eco-grt: $(B0_ECO_INPUTS) eco/b0_eco.py $(SCRIPTS)/eco_route.py
 	mkdir -p $(B0_LOG_DIR)
-	$(PYTHON_OPENROAD) eco/b0_eco.py $(B0_ECO_INPUTS) $(B0_BUILD_DIR)/6_eco_grt.odb --spef $(A0_SPEF) --no-route \
+	PYTHONHASHSEED=0 $(PYTHON_OPENROAD) eco/b0_eco.py $(B0_ECO_INPUTS) $(B0_BUILD_DIR)/6_eco_grt.odb --spef $(A0_SPEF) --no-route \
 	  --a0-hold $(A0_HOLD_REPORTS) \
 	  > $(B0_LOG_DIR)/6_eco_grt.log 2>&1 || { tail -40 $(B0_LOG_DIR)/6_eco_grt.log; exit 1; }
 	@grep -e "^b0_eco: A0 hold repair: [0-9]" -e "^b0_eco: cells" -e "^b0_eco: estimate" -e "^b0_eco: path sizing" $(B0_LOG_DIR)/6_eco_grt.log

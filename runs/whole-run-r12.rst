@@ -241,6 +241,21 @@ both passed::
     SIGNOFF PASS bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS bpu_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Repeatability of the ECO
+------------------------
+
+After run r12, four runs of ``make b0-eco-grt`` on run r12's A0 database at
+8 threads, with the same inputs, took the wires of 877, 903, 886 and 883
+nets (the last at 14 threads in run r12 itself) and estimated 197.6 to
+198.9 ps of slew on the new cells: the places of the new cells differed from
+run to run. The ECO's Python iterates sets of names, whose order follows
+Python's hash seed, which is drawn anew for each process. The ECO's make
+rules now fix the seed (``PYTHONHASHSEED=0``), and two runs then printed the
+same lines, 896 nets and 198.4 ps. Run r12's B0 database is therefore one of
+several that the scripts of 9cde6dd can give, and the next run's will differ
+from it. A0's flow gave the same database in runs r11 and r12, byte for
+byte in its picture, so its Python stages were not changed.
+
 What stays open
 ---------------
 

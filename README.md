@@ -135,6 +135,11 @@ Known weaknesses:
   `dp_hint_taken[0]` into `hint_direction[0]`. Global route gives input hold
   paths a 30 ps margin on estimated wires; this path's slack there was not
   read. B0 mends it with a delay cell; A0 keeps it.
+- Up to 9cde6dd the B0 ECO placed its cells a little differently from run to
+  run, because its Python iterated sets in the order of a hash seed drawn for
+  each process; run r12's B0 is one such draw. Its make rules now fix the
+  seed, and two runs then agreed line for line. A0's Python stages still run
+  with a drawn seed; they gave the same database in runs r11 and r12.
 - B0's worst slew rose from A0's 0.2628 ns to 0.281 ns at SS once every net
   was routed again, where the ECO estimated 0.2628 ns; the limit is 0.32 ns.
 - The B0 ECO resizes A0 cells on its failing paths only where the larger
