@@ -133,10 +133,10 @@ Clocks
 The two clocks need no phase or frequency relation. The block builds its own
 clock tree from each clock pin, and the port budgets below count from the mean
 clock arrival at its port registers. The figures below are from the sign-off
-clock check of runs r11 and r12 on A0, which agree. In B0 of run r12 the
-mean arrivals lie within 1 ps of them (``core_clk`` 332.4, 247.9 and
-201.9 ps; ``fabric_clk`` 150.1, 111.3 and 90.7 ps) and the skew at the port
-registers at SS is 38.2 and 18.6 ps.
+clock check of runs r11, r12 and r13 on A0, which agree. In B0 of run r13
+the mean arrivals lie within 1 ps of them (``core_clk`` 331.6, 247.1 and
+201.0 ps; ``fabric_clk`` 150.0, 111.3 and 90.7 ps) and the skew at the port
+registers at SS is 39.2 and 19.0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -396,13 +396,13 @@ the status bit and the handshakes.
      -
      - 10,094 in all
 
-The lengths are those of A0's chain reference of runs r11 and r12, which
+The lengths are those of A0's chain reference of runs r11 to r13, which
 ``make scan-chains`` writes from the placed database to
 ``build/bpu/reports/scan_chains.txt``, and the shift simulation of the final
 netlist shifted every chain at these lengths. B0 puts its seven new flops
 into the nearest chain of ``core_clk``, which its chain reference names, and
 that reference is written from its final database to
-``build/bpu_b0/reports/scan_chains.txt``. In run r12 they went into chain 3,
+``build/bpu_b0/reports/scan_chains.txt``. In run r13 they went into chain 3,
 which grew from 663 to 670 flops, and every other chain kept its A0 length
 (10,101 flops in all); the shift simulation of B0's final netlist shifted
 every chain at these lengths. Each reference lists the
@@ -500,7 +500,7 @@ unchanged.
 
 The macro figures are planning values. The block holds its static drop to 3%
 of the supply on each rail, measured from its M7 pins with ideal supplies
-there. The sign-off power check of run r11 gave 157.1 mW for A0 on the
+there. The sign-off power check of run r13 gave 157.1 mW for A0 on the
 sustained workload at TT, and its IR drop check found these drops.
 
 .. list-table::
@@ -509,7 +509,7 @@ sustained workload at TT, and its IR drop check found these drops.
 
    * - rail
      - limit
-     - A0, run r11
+     - A0, run r13
      - worst at
    * - ``VDD``
      - 3%
@@ -525,7 +525,7 @@ These drops are estimates, because the kit's SRAM views are typical only and
 the macro power is the plan's figure. The top's grid adds its own drop down
 to the M7 pins, which these figures leave out and which is budgeted on top of
 the block's 3%. Of that 3%, the block takes 1.03% on ``VDD`` and 1.11% on
-``VSS``. B0 adds 43 cells to A0 and keeps its grid; in run r12 its drops
+``VSS``. B0 adds 43 cells to A0 and keeps its grid; in run r13 its drops
 were 1.03% (7.23 mV) and 1.11% (7.77 mV) at the same places, and its power
 157.2 mW.
 

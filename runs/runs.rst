@@ -441,3 +441,14 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - 58,707
      - 50.4%
      - ``whole-run-r12.rst``
+   * - r13
+     - bbf0994 from an empty build folder, one ``make signoff``
+     - whole run of A0 and B0 at one commit, for release 1.0: A0 signed off with run r12's figures; B0 ECO with a fixed hash seed, 43 cells added, 0 moved, router clean after seven passes, B0 signed off (setup +46.3, hold +4.9 at FF); release bars pass for both levels
+     - +47.4
+     - 0
+     - +0.3 (FF)
+     - 0
+     - 0 router markers; sign-off routing, DRC, LVS and electrical clean
+     - 58,707
+     - 50.4%
+     - ``whole-run-r13.rst``

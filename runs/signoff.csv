@@ -57,11 +57,11 @@ bpu_b0,core_area_um2,40461.9
 bpu_b0,die_area_um2,42322.6
 bpu_b0,excepted_endpoints,506
 bpu_b0,exceptions,13
-bpu_b0,hold_slack_ns,0.003783
+bpu_b0,hold_slack_ns,0.004884
 bpu_b0,max_delays_ns,1.111
 bpu_b0,period_ns,1.111
-bpu_b0,power_mw,157.224
-bpu_b0,setup_slack_ns,0.0461
+bpu_b0,power_mw,157.225
+bpu_b0,setup_slack_ns,0.04627
 bpu_b0,synth_cells,53072
 bpu_b0,timed_endpoints,44549
-bpu_b0,wire_length_um,623344
+bpu_b0,wire_length_um,623403

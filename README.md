@@ -13,12 +13,13 @@ eight event counters. The block `bpu` is hardened flat in ASAP7 at 900 MHz with
 
 ![Routed block](runs/layout.png)
 
-The routed block of runs r11 and r12 (final database, 288 x 147 um die): macros grey,
+The routed block of run r13 (final database, 288 x 147 um die, the same picture as
+runs r11 and r12): macros grey,
 cells coloured by unit (queue blue, return stack teal, P3 prediction yellow,
 P0 next-block logic red, L0 buffer pink, path history green, indirect tables
 magenta, BTB orange, commit purple, refill pipeline dark blue, AHB subordinate
 white). The picture is drawn by `scripts/layout_picture.py`; B0's final
-database of run r12 is drawn the same way in
+database of run r13 is drawn the same way in
 [runs/layout-b0.png](runs/layout-b0.png).
 
 ## Targets and results
@@ -27,23 +28,23 @@ The RTL was frozen at commit 8d24b75, and two changes have been made since,
 each with its reason: the return stack's read (7f27dd4, from run a0's worst
 setup path) and the redirect's restore from a registered checkpoint
 (d682e1a, from run r7's worst setup path), which makes the first block after
-a redirect issue one cycle later. The A0 figures come from run r12 (records in
-[runs/runs.rst](runs/runs.rst) and
-[runs/whole-run-r12.rst](runs/whole-run-r12.rst)): the A0 flow of `make
-signoff THREADS=14` on a clean clone of 62e16c4 with an empty build folder,
-and A0's own checks and sign-off after the clone was moved to 9cde6dd, whose
-changes touch no input of an A0 stage. Run r12 gave every figure of run r11
-(add9bb5) again. The testbench figures are from sign-off's checks in run r12. Every slack that passes through an SRAM rests on the kit's
-typical-only SRAM views and is an estimate, and so do power and IR drop.
+a redirect issue one cycle later. Every figure below comes from run r13
+(records in [runs/runs.rst](runs/runs.rst) and
+[runs/whole-run-r13.rst](runs/whole-run-r13.rst)): one `make signoff
+THREADS=14` on a clean clone of commit bbf0994 with an empty build folder,
+which built and signed off A0, ran the B0 ECO and signed off B0. Its A0
+figures equal those of runs r11 and r12. Every slack that passes through an
+SRAM rests on the kit's typical-only SRAM views and is an estimate, and so
+do power and IR drop.
 
-| target | specification | measured (run r12) | status |
+| target | specification | measured (run r13) | status |
 |---|---|---|---|
 | setup at SS, func | met at 900 MHz | +32.4 ps after placement (ideal clocks), +37.0 ps after the tree, +32.7 ps after global route, +47.4 ps after the detailed route; sign-off +47.4 ps at SS, +184.2 ps at TT, +229.0 ps at FF | met |
 | hold at SS, TT and FF, func and shift | met | sign-off: met at every corner in both modes, worst +0.3 ps at FF, +6.3 ps at TT, +15.4 ps at SS, all on the input `dp_hint_taken[0]` | met |
 | setup in shift | met at 100 MHz | +849.6 ps at SS | met |
 | SLVT share of cells | at most 35% | 7.5% of 58,707 cells in the final database | met |
 | global-route overflow in the macro channels | none | 0; channels between the macro columns 44.1 to 52.1% used | met |
-| detailed route, every macro and boundary pin reached | clean | the router ended with no marker after eight passes (65 minutes on 14 threads); sign-off's routing, DRC (87 of 435 windows) and LVS checks pass | met |
+| detailed route, every macro and boundary pin reached | clean | the router ended with no marker after eight passes (70 minutes on 14 threads); sign-off's routing, DRC (87 of 435 windows) and LVS checks pass | met |
 | static IR drop | at most 3% per rail | 1.03% on VDD, 1.11% on VSS (an estimate, macro power is the plan's figure) | met |
 | clock-pin slew, skew at the port registers | at most 60 ps slew | 46.0 ps at TT; port skew at most 38.8 ps against 55.6 | met |
 | slew at every pin | at most 0.32 ns | no pin over at any corner; worst 0.2628 ns at SS, 0.2618 ns at FF | met |
@@ -53,9 +54,10 @@ typical-only SRAM views and is an estimate, and so do power and IR drop.
 | utilization | 48% at the floorplan | 48.9% after placement, 50.4% final, of a 283.824 x 142.560 um core | met |
 | coverage of lines and branches | 90% | 100% of lines, 99.7% of branches | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control; the survivor is listed below | met |
-| B0 change | at most 200 cells added, 800 moved, signed off | signed off in run r12: 43 cells added (7 flops, 35 gates and buffers, one delay cell on A0's thinnest hold path), 0 removed, resized or moved; the router ended with no marker after nine passes; sign-off setup +46.1 ps at SS and hold +3.8 ps at FF, worst slew 0.281 ns at SS | met |
+| B0 change | at most 200 cells added, 800 moved, signed off | signed off in run r13: 43 cells added (7 flops, 35 gates and buffers, one delay cell on A0's thinnest hold path), 0 removed, resized or moved; the router ended with no marker after seven passes; sign-off setup +46.3 ps at SS and hold +4.9 ps at FF, worst slew 0.2865 ns at SS | met |
 
-A0 and B0 are **signed off**. In run r12 the sign-off tool ended
+This is **release 1.0**, tagged `v1.0`. A0 and B0 are **signed off**: run
+r13's single `make signoff` from a clean checkout of bbf0994 ended
 `SIGNOFF PASS bpu` (28 checks passed; frozen, antenna, rebuilt, levels,
 faults and record do not apply to A0) and `SIGNOFF PASS bpu_b0` (29 checks
 passed, the frozen items and the goals of at most 200 cells added and 800
@@ -64,15 +66,14 @@ every corner in both modes of both levels; A0 keeps 0.3 ps of hold at FF on
 one input path, which B0's ECO mends with a delay cell. The project's own
 checks passed for both: scan shift through all 16 chains (10,094 flops in
 A0, 10,101 in B0), the chain references, the four-state simulation, the cell
-targets and B0's power-grid compare, and both levels' views were built.
+targets and B0's power-grid compare, and both levels' views were built. The
+sign-off tool's release bars (`signoff run --release`) then passed for both
+levels on run r13's build, with the records of run r13 compared as well.
+The release commit adds only run r13's records and documents to bbf0994, and
+none of them is an input of a flow stage.
 
-Release 1.0 is **not yet marked**. It needs one commit whose clean-checkout
-`make signoff` gives both verdicts, and run r12 is not that: its A0 flow was
-built at 62e16c4 and its sign-offs and B0 ECO ran at 9cde6dd, whose changes
-touch no input of an A0 stage (every stage's content stamp was equal at both
-commits). Such a run takes about four hours on 14 threads. The sign-off
-tool's release bars (`signoff run --release`) passed for both levels on run
-r12's build at 9943738, where the records of run r12 were compared as well.
+Nothing of the sign-off is open. The known weaknesses listed after the
+throughput figures stand, and none of them is a miss against a target.
 
 ### Throughput
 
@@ -84,7 +85,7 @@ with room and of eligible cycles are sums. The testbench fails when the
 classes do not add up to the window, or when the issued and idle cycles do
 not add up to the cycles with room. Every figure is printed as a `FIGURE`
 line and reaches the sign-off report with the prefix `bench_`. The figures
-come from the sign-off tool's bench checks of run r12, A0 from
+come from the sign-off tool's bench checks of run r13, A0 from
 `signoff/bpu.toml` and B0 from `signoff/bpu_b0.toml`.
 
 | cycles of the window | figure | A0 | B0 |
@@ -119,8 +120,8 @@ Known weaknesses:
 - The B0 ECO takes every signal net's wires and routes the whole block again
   from the guides, because its incremental route of only the changed nets in
   run r11 stopped three times with DRT-1231 and ended with 3,513 markers. The
-  whole route costs about as much as A0's detailed route (65 minutes on 14
-  threads, 31 GB in A0) and gives every A0 path new wires. A0's paths under
+  whole route costs about as much as A0's detailed route (67 minutes on 14
+  threads and 34 GB in run r13, against A0's 70 minutes and 32 GB) and gives every A0 path new wires. A0's paths under
   3 ps of hold in its sign-off reports get a delay cell first; that floor is a
   choice, not a measurement, and the ECO's own session reads A0's thinnest
   hold path 8 ps better than sign-off does, so the ECO cannot judge A0's hold
@@ -131,17 +132,19 @@ Known weaknesses:
   on one net; the ratio over all nets was not measured. The route repair
   stage catches a net that the margin misses, at the cost of an incremental
   route of about the time of the full detailed route (run r10).
-- A0's hold at FF passes by 0.3 ps in runs r11 and r12, on the input
+- A0's hold at FF passes by 0.3 ps in runs r11 to r13, on the input
   `dp_hint_taken[0]` into `hint_direction[0]`. Global route gives input hold
   paths a 30 ps margin on estimated wires; this path's slack there was not
   read. B0 mends it with a delay cell; A0 keeps it.
 - Up to 9cde6dd the B0 ECO placed its cells a little differently from run to
   run, because its Python iterated sets in the order of a hash seed drawn for
   each process; run r12's B0 is one such draw. Its make rules now fix the
-  seed, and two runs then agreed line for line. A0's Python stages still run
-  with a drawn seed; they gave the same database in runs r11 and r12.
-- B0's worst slew rose from A0's 0.2628 ns to 0.281 ns at SS once every net
-  was routed again, where the ECO estimated 0.2628 ns; the limit is 0.32 ns.
+  seed, and two trial runs and run r13's ECO then printed the same lines.
+  A0's Python stages still run with a drawn seed; they gave the same
+  database in runs r11, r12 and r13.
+- B0's worst slew rose from A0's 0.2628 ns to 0.2865 ns at SS in run r13
+  (0.281 ns in run r12) once every net was routed again, where the ECO
+  estimated 0.2628 ns; the limit is 0.32 ns.
 - The B0 ECO resizes A0 cells on its failing paths only where the larger
   cell fits in place, so a path whose cells have no room beside them keeps
   A0's sizes.
