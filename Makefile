@@ -21,7 +21,7 @@ help:
 	@echo "make fourstate    four-state Icarus simulation of the RTL after reset"
 	@echo "make formal       proofs that the surviving mutant changes no port"
 	@echo "make ci           what CI runs"
-	@echo "make views        hand-off views of the A0 and B0 final databases under build/bpu/views and build/bpu_b0/views"
+	@echo "make views        hand-off views of A0 and B0 under build/bpu/views and build/bpu_b0/views, Liberty and SPEF at SS, TT and FF"
 	@echo "make signoff      the whole flow to GDS, the project's own checks and every sign-off check"
 	@echo "make excerpts     timing and congestion excerpts of A0 and B0 under runs/excerpts"
 

@@ -534,11 +534,12 @@ Hand-off views
 
 ``make views`` builds the hand-off views of both steppings from their final
 databases, A0's under ``build/bpu/views`` and B0's under
-``build/bpu_b0/views``, with the same file names. Each corner's Liberty and
-SPEF, and each mode's SDC, come from an OpenROAD session of their own, so that
-no view mixes corners. The netlist, LEF and SDC are written in the slow
-session before extraction. The sizes are those of the views built from run
-r7's final databases.
+``build/bpu_b0/views``, with the same file names. Liberty and SPEF are written
+for each sign-off corner (SS, TT and FF) and SDC for each mode, each corner and
+mode in an OpenROAD session of its own, so that no view mixes corners. The
+netlist, LEF and SDC are written in the SS sessions before extraction. The
+sizes are those of the views that the current flow built from run r13's final
+databases.
 
 .. list-table::
    :header-rows: 1
@@ -550,41 +551,50 @@ r7's final databases.
      - B0
    * - ``bpu.gds``
      - the layout of the block
-     - 130.7 MB
-     - 131.2 MB
+     - 130.8 MB
+     - 131.0 MB
    * - ``bpu.lef``
      - the abstract, with the outline, pins and obstructions on M1 to M7
      - 186 kB
      - 186 kB
    * - ``bpu.v``
      - the final Verilog netlist, without fill cells
-     - 7.80 MB
-     - 7.81 MB
-   * - ``bpu_slow.lib``
-     - the timing model of the ports at SS, in mode ``func``
-     - 915 kB
-     - 915 kB
-   * - ``bpu_fast.lib``
-     - the timing model of the ports at FF, in mode ``func``
-     - 913 kB
-     - 913 kB
-   * - ``bpu_slow.spef``, ``bpu_fast.spef``
-     - parasitics extracted from the final layout
-     - 126.5 MB each
-     - 127.1 MB each
+     - 7.73 MB
+     - 7.73 MB
+   * - ``bpu_ss.lib``
+     - the timing model of the ports at SS (0.63 V, 100 C), in mode ``func``
+     - 916 kB
+     - 916 kB
+   * - ``bpu_tt.lib``
+     - the timing model of the ports at TT (0.70 V, 25 C), in mode ``func``
+     - 914 kB
+     - 914 kB
+   * - ``bpu_ff.lib``
+     - the timing model of the ports at FF (0.77 V, 0 C), in mode ``func``
+     - 914 kB
+     - 914 kB
+   * - ``bpu_ss.spef``, ``bpu_tt.spef``, ``bpu_ff.spef``
+     - parasitics extracted from the final layout, the same extraction at
+       every corner
+     - 127.5 MB each
+     - 127.9 MB each
    * - ``bpu_func.sdc``
      - the constraints of mode ``func`` as read by the timer
-     - 493 kB
-     - 493 kB
+     - 500 kB
+     - 500 kB
    * - ``bpu_shift.sdc``
      - the constraints of mode ``shift`` as read by the timer
-     - 532 kB
-     - 532 kB
+     - 547 kB
+     - 547 kB
 
 The timing models are written without the clock ports' driving cell, which
 would otherwise be counted into every arc. The SDC files give each port budget
 against the register nearest the mean clock arrival (``-reference_pin``), and
 the sources of both modes are in ``constraints/``. The kit's extraction rules
-hold one process corner, so the two SPEF files of a stepping hold the same
-extraction and differ only in their date line. The timing of every view rests
-on the kit's typical-only SRAM views and is an estimate.
+hold a single model, with no minimum or maximum RC corner. The three SPEF
+files of a stepping therefore hold the same nominal extraction and differ only
+in their date line, and sign-off times SS, TT and FF on that same extraction
+too. The corner of each timing model is set by its cell libraries alone. In
+A0's views the clock-to-output delay of ``fq_flush`` at the smallest load is
+725 ps at SS, 531 ps at TT and 419 ps at FF. The timing of every view rests on the
+kit's typical-only SRAM views and is an estimate.

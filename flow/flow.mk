@@ -175,19 +175,22 @@ $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds
 	mv $@.partial $@
 	@grep "^gds:" $(LOG_DIR)/6_gds.log
 
-# Hand-off views of the final database in build folder $(1): each corner's Liberty and SPEF, and each mode's SDC,
-# come from an OpenROAD session of their own, since a session that loads several corners gives the fast view slow
-# delays. The netlist, LEF and func SDC come from the slow session.
-VIEW_FILES := bpu.v bpu.lef bpu.gds bpu_func.sdc bpu_shift.sdc bpu_slow.lib bpu_fast.lib bpu_slow.spef bpu_fast.spef
+# Hand-off views of the final database in build folder $(1): each sign-off corner's Liberty and SPEF, and each
+# mode's SDC, come from an OpenROAD session of their own, since a session that loads several corners gives the fast
+# view slow delays. The netlist, LEF and func SDC come from the SS session.
+export TYPICAL_LIBS := $(call cell_libs,TT)
+VIEW_FILES := bpu.v bpu.lef bpu.gds bpu_func.sdc bpu_shift.sdc bpu_ss.lib bpu_tt.lib bpu_ff.lib bpu_ss.spef bpu_tt.spef bpu_ff.spef
 
 view_session = VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_SDC=constraints/$(3).sdc VIEW_DIR=$(1)/views INPUT_DB=$(1)/6_final.odb \
 	$(TCL_OPENROAD) $(SCRIPTS)/views.tcl > $(1)/logs/views_$(2)_$(3).log 2>&1 || { tail -40 $(1)/logs/views_$(2)_$(3).log; exit 1; }
 
 define views
+	rm -rf $(1)/views
 	mkdir -p $(1)/views $(1)/logs
-	$(call view_session,$(1),slow,func)
-	$(call view_session,$(1),fast,func)
-	$(call view_session,$(1),slow,shift)
+	$(call view_session,$(1),ss,func)
+	$(call view_session,$(1),tt,func)
+	$(call view_session,$(1),ff,func)
+	$(call view_session,$(1),ss,shift)
 	cp $(1)/6_final.gds $(1)/views/bpu.gds
 	cd $(1)/views && ls -l $(VIEW_FILES)
 endef

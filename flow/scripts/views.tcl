@@ -1,12 +1,12 @@
 set_thread_count $::env(THREADS)
 
-# one corner and one mode a session: with both corners loaded, the fast view took the slow corner's clock-to-output
+# one corner and one mode a session: with several corners loaded, the fast view took the slow corner's clock-to-output
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
 set views $::env(VIEW_DIR)
 file mkdir $views
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-set libs [dict get {slow SLOW_LIBS fast FAST_LIBS} $corner]
+set libs [dict get {ss SLOW_LIBS tt TYPICAL_LIBS ff FAST_LIBS} $corner]
 foreach lib [concat $::env($libs) $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
@@ -34,8 +34,8 @@ proc ::sta::set_drive_cell_cmd {library cell port args} {
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
-# corner-free views, written with the slow corner before extraction, which drops the router's patches
-if {$corner eq "slow"} {
+# corner-free views, written in the SS session before extraction, which drops the router's patches
+if {$corner eq "ss"} {
     write_sdc -no_timestamp [file join $views bpu_$mode.sdc]
     if {$mode eq "func"} {
         write_verilog -remove_cells [split $::env(FILL_CELLS)] [file join $views bpu.v]
@@ -43,7 +43,8 @@ if {$corner eq "slow"} {
     }
 }
 
-# parasitics of the routed layout and the timing model, in functional mode only
+# Parasitics and the timing model, in functional mode only. The kit's rule file holds one extraction model, so the
+# SPEF of every corner is the same extraction, and the cell libraries alone set the corner of the timing model.
 if {$mode eq "func"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -56,7 +56,7 @@ do power and IR drop.
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control; the survivor is listed below | met |
 | B0 change | at most 200 cells added, 800 moved, signed off | signed off in run r13: 43 cells added (7 flops, 35 gates and buffers, one delay cell on A0's thinnest hold path), 0 removed, resized or moved; the router ended with no marker after seven passes; sign-off setup +46.3 ps at SS and hold +4.9 ps at FF, worst slew 0.2865 ns at SS | met |
 
-This is **release 1.0**, tagged `v1.0`. A0 and B0 are **signed off**: run
+**Release 1.0** is commit 93fd1f6. A0 and B0 are **signed off**: run
 r13's single `make signoff` from a clean checkout of bbf0994 ended
 `SIGNOFF PASS bpu` (28 checks passed; frozen, antenna, rebuilt, levels,
 faults and record do not apply to A0) and `SIGNOFF PASS bpu_b0` (29 checks
@@ -186,8 +186,11 @@ Known weaknesses:
   reached only by random traffic, and how often was not measured.
 - The B0 power-grid check compares every VDD and VSS box, layer and via name,
   but not the geometry inside a via definition, the supply pin shapes or the
-  cell pins on each supply. The views have Liberty at SS and FF for mode func
-  only.
+  cell pins on each supply.
+- The views' Liberty models cover mode func only, and their SPEF is the same
+  extraction at SS, TT and FF, because the kit's extraction rules hold one
+  model. Run r13 built Liberty and SPEF at SS and FF only, and the TT pair was
+  added to `make views` after release 1.0.
 - Skew and insertion delay at the port registers are judged by the sign-off
   tool's clock check, so the project has no script of its own for them. The
   block is one flat level, so no timing across levels is needed.
@@ -210,7 +213,7 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make fourstate` | four-state Icarus simulation after reset |
 | `make formal` | the two proofs that the surviving mutant changes no port, about five minutes |
 | `make cts grt route repair final gds` | clock tree, global route, detailed route (run until no marker is left), slew repair on the extracted wires with the router's incremental route, fill and GDS |
-| `make views` | hand-off views of A0 and B0 under `build/bpu/views` and `build/bpu_b0/views`: GDS, LEF, netlist, Liberty and SPEF at SS and FF, and SDC of modes func and shift |
+| `make views` | hand-off views of A0 and B0 under `build/bpu/views` and `build/bpu_b0/views`: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and SDC of modes func and shift |
 | `make signoff` | the whole flow to GDS, the views, the project's own checks and every sign-off check, and the same for B0 |
 | `make excerpts` | short excerpts of the sign-off timing reports (worst path of each group, per mode, corner and check) and of the global-route usage of A0 and B0, written to `runs/excerpts`; `make signoff` writes them after each sign-off, and `EXCERPT_FROM` names another build folder |
 | `make b0-bench`, `make b0-synth` | the B0 change applied to a copy of the sources: its bench, and its synthesis beside A0 |
