@@ -393,9 +393,8 @@ gave the rest. Each case was worked through the design as it stood.
      - low
      - Each figure is given once in section Size of the specification,
        with the run that measured it.
-     - Documents only. Section Size still gives run r7's final figures
-       (59,617 cells, 50.5%). Run r13 synthesized 52,695 cells and ended
-       with 58,707 cells and 50.4% utilization.
+     - Documents only. Section Size gives run r13's figures: 52,695
+       synthesized cells, 58,707 cells and 50.4% utilization at the end.
 
 Recomputed without finding a fault: the macro area (11,747 um2) and the
 outline of about 270 x 135 um at 48%, the row, channel, strip and queue

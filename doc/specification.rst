@@ -1115,7 +1115,11 @@ final utilization leaves, and the seven flops join the nearest ungated
 clock gating) stops whenever its own group is idle, and the counter would then
 miss steps. New loads of an input port join the net behind the port's buffer,
 as every A0 load does. Timing during the ECO uses A0's extracted parasitics,
-with placement estimates for the nets that the ECO changes. The resizer
+with placement estimates for the nets that the ECO changes, in one session
+that holds each of the FF, SS and TT corners as a mode of its own. Each mode
+reads the parasitics before its copy of the functional constraints, because
+those refer every port delay to the register nearest the mean clock arrival,
+which the wires decide. The resizer
 repairs slew and capacitance on the nets that the new cells drive or read,
 with the A0 flow's 10% margins, and then setup into the new logic to a margin
 of 50 ps. On run r7's B0 database the placement estimate lay 30 to 45 ps over
@@ -1125,18 +1129,19 @@ repairs, except that A0 cells on a path through the new logic that still
 misses the margin may be resized. Such a cell keeps its A0 size where the
 larger one does not fit its place, because legalization would move it and the
 frozen placement forbids that. Only the new and resized cells are legalized,
-with every other cell locked. Since the detailed route gives every A0 path
-new wires, a delay cell also goes in front of each A0 data pin that A0's
-sign-off reports under 3 ps of hold in any mode and corner, where its setup
-slack spares it. These paths are read from sign-off's reports because the
-ECO's own session, with both corners loaded, reads A0's thinnest hold path
-8 ps better than sign-off does. The nets whose pins changed or moved, and those of the cells
-beside them, are routed again by the incremental global route; then every
-signal net loses its wires and keeps its guide, and the detailed router routes
-the whole block from the guides, every net as a regular net, as the A0 flow
-does. Run r11's ECO had routed only the changed nets among A0's wires, and
-its router stopped three times on pins without access and ended with 3,513
-markers.
+with every other cell locked.
+
+The route keeps A0's wires. The nets whose pins changed, and the 183
+scan-enable nets, lose their wires and are routed again by the incremental
+global route and then the detailed router, every net as a regular net, among
+A0's wires. The router itself moves the A0 nets that it must to clear its
+markers. The scan-enable nets are routed again because the router stops on
+their pins (DRT-1231) when it rips up their A0 wires, and a net that still
+stops it loses its wires and the route starts again. A whole-block route, in
+which every signal net loses its wires and keeps its guide, stays as the
+fallback. It gives every A0 path new wires, so it also puts a delay cell in
+front of each A0 data pin under 3 ps of hold in any corner, where setup spares
+it.
 
 B0 is signed off with its own configuration, which includes the same limits
 and adds the frozen items and its own targets. Those frozen items leave out
@@ -1150,9 +1155,9 @@ Size
 The table is the plan's estimate by unit. Synthesis is flat, so only totals
 are measured. Run r8 (commit 99fc4d6) synthesized 52,695 cells (6,845 um2),
 with 10,110 flops, 8 asynchronous-reset flops in the reset synchronizers and
-88 clock gates. Run r7 (commit efa779a), the last run through to GDS, was
-synthesized before the registered redirect restore, at 52,545 cells, and
-ended with 59,617 cells and 50.5% utilization (48.8% after placement).
+88 clock gates. Run r13 (commit bbf0994), the release run, synthesized the same
+52,695 cells and ended with 58,707 cells and 50.4% utilization (53,937 cells
+and 48.9% after placement).
 
 .. list-table::
    :header-rows: 1

@@ -8,14 +8,20 @@ import odb
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "scripts"))
 
+import eco_timing  # noqa: E402
 import scan  # noqa: E402
 from eco_route import (Session, changes, detailed_route, estimate, fail, global_route, held, neighbours,  # noqa: E402
-                       env, parasitics, place, say, signal_nets, timing)
+                       env, place, say, signal_nets)
 
 TERM = "u_core.u_predict.u_use_alternate.u_cell"
 COUNTER = re.compile(r"u_core\.u_commit\.alternate_count\\\[\d+\\\]_reg$")
 NEW_FLOPS = re.compile(r"u_core\.u_commit\.(alternate_count\\\[\d+\\\]|weak_provider_c3|provider_right_c3|alternate_right_c3)_reg$")
 NEW_FLOP_COUNT = 7
+
+# Hold margin in ps, the A0 flow's. The session reads sign-off's hold at FF to within 0.01 ps on the worst 20
+# endpoints of run r13's A0 and B0, and at SS and TT to within 2 ps, on port paths whose reference register is
+# chosen over all three corners. The rest covers the placement estimate of the ECO's own nets, which was not
+# measured against their routed wires.
 HOLD_MARGIN = 8
 BUFFER = re.compile(r"BUFx\w+_ASAP7_75t_\w+$")
 DRIVE = re.compile(r"(\w+?)x(\d+)f?_ASAP7_75t_(\w+)$")
@@ -530,57 +536,45 @@ def delay_cell(block, tcl, added, pin, cell, name):
     return new[0]
 
 
-# Hold floor in ns for A0's own paths, read from A0's sign-off reports. The ECO's session, with both corners
-# loaded, read 8.4 ps of hold at the fast corner on run r12's thinnest A0 path, which sign-off at FF read as 0.3 ps,
-# so A0's paths are judged by sign-off's reports and not by the session. The floor is a choice, not a measurement:
-# the route from the same guides was expected to move a short path's wires by little.
-A0_HOLD_FLOOR = 0.003
+# Hold floor in ps for A0's own paths when the whole block is routed again. The floor is a choice, not a
+# measurement, because a short path's new wires are not known before the route.
+A0_HOLD_FLOOR = 3
 
 
-def thin_hold_pins(reports):
-    """Data pins of the A0 paths that sign-off reports under the hold floor, from its hold reports of every mode
-    and corner. A report whose every path is under the floor may hide more, and stops the ECO."""
+def repair_hold_a0(block, tcl, added):
+    """A delay cell in front of each A0 data pin under the hold floor in any scene, where setup can spare it. Only
+    the whole-block route needs it, since it gives A0's own hold paths new wires: run r11's A0 signed off with
+    0.3 ps of hold at FF, from the input dp_hint_taken[0] to a flop behind a long wire."""
+    tcl("""proc eco_thin_hold {floor} {
+        set found {}
+        foreach path_end [find_timing_paths -path_delay min -slack_max $floor -group_path_count 1000 \
+                              -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            lappend found [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+        }
+        return [join $found "\n"]
+    }""")
     found = {}
-    for report in reports:
-        with open(report) as lines:
-            text = lines.read()
-        paths = text.split("Startpoint:")[1:]
-        if not paths:
-            fail(f"{report} has no path")
-        slacks = []
-        for path in paths:
-            slack = re.search(r"^\s*(-?\d+\.\d+)\s+slack \(", path, flags=re.M)
-            arrival = re.search(r"^.*\s(\S+/\S+) \(\w+\)\s*\n\s*-?\d+\.\d+\s+data arrival time", path, flags=re.M)
-            if slack is None or arrival is None:
-                fail(f"a path in {report} has no slack or data pin")
-            slacks.append(float(slack.group(1)))
-            if slacks[-1] < A0_HOLD_FLOOR:
-                found[arrival.group(1)] = min(slacks[-1], found.get(arrival.group(1), 1.0))
-        if max(slacks) < A0_HOLD_FLOOR:
-            fail(f"every path in {report} is under the hold floor, so it may not list them all")
-    return found
-
-
-def repair_hold_a0(block, tcl, added, reports):
-    """A delay cell in front of each A0 data pin that A0's sign-off reports under the hold floor at any mode and
-    corner, where setup can spare it. The ECO routes every net again, so A0's own hold paths take new wires: run
-    r11's A0 signed off with 0.3 ps of hold at FF, from the input dp_hint_taken[0] to a flop behind a long wire."""
-    found = thin_hold_pins(reports)
+    for line in tcl.value(f"eco_thin_hold {A0_HOLD_FLOOR}").splitlines():
+        pin, slack = line.rsplit(maxsplit=1)
+        found[pin.strip("{}")] = min(float(slack), found.get(pin.strip("{}"), float("inf")))
+    new_cells = {inst.getName() for inst in added}
     count = 0
     for pin, slack in sorted(found.items()):
         instance, _, terminal = pin.rpartition("/")
         inst = block.findInst(instance.replace("[", "\\[").replace("]", "\\]")) or block.findInst(instance)
         if inst is None:
-            fail(f"sign-off reports {pin}, which the database does not have")
+            fail(f"the session reports {pin}, which the database does not have")
+        if inst.getName() in new_cells:
+            continue
         target = pattern(inst, terminal)
         setup = float(tcl.value(f"get_property [get_pins {target}] slack_max"))
         if setup < 3 * HOLD_MARGIN:
-            say(f"A0 hold repair: {pin} at {slack * 1000:.1f} ps of hold keeps its path, setup {setup:.1f} ps")
+            say(f"A0 hold repair: {pin} at {slack:.1f} ps of hold keeps its path, setup {setup:.1f} ps")
             continue
         new = delay_cell(block, tcl, added, target, "HB1xp67", f"eco_a0_hold_{count}")
-        say(f"A0 hold repair: {new.getName()} in front of {pin}, sign-off hold {slack * 1000:.1f} ps")
+        say(f"A0 hold repair: {new.getName()} in front of {pin}, hold {slack:.1f} ps")
         count += 1
-    say(f"A0 hold repair: {count} delay cells added for {len(found)} pins under {A0_HOLD_FLOOR * 1000:.0f} ps")
+    say(f"A0 hold repair: {count} delay cells added for {len(found)} pins under {A0_HOLD_FLOOR} ps")
 
 
 def pattern(inst, pin):
@@ -677,7 +671,7 @@ def estimates(tcl, added):
     setup = float(tcl.value("sta::time_sta_ui [sta::worst_slack_cmd max]"))
     hold = float(tcl.value("sta::time_sta_ui [sta::worst_slack_cmd min]"))
     new = [float(tcl.value(f"sta::time_sta_ui [[lindex [find_timing_paths -through [get_pins {{{through}}}]"
-                           f" -path_delay {delay}] 0] slack]")) for delay in ("max", "min")]
+                           f" -path_delay {delay} -sort_by_slack] 0] slack]")) for delay in ("max", "min")]
     limit = float(tcl.value("sta::max_slew_check_limit"))
     slew = limit - float(tcl.value("sta::max_slew_check_slack"))
     tcl("""proc eco_worst_slew {pins} {
@@ -766,11 +760,20 @@ def fill_back(block, start, changed, fillers):
     say(f"fill cells: {len(fillers) - restored} taken out, {created} added")
 
 
-# Run r11's ECO took the wires of only its changed nets and their neighbours' (868 nets) and routed them among A0's
-# wires: three router runs stopped with DRT-1231 on the scan-enable pins of flops that the ECO had not touched, and
-# the fourth ended with 3,513 markers. The whole block is therefore routed again from its guides, like the A0 flow's
-# detailed route, which ended with no marker: A0's guides stand for the nets that the ECO did not change, and the
-# incremental global route's for the rest.
+# The whole-block route is kept for the case where the route of the changed nets fails: every net is routed
+# again from its guides, as in the A0 flow's detailed route. A0's guides stand for the nets that the ECO did not
+# change, and the incremental global route's for the rest.
+def scan_enable_nets(block):
+    """Nets that reach a scan flop's SE pin."""
+    nets = set()
+    for inst in block.getInsts():
+        if scan.SCAN.match(inst.getMaster().getName()):
+            net = inst.findITerm("SE").getNet()
+            if net is not None:
+                nets.add(net.getName())
+    return nets
+
+
 def unwire_all(block):
     """Every signal net loses its wires and keeps its guides; a net that the router must route and that has no
     guide stops the ECO."""
@@ -801,8 +804,8 @@ def main():
     parser.add_argument("output", help="B0 database to write")
     parser.add_argument("--spef", required=True, help="parasitics extracted from the A0 database")
     parser.add_argument("--def", dest="def_path", help="DEF to write as well")
-    parser.add_argument("--a0-hold", nargs="+", required=True, metavar="REPORT",
-                        help="hold reports of A0's sign-off, every mode and corner")
+    parser.add_argument("--route", choices=("changed", "whole"), default="changed",
+                        help="route the changed nets among A0's wires, or every net again from its guides")
     parser.add_argument("--no-route", action="store_true",
                         help="stop after the global route, on a database with the changed nets unrouted")
     arguments = parser.parse_args()
@@ -813,7 +816,7 @@ def main():
     start = {inst.getName(): ((inst.getLocation(), inst.getOrient()), inst.getMaster().getName())
              for inst in block.getInsts()}
     fillers = take_fill(block)
-    timing(tcl)
+    eco_timing.timing(tcl, arguments.spef)
     tcl("global_route -start_incremental")
 
     # netlists
@@ -849,13 +852,14 @@ def main():
     # Repair runs on A0's extracted parasitics, with placement estimates for the nets that the ECO changes. The
     # resizer cannot build its trees from the global routes of a routed database (RSZ-0074) once cells are added
     # by odb, nor keep them up to date (EST-0104).
-    parasitics(tcl, arguments.spef, eco.touched | eco_nets(eco.added))
+    eco_timing.parasitics(tcl, arguments.spef, eco.touched | eco_nets(eco.added))
     repair_design(block, tcl, eco.added)
     size(block, tcl, eco.added)
     repair(block, tcl, eco.added)
     resized = resize_paths(block, tcl, eco.added)
     repair_hold(block, tcl, eco.added)
-    repair_hold_a0(block, tcl, eco.added, arguments.a0_hold)
+    if arguments.route == "whole":
+        repair_hold_a0(block, tcl, eco.added)
 
     # the larger cells of the setup repairs load the ECO's nets more
     repair_design(block, tcl, eco.added)
@@ -865,19 +869,22 @@ def main():
     resized, moved = changes(block, start)
     changed = eco.added + [inst for inst in resized + moved if inst not in eco.added]
     rewired = set(eco.touched).union(*(signal_nets(inst) for inst in changed))
-    touched = rewired | neighbours(block, changed)
+    if arguments.route == "whole":
+        touched = rewired | neighbours(block, changed)
+    else:
+        touched = rewired | scan_enable_nets(block)
     say(f"{len(touched)} nets lose their wires, {len(rewired)} of them rewired or on changed cells")
     global_route(block, tcl, touched)
 
     # the neighbours' nets keep their extracted parasitics, as they are likely to be routed alike
-    parasitics(tcl, arguments.spef, rewired)
+    eco_timing.parasitics(tcl, arguments.spef, rewired)
     estimates(tcl, eco.added)
     figures(block, start, eco, {filler[0] for filler in fillers})
 
     if not arguments.no_route:
         report = os.path.join(work, "reports", "6_eco_drc.rpt")
         os.makedirs(os.path.dirname(report), exist_ok=True)
-        routed = unwire_all(block)
+        routed = unwire_all(block) if arguments.route == "whole" else len(touched)
         violations = detailed_route(block, tcl, report)
         say(f"{routed} nets routed anew from their guides, {violations} violations left by the router")
         fill_back(block, start, changed, fillers)

@@ -64,25 +64,24 @@ A0_BUILD_DIR := $(BUILD_DIR)
 B0_ECO_INPUTS := $(A0_BUILD_DIR)/6_final.odb $(A0_BUILD_DIR)/1_synth.v $(B0_NETLIST)
 # the final stage writes the extracted parasitics beside the database
 A0_SPEF := $(A0_BUILD_DIR)/6_final.spef
-# A0's sign-off hold reports of every mode and corner, whose thinnest paths the ECO mends before it routes every
-# net again; make signoff runs A0's sign-off first, and the ECO stops when none is found
-A0_SIGNOFF_DIR ?= build/signoff/bpu
-A0_HOLD_REPORTS = $(wildcard $(A0_SIGNOFF_DIR)/timing/*/*/hold.rpt)
+# B0_ROUTE = whole routes every net again from its guides. B0_ROUTE = changed routes only the ECO's nets and the
+# scan-enable nets among A0's wires, which left 788 markers on run r13's A0 database.
+B0_ROUTE ?= whole
+B0_ECO_SCRIPTS := eco/b0_eco.py $(SCRIPTS)/eco_route.py $(SCRIPTS)/eco_timing.py
 
-$(B0_BUILD_DIR)/6_final.odb $(B0_BUILD_DIR)/6_final.def &: $(B0_ECO_INPUTS) eco/b0_eco.py $(SCRIPTS)/eco_route.py $(A0_HOLD_REPORTS)
+$(B0_BUILD_DIR)/6_final.odb $(B0_BUILD_DIR)/6_final.def &: $(B0_ECO_INPUTS) $(B0_ECO_SCRIPTS)
 	mkdir -p $(B0_LOG_DIR) $(B0_REPORT_DIR)
 	PYTHONHASHSEED=0 $(PYTHON_OPENROAD) eco/b0_eco.py $(B0_ECO_INPUTS) $(B0_BUILD_DIR)/6_final.odb.partial --spef $(A0_SPEF) \
-	  --a0-hold $(A0_HOLD_REPORTS) --def $(B0_BUILD_DIR)/6_final.def.partial > $(B0_LOG_DIR)/6_eco.log 2>&1 || { tail -40 $(B0_LOG_DIR)/6_eco.log; exit 1; }
+	  --route $(B0_ROUTE) --def $(B0_BUILD_DIR)/6_final.def.partial > $(B0_LOG_DIR)/6_eco.log 2>&1 || { tail -40 $(B0_LOG_DIR)/6_eco.log; exit 1; }
 	mv $(B0_BUILD_DIR)/6_final.def.partial $(B0_BUILD_DIR)/6_final.def
 	mv $(B0_BUILD_DIR)/6_final.odb.partial $(B0_BUILD_DIR)/6_final.odb
 	@grep -e "^b0_eco: A0 hold repair: [0-9]" -e "^b0_eco: cells" -e "^b0_eco: estimate" -e "^b0_eco: fill" -e "violations left" $(B0_LOG_DIR)/6_eco.log
 
 # the ECO up to its global route, without the detailed route, for its counts and estimates
-b0-eco-grt: $(B0_ECO_INPUTS) eco/b0_eco.py $(SCRIPTS)/eco_route.py
+b0-eco-grt: $(B0_ECO_INPUTS) $(B0_ECO_SCRIPTS)
 	mkdir -p $(B0_LOG_DIR)
 	PYTHONHASHSEED=0 $(PYTHON_OPENROAD) eco/b0_eco.py $(B0_ECO_INPUTS) $(B0_BUILD_DIR)/6_eco_grt.odb --spef $(A0_SPEF) --no-route \
-	  --a0-hold $(A0_HOLD_REPORTS) \
-	  > $(B0_LOG_DIR)/6_eco_grt.log 2>&1 || { tail -40 $(B0_LOG_DIR)/6_eco_grt.log; exit 1; }
+	  --route $(B0_ROUTE) > $(B0_LOG_DIR)/6_eco_grt.log 2>&1 || { tail -40 $(B0_LOG_DIR)/6_eco_grt.log; exit 1; }
 	@grep -e "^b0_eco: A0 hold repair: [0-9]" -e "^b0_eco: cells" -e "^b0_eco: estimate" -e "^b0_eco: path sizing" $(B0_LOG_DIR)/6_eco_grt.log
 
 $(B0_BUILD_DIR)/6_final.gds: $(B0_BUILD_DIR)/6_final.def $(SCRIPTS)/gds.py

@@ -452,3 +452,14 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - 58,707
      - 50.4%
      - ``whole-run-r13.rst``
+   * - r14
+     - 2a54186 with the ECO's route of the changed nets (uncommitted), on run r13's A0 database
+     - B0 ECO only, route of the 59 changed nets and the 183 scan-enable nets among A0's wires: 41 cells added, 0 moved; router stopped once with DRT-1231, then held 788 markers through 64 passes; no final database
+     - not run
+     - not run
+     - not run
+     - 0
+     - 788 router markers
+     - not counted
+     - not counted
+     - ``b0-route-of-changed-nets.rst``

@@ -104,3 +104,10 @@ max = 200
 [[goal]]
 figure = "cells_moved"
 max = 800
+
+# The ECO keeps A0's wires and routes only the nets that it rewires, with the scan-enable nets that the router
+# could not re-enter among A0's wires. About 3% of the block's 60,237 signal nets leaves room for the nets that
+# the router moves to clear its markers beside them.
+[[goal]]
+figure = "nets_rerouted"
+max = 2000

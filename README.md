@@ -72,8 +72,19 @@ levels on run r13's build, with the records of run r13 compared as well.
 The release commit adds only run r13's records and documents to bbf0994, and
 none of them is an input of a flow stage.
 
-Nothing of the sign-off is open. The known weaknesses listed after the
-throughput figures stand, and none of them is a miss against a target.
+Nothing of release 1.0's sign-off is open. Since then, the hand-off views
+carry Liberty and SPEF at SS, TT and FF, and the B0 ECO's timing session
+agrees with sign-off (0.00 ps on the worst 20 hold endpoints at FF, at most
+1.9 ps at SS and TT). The ECO now judges A0's hold itself and no longer
+reads A0's sign-off reports. A route of only the changed nets among A0's
+wires was tried and failed with 788 markers
+([runs/b0-route-of-changed-nets.rst](runs/b0-route-of-changed-nets.rst)),
+so `make signoff` keeps the whole-block route (`B0_ROUTE=whole`), and the
+new goal of at most 2,000 rerouted nets stands in `signoff/pending`. At
+this commit the whole-block route of B0 on run r13's A0 database routed
+clean, but its sign-off had not finished, so the signed-off B0 is still
+release 1.0's. The known weaknesses listed after the throughput figures
+stand.
 
 ### Throughput
 
@@ -118,14 +129,14 @@ therefore receives 414 blocks per 1,000 cycles in A0 and 408 in B0
 Known weaknesses:
 
 - The B0 ECO takes every signal net's wires and routes the whole block again
-  from the guides, because its incremental route of only the changed nets in
-  run r11 stopped three times with DRT-1231 and ended with 3,513 markers. The
-  whole route costs about as much as A0's detailed route (67 minutes on 14
-  threads and 34 GB in run r13, against A0's 70 minutes and 32 GB) and gives every A0 path new wires. A0's paths under
-  3 ps of hold in its sign-off reports get a delay cell first; that floor is a
-  choice, not a measurement, and the ECO's own session reads A0's thinnest
-  hold path 8 ps better than sign-off does, so the ECO cannot judge A0's hold
-  by itself. `make b0-eco` therefore needs A0's sign-off reports.
+  from the guides (29,768 nets rerouted in release 1.0, against the goal of
+  2,000). Routing only the changed nets among A0's wires stopped on flop
+  pins that the router could not reach again after ripping up their A0 wires
+  (DRT-1231), and with the scan-enable nets rerouted as well it left 788
+  markers on A0's clock nets. The whole route costs about as much as A0's
+  detailed route (67 minutes on 14 threads and 34 GB in run r13) and gives
+  every A0 path new wires, so A0 data pins under 3 ps of hold in the ECO's
+  session get a delay cell first. That floor is a choice, not a measurement.
 - Global route's slew estimate is low on long resistive nets: 0.267 ns
   against 0.355 ns extracted in run r9, and 0.179 ns against 0.320 ns in run
   r8. The global-route repair's 35% margin rests on the first ratio, measured
@@ -217,7 +228,7 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make signoff` | the whole flow to GDS, the views, the project's own checks and every sign-off check, and the same for B0 |
 | `make excerpts` | short excerpts of the sign-off timing reports (worst path of each group, per mode, corner and check) and of the global-route usage of A0 and B0, written to `runs/excerpts`; `make signoff` writes them after each sign-off, and `EXCERPT_FROM` names another build folder |
 | `make b0-bench`, `make b0-synth` | the B0 change applied to a copy of the sources: its bench, and its synthesis beside A0 |
-| `make b0-eco`, `make b0-signoff` | the B0 ECO script on the final A0 database and A0's sign-off hold reports (so after A0's sign-off), then B0's own checks and sign-off (`signoff/bpu_b0.toml`) |
+| `make b0-eco`, `make b0-signoff` | the B0 ECO script on the final A0 database (`B0_ROUTE=whole`, the default, routes every net again; `B0_ROUTE=changed` routes only the changed and scan-enable nets), then B0's own checks and sign-off (`signoff/bpu_b0.toml`) |
 | `make b0-power-grid` | B0's own check that its VDD and VSS special wires and vias equal A0's, sbox by sbox, because the sign-off tool's frozen check leaves the power grid out; part of `make b0-signoff` with `b0-scan-chains` and `b0-scan-shift` |
 | `make b0-eco-grt` | the B0 ECO script up to its global route, for its cell counts and timing estimates, without the detailed route |
 
