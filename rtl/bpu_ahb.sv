@@ -41,13 +41,15 @@ module bpu_ahb (
     ERROR
   } state_t;
 
-  state_t state;
+  // Kept in its binary code, in which every value is a state, so that no code can lock the bus.
+  (* fsm_encoding = "none" *) state_t state;
   state_t next_state;
 
   logic        acknowledge_sync;
   logic        running_sync;
+  logic        core_ready;
   logic        link;
-  logic        waited;
+  logic [1:0]  issue_wait;
   logic        hready_register;
   logic        hresp_register;
   logic        ctrl_write_pending;
@@ -95,6 +97,15 @@ module bpu_ahb (
     .data_out(running_sync)
   );
 
+  // The core reset is read here as data, so its copy from the reset synchronizer is synchronized once more.
+  // A core reset clears the acknowledge toggle only at a core_clk edge after it has passed the core domain's
+  // reset synchronizer, so it reaches this synchronizer first and an abandoned access is never seen to complete.
+  sync_2ff u_sync_core_reset (
+    .clk(clk),
+    .data_in(core_rst_n),
+    .data_out(core_ready)
+  );
+
   // address phase
   assign sample = hsel && htrans[1] && hready;
 
@@ -110,7 +121,7 @@ module bpu_ahb (
   // fabric_rst_n rises, and a master may start a transfer in the first of
   // them. A transfer sampled in the last two reset cycles is therefore held
   // in its data phase and decoded from the copy once the reset has ended.
-  // One sampled earlier stalls two cycles and is then ignored.
+  // One sampled earlier stalls one cycle and is then ignored.
   always_ff @(posedge clk) begin
     if (!rst_n)
       hold <= {hold[0], sample};
@@ -144,7 +155,7 @@ module bpu_ahb (
     if (at_ctrl)
       read_data[4:0] = ctrl_write_pending ? hwdata[4:0] : ctrl;
     if (at_status)
-      read_data[0] = running_sync && core_rst_n;
+      read_data[0] = running_sync && core_ready;
     if (at_debug_low)
       read_data = debug_data[31:0];
     if (at_debug_high)
@@ -153,13 +164,13 @@ module bpu_ahb (
 
   // data phase of an access to the core domain
   assign flush_skip = state == ISSUE && !request_counter && request_clear && !hwdata[0];
-  assign issue = state == ISSUE && !flush_skip && core_rst_n && link;
-  assign complete = state == PENDING && core_rst_n && acknowledge_sync == request_toggle;
+  assign issue = state == ISSUE && !flush_skip && core_ready && link;
+  assign complete = state == PENDING && core_ready && acknowledge_sync == request_toggle;
 
-  // An access that finds the core in reset waits one cycle before it is
-  // refused, because the core reset is still seen here for two cycles after
+  // An access that finds the core in reset waits three cycles before it is
+  // refused, because the core reset is still seen here for four cycles after
   // it ends and an access in the first cycle after it must go through.
-  assign core_lost = !core_rst_n && (state == PENDING || (state == ISSUE && waited));
+  assign core_lost = !core_ready && (state == PENDING || (state == ISSUE && issue_wait == 2'd3));
 
   always_comb begin
     next_state = state;
@@ -192,19 +203,23 @@ module bpu_ahb (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      waited <= 1'b0;
+      issue_wait <= '0;
       hready_register <= !sample && !hold[0];
       hresp_register <= 1'b0;
     end else begin
       state <= next_state;
-      waited <= state == ISSUE;
+      if (state != ISSUE)
+        issue_wait <= '0;
+      else if (issue_wait != 2'd3)
+        issue_wait <= issue_wait + 2'd1;
       hready_register <= next_state == IDLE;
       hresp_register <= next_state == ERROR || state == ERROR;
     end
   end
 
-  // the reset reaches the bus at once, not at the next edge
-  assign hreadyout = hready_register || (!rst_n && !holding);
+  // The reset reaches the bus at once, not at the next edge. In reset only a transfer sampled at the last edge
+  // stalls the bus, because hold[1] can carry a power-up value through the first edge of the reset.
+  assign hreadyout = hready_register || (!rst_n && !hold[0]);
   assign hresp = hresp_register && rst_n;
 
   // CTRL
@@ -240,12 +255,12 @@ module bpu_ahb (
     end
   end
 
-  // A reset of either domain clears the core's acknowledge within one core
-  // cycle, and the synchronizer can still show the old value three fabric
-  // cycles later. Holding the first request back one cycle puts its answer
-  // check at least four fabric cycles after the reset ends.
+  // A reset of either domain clears the core's acknowledge within four core
+  // cycles of its assertion. Holding the first request back one cycle makes
+  // its answer check read an acknowledge sampled at least two fabric cycles
+  // after the assertion.
   always_ff @(posedge clk) begin
-    if (!rst_n || !core_rst_n) begin
+    if (!rst_n || !core_ready) begin
       link <= 1'b0;
       request_toggle <= 1'b0;
     end else begin

@@ -39,6 +39,7 @@ module bpu_csr (
 
   logic [4:0]  ctrl_sync;
   logic        request_sync;
+  logic        fabric_ready;
   logic        clear;
   logic [SETTLE_CYCLES-1:0] settle;
   logic        link;
@@ -73,7 +74,14 @@ module bpu_csr (
     .data_out(request_sync)
   );
 
-  assign clear = !rst_n || !fabric_rst_n;
+  // the fabric reset is read here as data, so its copy from the reset synchronizer is synchronized once more
+  sync_2ff u_sync_fabric_reset (
+    .clk(clk),
+    .data_in(fabric_rst_n),
+    .data_out(fabric_ready)
+  );
+
+  assign clear = !rst_n || !fabric_ready;
   assign link = settle[SETTLE_CYCLES-1];
   assign accept = link && !serving && request_sync != acknowledge_toggle;
   assign start = !clear && serving && !captured_counter && !dispatched && running && !busy;

@@ -73,28 +73,28 @@ module bpu_redirect
     end
   end
 
-  // allocation is judged as the redirect is accepted, so that the squash in the first cycle starts at a flop
-  logic [INDEX_BITS-1:0] arriving_distance;
-  logic                  allocated_r;
+  // Allocation and the rollback pointer are formed as the redirect is accepted, from the same retire pointer,
+  // because a block-end record of the named block can move the retire pointer before the first cycle.
+  logic [INDEX_BITS-1:0]   arriving_distance;
+  logic                    allocated_r;
+  logic [POINTER_BITS-1:0] rollback_r;
 
   assign arriving_distance = redirect_index - retire[INDEX_BITS-1:0];
 
   always_ff @(posedge clk) begin
     if (accept) begin
       allocated_r <= {1'b0, arriving_distance} < issue_pointer - retire;
+      rollback_r <= retire + {1'b0, arriving_distance} + 1'b1;
     end
   end
 
   // first cycle
-  logic [INDEX_BITS-1:0] distance;
-
-  assign distance = index_r - retire[INDEX_BITS-1:0];
   assign read_index = index_r;
   assign take = pending & (~started | allocated_r);
   assign dropped = pending & started & ~allocated_r;
 
   // the first redirect after reset starts at index 0
-  assign rollback_pointer = started ? retire + {1'b0, distance} + 1'b1 : '0;
+  assign rollback_pointer = started ? rollback_r : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

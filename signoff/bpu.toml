@@ -65,13 +65,13 @@ reason = "the response is held until the next request and is loaded in the fabri
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "the core reset port reaches only its reset synchronizers, one in each domain"
+reason = "the core reset port reaches only its reset synchronizers, one in each domain; the AHB subordinate reads the fabric one through a further two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n"]
 modes = ["func"]
-reason = "the fabric reset port reaches only its reset synchronizers, one in each domain"
+reason = "the fabric reset port reaches only its reset synchronizers, one in each domain; the core half of the handshake reads the core one through a further two-stage synchronizer"
 
 # inputs that no register reads
 [[allow]]

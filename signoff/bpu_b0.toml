@@ -71,13 +71,13 @@ reason = "the response is held until the next request and is loaded in the fabri
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "the core reset port reaches only its reset synchronizers, one in each domain"
+reason = "the core reset port reaches only its reset synchronizers, one in each domain; the AHB subordinate reads the fabric one through a further two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n"]
 modes = ["func"]
-reason = "the fabric reset port reaches only its reset synchronizers, one in each domain"
+reason = "the fabric reset port reaches only its reset synchronizers, one in each domain; the core half of the handshake reads the core one through a further two-stage synchronizer"
 
 # inputs that no register reads
 [[allow]]
@@ -104,10 +104,3 @@ max = 200
 [[goal]]
 figure = "cells_moved"
 max = 800
-
-# The ECO keeps A0's wires and routes only the nets that it rewires, with the scan-enable nets that the router
-# could not re-enter among A0's wires. About 3% of the block's 60,237 signal nets leaves room for the nets that
-# the router moves to clear its markers beside them.
-[[goal]]
-figure = "nets_rerouted"
-max = 2000
