@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/bpu.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help function early floorplan-check fourstate cell-targets views views-a0 ci signoff own-steps signoff-tool
+.PHONY: help function early floorplan-check fourstate reset-split cell-targets views views-a0 ci signoff own-steps signoff-tool
 .PHONY: excerpts excerpts-a0 excerpts-b0
 
 help:
@@ -19,6 +19,7 @@ help:
 	@echo "make place        through detailed placement"
 	@echo "make early        the sign-off tool's early checks on the placed database"
 	@echo "make fourstate    four-state Icarus simulation of the RTL after reset"
+	@echo "make reset-split  netlists of bpu_ahb and bpu_csr with a reset's fall split over its loads"
 	@echo "make formal       proofs that the surviving mutant changes no port"
 	@echo "make ci           what CI runs"
 	@echo "make views        hand-off views of A0 and B0 under build/bpu/views and build/bpu_b0/views, Liberty and SPEF at SS, TT and FF"
@@ -50,6 +51,13 @@ fourstate:
 	vvp -n $(FOURSTATE_DIR)/sim | tee $(FOURSTATE_DIR)/sim.log
 	grep -q "^FOURSTATE PASS" $(FOURSTATE_DIR)/sim.log
 
+# resets read as data, in bpu_ahb and bpu_csr, falling on either side of a clock edge at each of their loads
+RESET_SPLIT_DIR := build/reset_split
+
+reset-split:
+	rm -rf $(RESET_SPLIT_DIR)
+	python3 tests/reset_split.py --work $(RESET_SPLIT_DIR) --yosys $(YOSYS)
+
 # SLVT share and utilization of the final database
 cell-targets:
 	$(PYTHON_OPENROAD) scripts/cell_targets.py $(BUILD_DIR)/6_final.odb --report $(REPORT_DIR)/cell_targets.txt
@@ -67,7 +75,7 @@ ci:
 # sign-off tool on A0, which reads only the final database, GDS and netlist. The B0 ECO, its views, own checks and
 # sign-off follow alone, since the ECO's detailed route takes about 30 GB. SIGNOFF_FLAGS passes options such as -j
 # to the sign-off tool.
-OWN_STEPS = views-a0 scan-chains "scan-shift DB=$(BUILD_DIR)/6_final.odb" fourstate cell-targets
+OWN_STEPS = views-a0 scan-chains "scan-shift DB=$(BUILD_DIR)/6_final.odb" fourstate reset-split cell-targets
 SIGNOFF_FLAGS ?=
 
 # B0's synthesis needs nothing of A0's layout, so it runs beside the A0 flow.

@@ -67,12 +67,13 @@
       "+test=queue +seed=3",
       "+test=ahb +seed=4",
       "+test=core_reset +seed=5",
-      "+test=fabric_reset +seed=6",
+      "+test=fabric_reset +seed=6 +verilator+rand+reset+1",
       "+test=refill +seed=7",
       "+test=directed +seed=8",
       "+test=enables +seed=9",
       "+test=core_reset +seed=2",
-      "+test=directed +seed=4"
+      "+test=directed +seed=4",
+      "+test=end_redirect +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -165,11 +165,17 @@ Resets
 ------
 
 Both resets are active low. Each is asserted asynchronously and released
-through a two-stage reset synchronizer in its own domain, and it reaches the
-other domain through a reset synchronizer there. Either reset can be asserted
-and released at any time, alone or with the other. In scan shift the reset
-synchronizers are bypassed, each reset port drives its domain's reset directly
-and the tester must hold both high. The refill pass-through has no reset.
+through a two-stage reset synchronizer in its own domain. It reaches the other
+domain through a reset synchronizer there and a further two-stage
+synchronizer, so that domain sees it a few of its own cycles later (interface
+manual, section Resets alone). Either reset can be asserted and released at
+any time, alone or with the other. ``fabric_rst_n`` must stay low for at least
+five ``core_clk`` cycles, so that the core half of the handshake is cleared
+before the subordinate's first answer check. With a shorter pulse, a
+``FLUSH`` or ``DEBUG_READ`` presented just after it can end with OKAY before
+the core domain has carried it out. In scan shift the reset synchronizers are
+bypassed, each reset port drives its domain's reset directly and the tester
+must hold both high. The refill pass-through has no reset.
 
 .. list-table::
    :header-rows: 1
@@ -184,27 +190,27 @@ and the tester must hold both high. The refill pass-through has no reset.
        ``dp_hint_ready``, ``ex_redirect_ready`` and ``ex_commit_ready`` are
        low, so commits, redirects and hints held by the neighbours are not
        accepted. An AHB access that is waiting for the core domain, or that
-       needs it, ends with an ERROR response. ``CTRL`` keeps its value, and
-       the refill pipeline is not affected.
+       needs it, ends with an ERROR response. ``CTRL`` and ``DEBUG_DATA``
+       keep their values, and the refill pipeline is not affected.
      - The table flush writes an invalid entry into every row of the 16 table
        macros and clears the L0 buffer, the path history, the folded
        histories and the return stack in 256 cycles. The readies rise
-       together in the cycle after it, no later than 262 core cycles after
-       the rising edge of ``core_rst_n``. Prediction starts at the first
+       together in the cycle after it, 259 to 262 core cycles after the
+       rising edge of ``core_rst_n``. Prediction starts at the first
        redirect, which gives only the start address
        (``ex_redirect_target``). A commit or hint that names an entry is
        dropped and counted in event counter 6, because the queue is empty. An
        AHB access that needs the core domain and is presented in the first
-       fabric cycle after the release is carried out once the flush has
-       ended.
+       fabric cycle after the release is carried out, a ``FLUSH`` or
+       ``DEBUG_READ`` once the flush has ended.
    * - ``fabric_rst_n``
      - ``CTRL`` and the AHB subordinate are reset. The manager must drive
        IDLE, and ``ahb_hreadyout`` is high from the first ``fabric_clk`` edge
        of the reset with ``ahb_hresp`` low. In the core domain any operation
        that the AHB side requested is abandoned and the core half of every
-       handshake is cleared. A table flush already running completes, the
-       enables return to their reset value 0x1F in the core domain within four
-       core cycles, and prediction and the queue continue.
+       handshake is cleared once the core domain sees the reset. A table
+       flush already running completes, the enables return to their reset
+       value 0x1F in the core domain, and prediction and the queue continue.
      - The subordinate leaves reset two ``fabric_clk`` edges after
        ``fabric_rst_n`` rises. A transfer presented in those two cycles is
        held with ``ahb_hreadyout`` low and then carried out.
@@ -298,9 +304,11 @@ Refill bus
 ----------
 
 The 289-bit refill bus (``rf_in_valid`` and 288 data bits) passes from the
-north edge to the south edge in exactly two ``core_clk`` cycles, in every mode
-and through a core reset. It has no ready, and no beat is dropped. The L2 and
-the instruction cache must count these two cycles in their own latency.
+north edge to the south edge in exactly two ``core_clk`` cycles in mode
+``func`` and through a core reset. It has no ready, and no beat is dropped. In
+scan shift its two stages are part of the scan chains, and ``rf_out_valid``
+and ``rf_out_data`` carry chain data. The L2 and the instruction cache must
+count these two cycles in their own latency.
 
 AHB-Lite registers
 ------------------
@@ -372,9 +380,9 @@ In functional mode ``scan_en`` and ``scan_mode`` must be held low. In scan
 shift both are high, both clocks run at 100 MHz and the tester must hold
 ``core_rst_n`` and ``fabric_rst_n`` high, because the shift constraints time
 no path from either reset. The 16 chains are stitched by location, and no
-chain mixes the two clock domains. The 24 synchronizer flops are on no chain,
-8 in the four reset synchronizers and 16 in the synchronizers of the enables,
-the status bit and the handshakes.
+chain mixes the two clock domains. The 28 synchronizer flops are on no chain,
+8 in the four reset synchronizers and 20 in the two-stage synchronizers of the
+enables, the status bit, the handshakes and the two reset copies.
 
 .. list-table::
    :header-rows: 1

@@ -333,14 +333,16 @@ Core domain start-up
 ``core_rst_n`` is asserted asynchronously and released through a two-stage
 reset synchronizer. While the core domain is in reset, ``fq_valid``,
 ``dp_req_valid``, ``dp_out_valid``, ``dp_hint_ready``, ``ex_redirect_ready``
-and ``ex_commit_ready`` are low.
+and ``ex_commit_ready`` are low. The reset also sets the L0 and BTB
+replacement pointers to 0.
 
 The release starts the table flush, which writes an invalid entry into every
 row of the 16 table macros, clears the L0 buffer, and clears the path history,
 the folded histories and the return stack. The flush takes 256 cycles. The
 readies stay low until it ends and rise together in the cycle after it, no
-later than 262 cycles after the rising edge of ``core_rst_n``. They stay high
-until the next reset or table flush, except as the sections below state.
+earlier than cycle 259 and no later than cycle 262 after the rising edge of
+``core_rst_n``. They stay high until the next reset or table flush, except as
+the sections below state.
 
 Prediction does not start until the first redirect after the reset. That
 redirect gives only the start address, ``ex_redirect_target`` (its index,
@@ -380,9 +382,9 @@ Issue in cycle *m* needs all of these:
 An override in cycle *m* - 1 does not change that judgement: the squashed
 blocks still count for it.
 
-The retire pointer ``R`` counts block-end commit records. A block-end record
-whose C1 is cycle *c* (see Commit) increments ``R`` at edge *c* + 1, so it first
-counts in cycle *c* + 1 and first allows an issue in cycle *c* + 2.
+The retire pointer ``R`` counts allocated block-end commit records. Such a
+record whose C1 is cycle *c* (see Commit) increments ``R`` at edge *c* + 1, so
+it first counts in cycle *c* + 1 and first allows an issue in cycle *c* + 2.
 
 Prediction and override
 -----------------------
@@ -437,10 +439,10 @@ Entries are presented in index order on ``fq_valid``, ``fq_entry``,
 ``fq_end_slot`` and ``fq_index``, with a standard valid/ready handshake:
 while ``fq_valid`` is high and ``fq_ready`` is low the outputs do not change.
 ``fq_ready`` acts in the same cycle. An entry written at the end of P3 in
-cycle *t* is presented no earlier than cycle *t* + 2, and, when the fetch unit
-is always ready and the queue was empty, exactly in cycle *t* + 2. While
-``fq_valid`` is low, ``fq_entry``, ``fq_end_slot`` and ``fq_index`` hold the
-last entry presented (zero after reset).
+cycle *t* is presented in cycle *t* + 2, or in the cycle after the entry before
+it is taken when that is later. While ``fq_valid`` is low, ``fq_entry``,
+``fq_end_slot`` and ``fq_index`` hold the last entry presented (zero after
+reset).
 
 A redirect accepted at edge *k* that is not dropped raises ``fq_flush`` for
 cycle *k* + 1 only, and ``fq_valid`` is low in that cycle. An entry presented
@@ -520,8 +522,9 @@ no allocated entry is dropped and counted, and writes no table.
 A record accepted at edge *k* normally enters stage C1 in cycle *k*. In C1 it
 reads the block's metadata and presents the checkpoint read address, in C2 it
 forms every table write for the branch, and in C3 the writes reach the macro
-ports and happen at the end of C3. A block-end record increments the retire
-pointer ``R`` at the end of C1.
+ports and happen at the end of C3. An allocated block-end record increments
+the retire pointer ``R`` at the end of C1, and a dropped one leaves it
+unchanged.
 
 A record's index is judged in its C1, against ``R`` and ``I`` as they are in
 that cycle (allocated when ``(index - R) mod 32 < (I - R) mod 64``), and C2
@@ -595,17 +598,20 @@ Refill pass-through
 -------------------
 
 ``rf_out_valid`` and ``rf_out_data`` equal ``rf_in_valid`` and ``rf_in_data``
-delayed by exactly two ``core_clk`` cycles, in every mode and through a core
-reset. There is no ready.
+delayed by exactly two ``core_clk`` cycles in mode ``func`` and through a core
+reset. There is no ready. In scan shift the two stages are part of the scan
+chains, and ``rf_out_valid`` and ``rf_out_data`` carry chain data.
 
 AHB-Lite registers
 ------------------
 
 The subordinate responds to 32-bit accesses (``ahb_hsize`` = 2) at word
 addresses. Whenever no transfer to it is in its data phase, ``ahb_hreadyout``
-is high and ``ahb_hresp`` low. Any other size, and any address not listed, gets an ERROR response.
-Registers that need the core domain stall the data phase (``ahb_hreadyout``
-low) until the core domain answers.
+is high and ``ahb_hresp`` low. Any other size, any address not listed and
+any access that the access column does not allow (a read of ``FLUSH`` or
+``DEBUG_READ``, a write of ``STATUS``, ``DEBUG_DATA_LO`` or ``DEBUG_DATA_HI``)
+get an ERROR response and have no effect. Registers that need the core domain
+stall the data phase (``ahb_hreadyout`` low) until the core domain answers.
 
 .. list-table::
    :header-rows: 1
@@ -656,27 +662,43 @@ low) until the core domain answers.
      - 0
      - event counter *e* (0 to 7), read as 32 bits, cleared by any write
 
+Bits not listed read as zero, and writes to them are ignored.
+
 Reads of ``EVENT`` registers and writes of ``FLUSH``, ``DEBUG_READ`` and
-``EVENT`` registers need the core domain, which starts the operation within 24
-core cycles of the transfer's address phase. Other registers answer with at
-most four wait states (one for a ``FLUSH`` write with bit 0 low, whose data
-arrives in the data phase, and three for the first transfer after a fabric
-reset). An AHB flush writes zero into the 16 table macros and clears the L0
-valid bits. It keeps the path history, the folds, the return stack and the
-replacement pointers, and the L0 buffer is not trained while it runs. ``CTRL`` bits reach the core domain through two-stage
-synchronizers and take effect within four core cycles.
+``EVENT`` registers need the core domain. It starts the operation (the counter
+read, the first cycle of the flush or the bubble of the debug read) within one
+``fabric_clk`` cycle and seven core cycles of the ``fabric_clk`` edge that ends
+the address phase. A debug read waits for every commit bubble that is pending,
+so the bound grows by one core cycle for each. A ``FLUSH`` or ``DEBUG_READ``
+that reaches the core domain while a table flush runs starts once the flush
+has ended, and a counter access does not wait for the flush. The core domain
+answers at the end of the counter read's cycle, of the third cycle after the
+debug read's bubble, or of the cycle in which the readies rise after the
+flush, and the data phase ends at the fourth or fifth ``fabric_clk`` edge
+after that answer.
+
+Other registers answer with at most four wait states (one for a ``FLUSH``
+write with bit 0 low, whose data arrives in the data phase, and three for the
+first transfer after a fabric reset). An AHB flush writes zero into the 16
+table macros and clears the L0 valid bits. It keeps the path history, the
+folds, the return stack and the replacement pointers, and the L0 buffer is not
+trained while it runs. ``CTRL`` bits reach the core domain through two-stage
+synchronizers and take effect from the second to the fourth ``core_clk`` edge
+after the ``fabric_clk`` edge that ends the write's data phase.
 
 Macro numbers for ``DEBUG_READ``: 0 to 7 are the BTB macros, way *w* and bank
 *k* at ``2w + k``, and 8 to 15 are the indirect tables, table *t* (0 for T1 to
 3 for T4) and bank *k* at ``8 + 2t + k``. Entry formats are in the
 specification, section Tables.
 
-The event counters count in the core domain and wrap at 2\ :sup:`32`. Each
-event is counted one cycle after it happens. Events 2 and 3 happen in the
-cycle after the accepting edge. A cycle with several dropped transfers counts
-once in event 6. A dropped commit record's event 6 happens in the cycle
-after its C1. Event 7 counts a cycle only when the queue's room is the one
-reason that stops issue, and not in the first cycle of a flush.
+The event counters count in the core domain and wrap at 2\ :sup:`32`. A core
+reset clears them, and a fabric reset leaves them. Each event is counted one
+cycle after it happens. Events 2 and 3 happen in the cycle after the accepting
+edge. A cycle with several dropped transfers counts once in event 6. A dropped
+commit record's event 6 happens in the cycle after its C1, and a dropped
+redirect or hint accepted at edge *k* has its event 6 in cycle *k* + 1. Event
+7 counts a cycle only when the queue's room is the one reason that stops
+issue, and not in the first cycle of a flush.
 
 .. list-table::
    :header-rows: 1
@@ -718,7 +740,8 @@ Ordering where requests meet
      - the read returns the entry being written (bypass)
    * - debug read and prediction
      - the debug read takes a bubble and reads the row in the empty P1 slot.
-       A debug read requested while a commit bubble is pending waits for it.
+       A debug read requested while commit bubbles are pending waits for all
+       of them.
    * - table flush and prediction or commit
      - issue stops and ``ex_commit_ready``, ``ex_redirect_ready`` and
        ``dp_hint_ready`` are low until the flush ends. Blocks already issued
@@ -737,10 +760,26 @@ operation, empties the queue and the pipeline and starts the start-up flush.
 Commits, redirects and hints held by the neighbours are not accepted while the
 readies are low. After it, prediction waits for the first redirect, and a
 commit or hint naming an entry is dropped and counted because the queue is
-empty. An AHB access that is waiting for the core domain when the core reset
-is asserted, or that needs the core domain while it is in reset, ends with an
-ERROR response. ``CTRL`` keeps its value. The refill pipeline is not
-affected.
+empty. ``CTRL`` and ``DEBUG_DATA`` keep their values. The refill pipeline is
+not affected.
+
+Each reset reaches the other domain through a reset synchronizer there and a
+further two-stage synchronizer, because that domain reads it as data. The AHB
+subordinate sees ``core_rst_n`` low from the second or third ``fabric_clk``
+edge after it falls, and high from the fourth or fifth edge after it rises.
+The core domain sees ``fabric_rst_n`` low from the second to the fourth
+``core_clk`` edge after it falls, and high from the fourth to the sixth edge
+after it rises. The first count of each range holds when the change reaches
+the first synchronizer flop well before an edge, as in a simulation of the
+RTL. The later counts allow for the crossing wire (up to 1.111 ns) and for a
+first flop that settles late.
+
+An access that needs the core domain, was sampled before the subordinate sees
+the core reset and is still waiting for the answer starts its ERROR response
+in the cycle after the first one in which the subordinate sees the reset. One
+sampled while the subordinate sees the core reset keeps ``ahb_hreadyout`` low
+for four cycles. It is carried out if the subordinate sees the release by the
+fourth cycle, and otherwise its ERROR response starts in the fifth.
 
 A fabric reset alone resets ``CTRL`` and the AHB subordinate. While
 ``fabric_rst_n`` is low the manager drives IDLE, as AHB-Lite requires, and the
@@ -748,19 +787,19 @@ subordinate returns ``ahb_hreadyout`` high from the first ``fabric_clk`` edge of
 the reset and ``ahb_hresp`` low. Its internal reset is released through a
 two-stage synchronizer, two ``fabric_clk`` edges after ``fabric_rst_n`` rises,
 and a transfer presented in those two cycles is held with ``ahb_hreadyout`` low
-and carried out once the subordinate is out of reset. The subordinate cannot
-tell those two cycles from the reset itself without using the raw reset as
-data, so a transfer presented while ``fabric_rst_n`` is low, against the
-protocol, is held in the same way for two cycles and then completes with OKAY
-and no effect. The reset is synchronized into the core domain, where it abandons
-any operation that the AHB side requested and clears the core half of the
-handshakes. A table flush already running completes. The enables return to
-their reset value 0x1F in the core domain within four core cycles. Prediction
-and the queue continue.
+and carried out once the subordinate is out of reset. A transfer presented
+while ``fabric_rst_n`` is low, against the protocol, takes one wait state and
+then completes with OKAY and no effect. At the edge after the core domain first
+sees the reset, it abandons any operation that the AHB side requested, clears
+the core half of the handshakes and returns the enables to their reset value
+0x1F. A table flush already running completes. Prediction and the queue
+continue. The statements of this section hold for a fabric reset that stays
+low for at least five ``core_clk`` cycles (integration notes, section Resets).
 
 In the first cycle after either reset ends, every port behaves as stated
 above: the AHB subordinate takes a transfer in the first cycle after
 ``fabric_rst_n`` is released (its data phase waits as described), and the
 core ports accept transfers from the cycle in which their readies rise. An
 access that needs the core domain and is presented in the first fabric cycle
-after ``core_rst_n`` rises is carried out once the start-up flush has ended.
+after ``core_rst_n`` rises is carried out, a ``FLUSH`` or ``DEBUG_READ`` once
+the start-up flush has ended.

@@ -31,9 +31,13 @@ model.
 The RTL is frozen at commit 8d24b75, and the outline with it (section
 Floorplan). A later change to rtl/ needs a reason from a report, a review or
 a failing test, named in its commit message. The B0 stepping changes the RTL
-only through the patch in eco/. One change has been made since the freeze:
-the return-stack read described at the end of section Return stack, which
-took the L0 lookup out of the worst setup path of run a0.
+only through the patch in eco/. Changes made since the freeze: the
+return-stack read described at the end of section Return stack, which took the
+L0 lookup out of the worst setup path of run a0; the redirect's restore from a
+registered checkpoint, from the worst setup path of run r7; and the mends of
+three faults seen at the ports, in the redirect's rollback pointer, in the
+reset copies that each domain reads as data (section Clock-domain crossings),
+and in ``ahb_hreadyout`` during the fabric reset.
 
 Pipeline
 --------
@@ -116,7 +120,7 @@ A commit record goes through three stages.
      - read the block's queue metadata, present the checkpoint read address,
        ask P0 for a bubble when the record is of an indirect type or a
        mispredicted taken branch, and advance the
-       retire pointer on a block-end record
+       retire pointer on an allocated block-end record
    * - C2
      - recompute the indirect indices and tags from the branch address and
        the checkpointed folds, and form every table write of the branch as
@@ -323,9 +327,9 @@ indirect tables. Both use the speculative state as it was before the block
 
 A BTB way *hits* when its entry at the block's set is valid, its tag equals
 the block's BTB tag, and its slot is not below the block's start slot. A hit
-is *taken* when its type is not conditional, or when it is conditional and
-either the block has a hint whose bit for that slot is set, or the block has
-no hint. The block ends at the taken hit with the lowest slot. When two ways
+is *taken* when its type is 2 to 6, or when it is conditional and either the
+block has a hint whose bit for that slot is set, or the block has no hint. The
+block ends at the taken hit with the lowest slot. When two ways
 hold that slot the lowest way wins. With no taken hit the block is not taken,
 its end slot is 7 and its next address is ``{B + 1, 3'b000}``.
 
@@ -429,6 +433,8 @@ With ``CTRL`` bit 0 low the L0 buffer never hits and is not trained. With
 bit 1 low no BTB way hits. With bit 2 low no indirect table hits. With bit 3
 low a return takes the BTB target (or the L0 target in P0) and the return
 stack is neither pushed nor popped. With bit 4 low commits write no table.
+For blocks in flight when an enable changes, which value each of their steps
+uses is free.
 
 History
 -------
@@ -509,7 +515,8 @@ L0 training
 -----------
 
 When a block overrides and its P3 prediction is taken, the L0 entry that hit
-in P0 is written with the block's L0 tag and the P3 slot, type and target.
+in P0 is written with the block's L0 tag, the P3 slot and type, and the P3
+next address as its target.
 With no P0 hit, the entry at the L0 replacement pointer is written and the
 pointer advances by one, wrapping at ``L0_ENTRIES``. When a block overrides
 with a P3 prediction of not taken, the entry that hit in P0 is cleared. The
@@ -528,9 +535,9 @@ BTB
 
 A record that is mispredicted and taken writes the BTB at the block's set
 with ``{1, tag, slot, type, target}`` taken from the record (``slot`` is
-``pc[2:0]``, ``target`` the resolved target). The way is the one whose entry,
-as read when the block was predicted, was valid with the block's tag and the
-record's slot. Without such a way, it is the first way, searching upward
+``pc[2:0]``, ``target`` the resolved target). The way is the lowest one whose
+entry, as read when the block was predicted, was valid with the block's tag
+and the record's slot. Without such a way, it is the first way, searching upward
 from the BTB replacement pointer and wrapping, whose entry was not valid or
 had another tag, and otherwise the way at the pointer. The pointer (2 bits)
 advances by one after each write that used this search. The way choice uses
@@ -596,8 +603,9 @@ The two clocks are asynchronous. Setup is timed at the SS corner (0.63 V,
 
 The resets ``core_rst_n`` and ``fabric_rst_n`` are active low. Each is
 asserted asynchronously and released through a two-stage reset synchronizer in
-its own domain, and it also reaches the other domain through a reset
-synchronizer there. Every other flop is reset synchronously, so that every one
+its own domain. It reaches the other domain through a reset synchronizer there
+and a further two-stage synchronizer, because that domain reads it only as
+data. Every other flop with a reset is reset synchronously, so that every one
 of them can be an ASAP7 scan flop (the only asynchronous-reset flop of the kit
 has no scan version).
 
@@ -616,14 +624,15 @@ has no scan version).
        waits for the first redirect, which gives the start address, and a
        commit or hint that names an entry not in the queue is dropped and
        counted. An AHB access that is waiting for the core domain, or that
-       needs it while it is in reset, ends with an ERROR response. ``CTRL``
-       keeps its value, and the refill pipeline is not affected.
+       needs it while it is in reset, ends with an ERROR response. The reset
+       sets the L0 and BTB replacement pointers to 0. ``CTRL`` and
+       ``DEBUG_DATA`` keep their values, and the refill pipeline is not
+       affected.
    * - ``fabric_rst_n``
      - Resets ``CTRL`` and the AHB subordinate. In the core domain it
        abandons any operation that the AHB side requested and clears the core
        half of every handshake. A table flush already running completes, the
-       enables return to 0x1F within four core cycles, and prediction and the
-       queue continue.
+       enables return to 0x1F, and prediction and the queue continue.
 
 The refill pipeline has no reset. A bus without a ready cannot refuse a beat,
 so it keeps its two-cycle latency through a core reset. The cycle-level
@@ -678,12 +687,14 @@ Every crossing goes through a synchronizer wrapper.
      - toggle acknowledge, with the data held stable until the next request
    * - ``core_rst_n``
      - into the fabric domain
-     - reset synchronizer, clears the fabric half of every handshake and ends
-       a pending access with ERROR
+     - reset synchronizer, then a two-flop synchronizer whose output the
+       subordinate reads as data. It clears the fabric half of every
+       handshake and ends a pending access with ERROR.
    * - ``fabric_rst_n``
      - into the core domain
-     - reset synchronizer, clears the core half of every handshake and
-       abandons the running operation
+     - reset synchronizer, then a two-flop synchronizer whose output the core
+       domain reads as data. It clears the core half of every handshake and
+       abandons the running operation.
 
 The held data of a handshake is sampled only after its toggle has passed two
 synchronizer flops, so its paths are bounded by a maximum delay of one core
@@ -946,7 +957,8 @@ estimate gives the fabric domain one chain.
      - They need an asynchronous reset, and the kit's only
        asynchronous-reset flop has no scan version. In ``shift`` they are
        bypassed.
-   * - synchronizers of the enables, the status bit and the handshakes
+   * - synchronizers of the enables, the status bit, the handshakes and the
+       two reset copies
      - A scan mux between the two stages would take settling time from the
        first stage.
 

@@ -300,6 +300,8 @@ package bpu_model_pkg;
     // redirect, registered at its acceptance edge, then the checkpoint register and the restart stage
     bit          redirect_q;
     redirect_t   redirect_r;
+    bit          redirect_allocated_r;
+    bit [5:0]    redirect_named_r;
     bit          hold_q;
     bit          hold_restore;
     bit [45:0]   hold_pc;
@@ -417,6 +419,8 @@ package bpu_model_pkg;
       read_index = 0;
       held = '0;
       redirect_q = 0;
+      redirect_allocated_r = 0;
+      redirect_named_r = 0;
       hold_q = 0;
       restart_q = 0;
       hint_q = 0;
@@ -902,6 +906,8 @@ package bpu_model_pkg;
       bit restart_now;
       bit first_redirect;
       bit [5:0] issue_index_before;
+      bit redirect_allocated;
+      bit [5:0] redirect_named;
 
       for (int e = 0; e < 8; e++)
         event_history[cycle % EVENT_HISTORY][e] = events[e];
@@ -917,6 +923,10 @@ package bpu_model_pkg;
       commit_accept = in.commit_valid && o.ex_commit_ready;
       hint_accept = in.hint_valid && o.dp_hint_ready;
       fq_take = o.fq_valid && in.fq_ready;
+
+      // A redirect is judged against R and I of the cycle in which it is presented, so that a block-end record in
+      // that cycle does not count.
+      redirect_allocated = allocated(in.redirect.index, redirect_named);
 
       // events shown at the ports in this cycle
       happened[EVENT_OUTCOME] = o.dp_out_valid;
@@ -945,7 +955,8 @@ package bpu_model_pkg;
       if (redirect_q) begin
         happened[EVENT_REDIRECT] = 1;
         if (running) begin
-          if (allocated(redirect_r.index, named))
+          named = redirect_named_r;
+          if (redirect_allocated_r)
             kill = 1;
           else
             drop_redirect = 1;
@@ -1177,8 +1188,11 @@ package bpu_model_pkg;
 
       // registered inputs
       redirect_q = redirect_accept;
-      if (redirect_accept)
+      if (redirect_accept) begin
         redirect_r = in.redirect;
+        redirect_allocated_r = redirect_allocated;
+        redirect_named_r = redirect_named;
+      end
       hint_q = hint_accept;
       hint_index_q = in.hint_index;
       hint_taken_q = in.hint_taken;
@@ -1305,6 +1319,8 @@ package bpu_model_pkg;
       if (held != other.held || read_index != other.read_index || redirect_q != other.redirect_q)
         return 0;
       if (redirect_r != other.redirect_r || restart_q != other.restart_q || hint_q != other.hint_q)
+        return 0;
+      if (redirect_q && (redirect_allocated_r != other.redirect_allocated_r || redirect_named_r != other.redirect_named_r))
         return 0;
       if (hold_q != other.hold_q)
         return 0;

@@ -490,6 +490,17 @@ package bpu_bench_pkg;
     bit [45:0]    watch_site;
     bit [45:0]    watch_predicted [$];
     bit [45:0]    watch_true [$];
+
+    // a redirect on a block after its end record, presented end_redirect_delay cycles after that record
+    bit           end_redirect_wanted;
+    int           end_redirect_index;
+    int           end_redirect_delay;
+    bit           end_redirect_allocated;
+    pending_block end_redirect_block;
+    longint       end_redirect_cycle;
+    longint       end_redirect_resume;
+    longint       end_redirect_edge;
+    redirect_t    end_redirect_sent;
     bit           redirect_present;
     send_e        redirect_kind;
     redirect_t    redirect_out;
@@ -534,6 +545,10 @@ package bpu_bench_pkg;
       redirect_kind = SEND_NONE;
       commit_kind = SEND_NONE;
       next_back_to_back = -1;
+      end_redirect_wanted = 0;
+      end_redirect_block = null;
+      end_redirect_resume = -1;
+      end_redirect_edge = -1;
     endfunction
 
     function void resume_point(output bit [45:0] pc, output int position);
@@ -867,6 +882,70 @@ package bpu_bench_pkg;
           commit_out.mispredict = 1;
         end
       end
+      present_end_redirect(now, redirect_ready, commit_ready);
+    endfunction
+
+    // the redirect after an end record of index, or of the first block that fits when index is -1
+    function void request_end_redirect(int index, int delay, bit allocated);
+      end_redirect_wanted = 1;
+      end_redirect_index = index;
+      end_redirect_delay = delay;
+      end_redirect_allocated = allocated;
+      end_redirect_block = null;
+      end_redirect_edge = -1;
+    endfunction
+
+    // a whole block with no branch, whose one record is its end
+    function bit end_redirect_fits(pending_block b);
+      return b.records.size() == 1 && b.records[0].kind == KIND_NONE && b.start[2:0] == 3'd0 && b.end_slot == 7
+             && !b.needs_redirect;
+    endfunction
+
+    // The block is named at slot 7 with type 0 and not taken, so that its restart address is the next block on the
+    // true path. From its end record until the redirect has been accepted no other redirect or record goes out, so
+    // only that record moves the retire pointer. The spurious and bogus redirects of the knobs must be off, since
+    // they act before this choice.
+    function void present_end_redirect(longint now, bit redirect_ready, bit commit_ready);
+      pending_block b;
+      bit chosen;
+      chosen = 0;
+      if (now < end_redirect_resume) begin
+        commit_present = 0;
+        commit_kind = SEND_NONE;
+      end
+      if (end_redirect_wanted && end_redirect_block == null && commit_present && commit_kind == SEND_RECORD
+          && commit_out.last && !redirect_present && redirect_ready && commit_ready && !waiting) begin
+        b = blocks[0];
+        if (end_redirect_fits(b) && (end_redirect_index < 0 || b.index == 5'(end_redirect_index))) begin
+          end_redirect_block = b;
+          end_redirect_cycle = now + end_redirect_delay;
+          b.redirect.index = b.index;
+          b.redirect.pc = {b.start[45:3], 3'd7};
+          b.redirect.kind = KIND_NONE;
+          b.redirect.taken = 0;
+          b.redirect.target = {b.start[45:3], 3'd7} + 46'd1;
+          end_redirect_sent = b.redirect;
+          chosen = 1;
+        end
+      end
+      if (end_redirect_block == null)
+        return;
+      if (!chosen) begin
+        commit_present = 0;
+        commit_kind = SEND_NONE;
+      end
+      redirect_present = 0;
+      redirect_kind = SEND_NONE;
+      redirect_block = null;
+      if (now == end_redirect_cycle) begin
+        if (!redirect_ready)
+          $fatal(1, "BENCH FAIL cycle %0d: ex_redirect_ready low for the redirect after the end record of entry %0d",
+                 now, end_redirect_block.index);
+        redirect_present = 1;
+        redirect_kind = end_redirect_allocated ? SEND_BLOCK : SEND_BOGUS;
+        redirect_block = end_redirect_block;
+        redirect_out = end_redirect_block.redirect;
+      end
     endfunction
 
     // what the block accepts at the next edge
@@ -905,6 +984,15 @@ package bpu_bench_pkg;
             blocks_committed++;
           end
         end
+      end
+      if (end_redirect_block != null && now == end_redirect_cycle) begin
+        if (!redirect_taken)
+          $fatal(1, "BENCH FAIL cycle %0d: the redirect after the end record of entry %0d was not accepted", now,
+                 end_redirect_block.index);
+        end_redirect_edge = now + 1;
+        end_redirect_resume = now + 2;
+        end_redirect_block = null;
+        end_redirect_wanted = 0;
       end
     endfunction
 

@@ -250,6 +250,7 @@ module bpu_tb;
   longint        port_redirect_edge;
   bit            port_redirect_first;
   bit [4:0]      port_redirect_index;
+  bit [5:0]      port_redirect_retire;
   bit [45:0]     port_redirect_restart;
   bit            port_redirect_real;
   bit            port_redirect_pending;
@@ -276,6 +277,16 @@ module bpu_tb;
   bit [4:0]      port_offer_index;
   int            port_withdrawals;
   bit [5:0]      port_max_lag;
+
+  // redirect after a block-end record, checked cycle by cycle from its acceptance edge
+  longint        end_check_edge;
+  bit            end_check_allocated;
+  bit [4:0]      end_check_index;
+  bit [45:0]     end_check_restart;
+  bit            end_check_room;
+  int            end_check_issued;
+  int            end_checks_allocated;
+  int            end_checks_dropped;
 
   // figures
   longint        lost_predict_cycles;
@@ -363,6 +374,19 @@ module bpu_tb;
         ahb_data_phase = 0;
       else if (ahb_hready)
         ahb_data_phase = ahb_hsel && ahb_htrans[1];
+    end
+  end
+
+  // the same in the power-up reset from its first fabric_clk edge, whatever the flops held at power-up
+  initial begin
+    @(posedge fabric_clk);
+    if (fabric_rst_n)
+      fail("fabric_rst_n high at the first fabric_clk edge");
+    while (!fabric_rst_n) begin
+      @(negedge fabric_clk);
+      #0.5;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("hreadyout %b hresp %b in the power-up reset", ahb_hreadyout, ahb_hresp));
     end
   end
 
@@ -904,10 +928,66 @@ module bpu_tb;
     port_retire_before = port_retire;
   endfunction
 
+  // the redirect is judged against R as it was in the cycle in which it was presented
   function automatic bit [5:0] port_redirect_restart_index();
     bit [4:0] offset;
-    offset = port_redirect_index - port_retire[4:0];
-    return port_retire + 6'(offset) + 6'd1;
+    offset = port_redirect_index - port_redirect_retire[4:0];
+    return port_redirect_retire + 6'(offset) + 6'd1;
+  endfunction
+
+  // Cycle k is the one after the redirect's acceptance edge. A redirect that is carried out empties the queue, and
+  // its first block issues in k + 3 and is presented in k + 8. A dropped one stops issue in k + 1 alone.
+  function automatic void check_end_redirect(outputs_t o);
+    longint k;
+    string at;
+    if (execution.end_redirect_edge > end_check_edge) begin
+      end_check_edge = execution.end_redirect_edge;
+      end_check_allocated = execution.end_redirect_allocated;
+      end_check_index = execution.end_redirect_sent.index;
+      end_check_restart = execution.end_redirect_sent.pc + 46'd1;
+      end_check_issued = 0;
+    end
+    k = end_check_edge;
+    if (k < 0 || cycle <= k || cycle > k + 40)
+      return;
+    at = $sformatf("after the redirect on entry %0d accepted at edge %0d", end_check_index, k);
+    if (end_check_allocated) begin
+      if (cycle == k + 1 && (!o.fq_flush || o.fq_valid))
+        fail($sformatf("fq_flush %0d fq_valid %0d in cycle k + 1 %s", o.fq_flush, o.fq_valid, at));
+      if (cycle <= k + 3 && o.dp_req_index != end_check_index + 5'd1)
+        fail($sformatf("dp_req_index %0d in cycle k + %0d %s", o.dp_req_index, cycle - k, at));
+      if (cycle <= k + 2 && o.dp_req_valid)
+        fail($sformatf("a block issued in cycle k + %0d %s", cycle - k, at));
+      if (cycle == k + 3 && (!o.dp_req_valid || o.dp_req_addr != end_check_restart))
+        fail($sformatf("dp_req_valid %0d at %h in cycle k + 3 %s, the restart is %h", o.dp_req_valid, o.dp_req_addr,
+                       at, end_check_restart));
+      if (cycle >= k + 2 && cycle <= k + 7 && o.fq_valid)
+        fail($sformatf("entry %0d presented in cycle k + %0d %s, the queue must be empty", o.fq_index, cycle - k, at));
+      if (cycle == k + 8 && (!o.fq_valid || o.fq_index != end_check_index + 5'd1 || o.fq_entry[91:46] != end_check_restart))
+        fail($sformatf("fq_valid %0d entry %0d at %h in cycle k + 8 %s", o.fq_valid, o.fq_index, o.fq_entry[91:46], at));
+    end else begin
+      if (cycle == k + 1 && (o.fq_flush || o.dp_req_valid))
+        fail($sformatf("fq_flush %0d dp_req_valid %0d in cycle k + 1 %s, which is dropped", o.fq_flush, o.dp_req_valid,
+                       at));
+
+      // room for the block in k + 2, judged in k + 1
+      if (cycle == k + 2) begin
+        end_check_room = 6'(port_prev_index + 6'(port_prev_issue) - port_retire_before) < 6'd32;
+        if (o.dp_req_valid != end_check_room)
+          fail($sformatf("dp_req_valid %0d in cycle k + 2 %s, which is dropped, with room %0d", o.dp_req_valid, at,
+                         end_check_room));
+      end
+    end
+    if (cycle >= k + 3 && o.dp_req_valid)
+      end_check_issued++;
+    if (cycle == k + 40) begin
+      if (end_check_issued < 16)
+        fail($sformatf("%0d blocks issued in cycles k + 3 to k + 40 %s", end_check_issued, at));
+      if (end_check_allocated)
+        end_checks_allocated++;
+      else
+        end_checks_dropped++;
+    end
   endfunction
 
   // a fetch unit transfer in this cycle
@@ -951,6 +1031,7 @@ module bpu_tb;
       port_redirect_first = redirect_kind == SEND_START;
       port_redirect_real = redirect_kind == SEND_BLOCK;
       port_redirect_index = r.index;
+      port_redirect_retire = port_retire;
       if (port_redirect_first)
         port_redirect_restart = r.target;
       else
@@ -1002,6 +1083,8 @@ module bpu_tb;
 
     seen = sample();
     refill_cycle();
+    if (compare_on && !core_in_reset && core_up)
+      check_end_redirect(seen);
 
     // core reset requested by the test, asserted at this falling edge
     if (core_reset_request > 0 && !core_in_reset) begin
@@ -1885,6 +1968,11 @@ module bpu_tb;
           build_random_program(code, r, 7, 30, 70, 6, 25, 20);
         end
       end
+      "end_redirect": begin
+        build_straight_program(code, r, 40);
+        knobs.fetch_stall_percent = 0;
+        knobs.reserved_kind_percent = 0;
+      end
       "queue": begin
         build_straight_program(code, r, 40);
         knobs.fetch_stall_percent = 20;
@@ -2390,6 +2478,58 @@ module bpu_tb;
     read_all_events();
   endtask
 
+  // a redirect presented with the end record of the block it names, or one or two cycles after that record
+  task automatic end_redirect_once(int index, int delay);
+    int n;
+    execution.request_end_redirect(index, delay, delay < 2);
+    n = 0;
+    while (execution.end_redirect_edge < 0) begin
+      wait_cycles(1);
+      n++;
+      if (n > 2000)
+        fail($sformatf("no end record of entry %0d for a redirect %0d cycles after it", index, delay));
+    end
+    wait_cycles(42);
+  endtask
+
+  task automatic test_end_redirect();
+    int indices [4] = '{5, 31, 0, 18};
+    int delays [3] = '{1, 0, 2};
+    int tries;
+    run_traffic(300);
+    foreach (indices[i])
+      foreach (delays[d]) begin
+        end_redirect_once(indices[i], delays[d]);
+        run_traffic(random_test.range(10, 60));
+      end
+
+    // the same with 32 blocks allocated: commits wait until the queue is full and its oldest block fits
+    foreach (delays[d]) begin
+      tries = 0;
+      do begin
+        execution.commit_hold = 1;
+        wait_cycles(80);
+        tries++;
+        if (tries > 20)
+          fail("the oldest block of a full queue never fitted the redirect after its end record");
+        if (execution.blocks.size() == 0 || !execution.end_redirect_fits(execution.blocks[0])
+            || 6'(port_issue_index - port_retire) != 6'd32) begin
+          execution.commit_hold = 0;
+          run_traffic(random_test.range(3, 30));
+          continue;
+        end
+        break;
+      end while (1);
+      execution.commit_hold = 0;
+      end_redirect_once(-1, delays[d]);
+      run_traffic(random_test.range(10, 60));
+    end
+    $display("redirects after an end record: %0d carried out and %0d dropped, each checked for 40 cycles",
+             end_checks_allocated, end_checks_dropped);
+    if (end_checks_allocated != 10 || end_checks_dropped != 5)
+      fail("the redirects after an end record were not all checked");
+  endtask
+
   task automatic test_enables();
     run_traffic(600);
     for (int b = 0; b < 5; b++) begin
@@ -2443,6 +2583,9 @@ module bpu_tb;
     port_restarts_checked = 0;
     port_drops_checked = 0;
     port_overlaps_checked = 0;
+    end_check_edge = -1;
+    end_checks_allocated = 0;
+    end_checks_dropped = 0;
     core_reset_request = 0;
     core_reset_left = 8;
     core_in_reset = 1;
@@ -2532,6 +2675,7 @@ module bpu_tb;
     case (test_name)
       "workload": test_workload();
       "redirects": test_redirects();
+      "end_redirect": test_end_redirect();
       "queue": test_queue();
       "ahb": test_ahb();
       "core_reset": test_core_reset();

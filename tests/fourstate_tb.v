@@ -4,8 +4,16 @@ module fourstate_tb;
 
   reg core_clk = 1'b0;
   reg fabric_clk = 1'b0;
-  reg core_rst_n = 1'b0;
-  reg fabric_rst_n = 1'b0;
+  reg core_rst_n;
+  reg fabric_rst_n;
+
+  // The resets fall just after time 0, because a value set at time 0 reaches no always block as an edge and the
+  // reset synchronizers would then stay at X until their first clock edge.
+  initial begin
+    #0.1;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+  end
 
   always #0.5555 core_clk = ~core_clk;
   always #1.25 fabric_clk = ~fabric_clk;
@@ -130,6 +138,24 @@ module fourstate_tb;
     end
   end
 
+  // The subordinate answers OKAY with no wait state from the first fabric_clk edge of its reset. Every flop starts
+  // at X here, so an answer that still depends on a power-up value shows as X.
+  reg fabric_reset_edge = 1'b0;
+  integer fabric_reset_edges = 0;
+
+  always @(posedge fabric_clk)
+    fabric_reset_edge <= !fabric_rst_n;
+
+  always @(negedge fabric_clk) begin
+    if (fabric_reset_edge) begin
+      fabric_reset_edges = fabric_reset_edges + 1;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        errors = errors + 1;
+        $display("fabric reset edge %0d: hreadyout %b hresp %b", fabric_reset_edges, ahb_hreadyout, ahb_hresp);
+      end
+    end
+  end
+
   integer wait_cycles;
 
   initial begin
@@ -160,6 +186,10 @@ module fourstate_tb;
     predicting = 1'b1;
     repeat (60) @(posedge core_clk);
 
+    if (fabric_reset_edges == 0) begin
+      $display("FAIL: no fabric_clk edge fell in the fabric reset");
+      errors = errors + 1;
+    end
     if (issued == 0 || delivered == 0) begin
       $display("FAIL: after the first redirect %0d blocks issued and %0d queue cycles were valid", issued, delivered);
       errors = errors + 1;

@@ -215,13 +215,14 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI run: sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement, sign-off's early checks, the floorplan and scan target check and the four-state simulation |
+| `make ci` | the CI run: sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement, sign-off's early checks, the floorplan and scan target check, the four-state simulation and the reset split |
 | `make function` | sign-off's lock, design and bench checks |
 | `make gpl`, `make place` | synthesis, floorplan, power grid, global placement with scan stitching, then legal placement with setup repair |
 | `make early` | sign-off's early checks on the placed database |
 | `make floorplan-check` | the floorplan and scan targets on the placed database |
 | `make scan-chains`, `make scan-shift DB=...` | chain reference and the scan shift simulation of a netlist |
 | `make fourstate` | four-state Icarus simulation after reset |
+| `make reset-split` | `bpu_ahb` and `bpu_csr` synthesized alone by the flow's script and simulated in Icarus while the reset of the other domain falls, its fall reaching each load of the reset input, or each flop that reads it, before or after a clock edge |
 | `make formal` | the two proofs that the surviving mutant changes no port, about five minutes |
 | `make cts grt route repair final gds` | clock tree, global route, detailed route (run until no marker is left), slew repair on the extracted wires with the router's incremental route, fill and GDS |
 | `make views` | hand-off views of A0 and B0 under `build/bpu/views` and `build/bpu_b0/views`: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and SDC of modes func and shift |
