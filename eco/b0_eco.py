@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import eco_timing  # noqa: E402
 import scan  # noqa: E402
 from eco_route import (Session, changes, detailed_route, estimate, fail, global_route, held, neighbours,  # noqa: E402
-                       env, place, say, signal_nets)
+                       env, place, say, signal_nets, unwire_all)
 
 TERM = "u_core.u_predict.u_use_alternate.u_cell"
 COUNTER = re.compile(r"u_core\.u_commit\.alternate_count\\\[\d+\\\]_reg$")
@@ -772,28 +772,6 @@ def scan_enable_nets(block):
             if net is not None:
                 nets.add(net.getName())
     return nets
-
-
-def unwire_all(block):
-    """Every signal net loses its wires and keeps its guides; a net that the router must route and that has no
-    guide stops the ECO."""
-    routed = 0
-    unguided = []
-    for net in block.getNets():
-        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
-            continue
-        if len(net.getITerms()) + len(net.getBTerms()) < 2:
-            continue
-        if not net.getGuides():
-            unguided.append(net.getName())
-            continue
-        if net.getWire() is not None:
-            odb.dbWire_destroy(net.getWire())
-        routed += 1
-    if unguided:
-        fail(f"{len(unguided)} nets have no guide, among them {', '.join(sorted(unguided)[:10])}")
-    say(f"{routed} signal nets lose their wires and keep their guides")
-    return routed
 
 
 def main():

@@ -132,6 +132,28 @@ def unwire(block, names):
             odb.dbWire_destroy(net.getWire())
 
 
+def unwire_all(block):
+    """Every signal net loses its wires and keeps its guides; a net that the router must route and that has no
+    guide stops the ECO."""
+    routed = 0
+    unguided = []
+    for net in block.getNets():
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if len(net.getITerms()) + len(net.getBTerms()) < 2:
+            continue
+        if not net.getGuides():
+            unguided.append(net.getName())
+            continue
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        routed += 1
+    if unguided:
+        fail(f"{len(unguided)} nets have no guide, among them {', '.join(sorted(unguided)[:10])}")
+    say(f"{routed} signal nets lose their wires and keep their guides")
+    return routed
+
+
 def global_route(block, tcl, touched):
     unwire(block, touched)
     tcl("tee -variable eco_routing {global_route -end_incremental -verbose}")

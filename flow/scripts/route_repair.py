@@ -5,7 +5,7 @@ import re
 import odb
 
 from eco_route import (Session, changes, detailed_route, env, estimate, fail, global_route, held, neighbours,
-                       parasitics, place, say, signal_nets, timing)
+                       parasitics, place, say, signal_nets, timing, unwire_all)
 
 # Global route's estimate read 0.267 ns on a net that extracted at 0.355 ns in run r9, so nets over the 10% bound
 # on extracted wires are chosen, and the nets that their repair makes, which only placement can estimate, are
@@ -120,8 +120,12 @@ def main():
     touched = rewired | neighbours(block, changed)
     say(f"{len(touched)} nets lose their wires, {len(rewired)} of them on changed cells")
     global_route(block, tcl, touched)
+
+    # Among the held wires the router stopped on pins it could not reach again (DRT-1231) and then kept 1,431
+    # markers on held nets in run r15, so every net is routed again from its guides, as the B0 ECO does.
+    routed = unwire_all(block)
     violations_left = detailed_route(block, tcl, report)
-    say(f"{len(touched)} nets routed anew, {violations_left} violations left by the router")
+    say(f"{routed} nets routed anew from their guides, {violations_left} violations left by the router")
     tcl("check_placement -verbose")
     tcl("add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power")
     tcl("add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground")
