@@ -391,26 +391,27 @@ enables, the status bit, the handshakes and the two reset copies.
    * - chains
      - clock
      - flops a chain
-   * - 0 to 13
+   * - 0, 1, 3, 5, 7, 9, 11 and 13
      - ``core_clk``
      - 663
-   * - 14
+   * - 2, 4, 6, 8, 10, 12 and 14
      - ``core_clk``
      - 664
    * - 15
      - ``fabric_clk``
-     - 148
+     - 145
    * - all 16
      -
-     - 10,094 in all
+     - 10,097 in all
 
-The lengths are those of A0's chain reference of runs r11 to r13, which
+The lengths are those of A0's chain reference of run r15, which
 ``make scan-chains`` writes from the placed database to
 ``build/bpu/reports/scan_chains.txt``, and the shift simulation of the final
 netlist shifted every chain at these lengths. B0 puts its seven new flops
 into the nearest chain of ``core_clk``, which its chain reference names, and
 that reference is written from its final database to
-``build/bpu_b0/reports/scan_chains.txt``. In run r13 they went into chain 3,
+``build/bpu_b0/reports/scan_chains.txt``. In run r13, on the A0 of release
+1.0 (10,094 flops, 663 and 664 a chain), they went into chain 3,
 which grew from 663 to 670 flops, and every other chain kept its A0 length
 (10,101 flops in all); the shift simulation of B0's final netlist shifted
 every chain at these lengths. Each reference lists the

@@ -463,3 +463,14 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - not counted
      - not counted
      - ``b0-route-of-changed-nets.rst``
+   * - r15
+     - c5d00c8 from an empty build folder, route repair of 98fb635
+     - A0 after the RTL mends, to sign-off: route clean after seven passes; the route repair's route among held wires left 1,431 markers, its whole-block route 0 after 36 passes; sign-off fails hold at FF by 0.13 ps on one scan path; B0 not run
+     - +35.0
+     - 0
+     - -0.1 (FF)
+     - 0
+     - 0 router markers; sign-off routing, DRC, LVS and electrical clean
+     - 60,214
+     - 50.9%
+     - ``whole-run-r15.rst``

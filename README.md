@@ -13,78 +13,71 @@ eight event counters. The block `bpu` is hardened flat in ASAP7 at 900 MHz with
 
 ![Routed block](runs/layout.png)
 
-The routed block of run r13 (final database, 288 x 147 um die, the same picture as
-runs r11 and r12): macros grey,
+The routed block of run r15 (final database, 288 x 147 um die): macros grey,
 cells coloured by unit (queue blue, return stack teal, P3 prediction yellow,
 P0 next-block logic red, L0 buffer pink, path history green, indirect tables
 magenta, BTB orange, commit purple, refill pipeline dark blue, AHB subordinate
 white). The picture is drawn by `scripts/layout_picture.py`; B0's final
-database of run r13 is drawn the same way in
+database of run r13 (release 1.0) is drawn the same way in
 [runs/layout-b0.png](runs/layout-b0.png).
+
+## Status
+
+**A0 is not signed off at this commit, and B0 has not been rebuilt.** Three
+faults seen at the ports were mended in the RTL (c5d00c8): a redirect
+presented in the C1 cycle of the named block's block-end record stopped
+prediction for good, a core reset while an AHB access waited could lock the
+subordinate, and `ahb_hreadyout` could be low after the first edge of the
+power-up reset. Each has a test that fails on the RTL before the mend
+(`+test=end_redirect`, `make reset-split`, and the power-up checks of the
+bench and of `make fourstate`). A0 was laid out again from the RTL in run
+r15 ([runs/whole-run-r15.rst](runs/whole-run-r15.rst)). Its sign-off
+(`SIGNOFF FAIL bpu: 26 passed; failed: slack, record`) misses hold at FF by
+0.13 ps on one scan path, after the route repair had to route the whole
+block again, and the record check fails because `runs/signoff.csv` still
+holds release 1.0's figures. Both stand in `signoff/pending`. The B0 ECO was
+not run on this A0. Next are a hold repair on the routed A0, then the B0 ECO
+and one clean-checkout `make signoff` of both levels.
+
+**Release 1.0** is commit 93fd1f6, with the RTL before the mends. Its A0 and
+B0 were signed off by run r13, one `make signoff` from a clean checkout of
+bbf0994 (`SIGNOFF PASS bpu`, 28 checks, and `SIGNOFF PASS bpu_b0`, 29
+checks, with the goals of at most 200 cells added and 800 moved), and the
+sign-off tool's release bars passed for both levels
+([runs/whole-run-r13.rst](runs/whole-run-r13.rst)).
 
 ## Targets and results
 
-The RTL was frozen at commit 8d24b75, and two changes have been made since,
+The RTL was frozen at commit 8d24b75, and three changes have been made since,
 each with its reason: the return stack's read (7f27dd4, from run a0's worst
-setup path) and the redirect's restore from a registered checkpoint
-(d682e1a, from run r7's worst setup path), which makes the first block after
-a redirect issue one cycle later. Every figure below comes from run r13
-(records in [runs/runs.rst](runs/runs.rst) and
-[runs/whole-run-r13.rst](runs/whole-run-r13.rst)): one `make signoff
-THREADS=14` on a clean clone of commit bbf0994 with an empty build folder,
-which built and signed off A0, ran the B0 ECO and signed off B0. Its A0
-figures equal those of runs r11 and r12. Every slack that passes through an
+setup path), the redirect's restore from a registered checkpoint (d682e1a,
+from run r7's worst setup path), which makes the first block after a redirect
+issue one cycle later, and the mends of the three faults above (c5d00c8). The
+A0 figures come from run r15: a clean clone of c5d00c8 built A0 with
+`THREADS=14`, the route repair stage ran again at 98fb635, and the A0 half of
+`make signoff` then ran at 98fb635. The B0 figures are release 1.0's, from
+run r13, on the RTL before the mends. Every slack that passes through an
 SRAM rests on the kit's typical-only SRAM views and is an estimate, and so
 do power and IR drop.
 
-| target | specification | measured (run r13) | status |
+| target | specification | measured | status |
 |---|---|---|---|
-| setup at SS, func | met at 900 MHz | +32.4 ps after placement (ideal clocks), +37.0 ps after the tree, +32.7 ps after global route, +47.4 ps after the detailed route; sign-off +47.4 ps at SS, +184.2 ps at TT, +229.0 ps at FF | met |
-| hold at SS, TT and FF, func and shift | met | sign-off: met at every corner in both modes, worst +0.3 ps at FF, +6.3 ps at TT, +15.4 ps at SS, all on the input `dp_hint_taken[0]` | met |
-| setup in shift | met at 100 MHz | +849.6 ps at SS | met |
-| SLVT share of cells | at most 35% | 7.5% of 58,707 cells in the final database | met |
-| global-route overflow in the macro channels | none | 0; channels between the macro columns 44.1 to 52.1% used | met |
-| detailed route, every macro and boundary pin reached | clean | the router ended with no marker after eight passes (70 minutes on 14 threads); sign-off's routing, DRC (87 of 435 windows) and LVS checks pass | met |
-| static IR drop | at most 3% per rail | 1.03% on VDD, 1.11% on VSS (an estimate, macro power is the plan's figure) | met |
-| clock-pin slew, skew at the port registers | at most 60 ps slew | 46.0 ps at TT; port skew at most 38.8 ps against 55.6 | met |
-| slew at every pin | at most 0.32 ns | no pin over at any corner; worst 0.2628 ns at SS, 0.2618 ns at FF | met |
-| lost prediction cycles in the sustained workload | 0 | 0 | met |
+| setup at SS, func | met at 900 MHz | run r15: +25.1 ps after placement (ideal clocks), -0.9 ps after the tree, +22.6 ps after global route, +33.2 ps after the detailed route, +35.1 ps after the route repair; sign-off +35.0 ps at SS, +164.0 ps at TT, +214.4 ps at FF | met |
+| hold at SS, TT and FF, func and shift | met | run r15 sign-off: +3.7 ps at SS, +2.8 ps at TT, -0.13 ps at FF on one scan path (`u_core.u_predict.block_p1[79]_reg` to the scan input of `u_core.u_history.g_group[24].stored[2]_reg`), in both modes | missed by 0.13 ps |
+| setup in shift | met at 100 MHz | run r15: +788.8 ps at SS | met |
+| SLVT share of cells | at most 35% | run r15: 9.3% of 60,214 cells in the final database | met |
+| global-route overflow in the macro channels | none | run r15: 0 | met |
+| detailed route, every macro and boundary pin reached | clean | run r15: the router ended with no marker after seven passes (72 minutes on 14 threads), and the route repair's whole-block route with none after 36 passes (61 minutes); sign-off's routing, DRC and LVS checks pass | met |
+| static IR drop | at most 3% per rail | run r15: 1.11% (an estimate, macro power is the plan's figure) | met |
+| clock-pin slew, skew at the port registers | at most 60 ps slew | run r15: 43.4 ps; port skew at most 40.9 ps | met |
+| slew at every pin | at most 0.32 ns | run r15: no pin over at any corner after the route repair, which buffered the one net over the limit on the extracted wires (0.3837 ns) | met |
+| lost prediction cycles in the sustained workload | 0 | 0 (bench at this commit) | met |
 | throughput with the queue not full | one block per cycle, less bubble, redirect and flush cycles | 1.000 blocks per eligible cycle in the workload (7,872 in 7,872), write bubbles 2.72% of its cycles, and 414 blocks per 1,000 cycles with fetch stalls (table below) | met |
-| placed cells | about 50,000 | 53,937 after placement (52,695 synthesized), 58,707 final | near plan |
-| utilization | 48% at the floorplan | 48.9% after placement, 50.4% final, of a 283.824 x 142.560 um core | met |
-| coverage of lines and branches | 90% | 100% of lines, 99.7% of branches | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control; the survivor is listed below | met |
-| B0 change | at most 200 cells added, 800 moved, signed off | signed off in run r13: 43 cells added (7 flops, 35 gates and buffers, one delay cell on A0's thinnest hold path), 0 removed, resized or moved; the router ended with no marker after seven passes; sign-off setup +46.3 ps at SS and hold +4.9 ps at FF, worst slew 0.2865 ns at SS | met |
-
-**Release 1.0** is commit 93fd1f6. A0 and B0 are **signed off**: run
-r13's single `make signoff` from a clean checkout of bbf0994 ended
-`SIGNOFF PASS bpu` (28 checks passed; frozen, antenna, rebuilt, levels,
-faults and record do not apply to A0) and `SIGNOFF PASS bpu_b0` (29 checks
-passed, the frozen items and the goals of at most 200 cells added and 800
-moved among them), with `signoff/pending` empty. Setup and hold are met at
-every corner in both modes of both levels; A0 keeps 0.3 ps of hold at FF on
-one input path, which B0's ECO mends with a delay cell. The project's own
-checks passed for both: scan shift through all 16 chains (10,094 flops in
-A0, 10,101 in B0), the chain references, the four-state simulation, the cell
-targets and B0's power-grid compare, and both levels' views were built. The
-sign-off tool's release bars (`signoff run --release`) then passed for both
-levels on run r13's build, with the records of run r13 compared as well.
-The release commit adds only run r13's records and documents to bbf0994, and
-none of them is an input of a flow stage.
-
-Nothing of release 1.0's sign-off is open. Since then, the hand-off views
-carry Liberty and SPEF at SS, TT and FF, and the B0 ECO's timing session
-agrees with sign-off (0.00 ps on the worst 20 hold endpoints at FF, at most
-1.9 ps at SS and TT). The ECO now judges A0's hold itself and no longer
-reads A0's sign-off reports. A route of only the changed nets among A0's
-wires was tried and failed with 788 markers
-([runs/b0-route-of-changed-nets.rst](runs/b0-route-of-changed-nets.rst)),
-so `make signoff` keeps the whole-block route (`B0_ROUTE=whole`), and the
-new goal of at most 2,000 rerouted nets stands in `signoff/pending`. At
-this commit the whole-block route of B0 on run r13's A0 database routed
-clean, but its sign-off had not finished, so the signed-off B0 is still
-release 1.0's. The known weaknesses listed after the throughput figures
-stand.
+| placed cells | about 50,000 | run r15: 55,304 after placement (53,647 synthesized), 60,214 final | near plan |
+| utilization | 48% at the floorplan | run r15: 49.3% after placement, 50.9% final, of a 283.824 x 142.560 um core | met |
+| coverage of lines and branches | 90% | run r15: 100% of lines, 99.7% of branches | met |
+| mutants caught | 26 of 30, 14 of 20 in control | run r15: 30 of 30, 19 of 20 in control; the survivor is listed below | met |
+| B0 change | at most 200 cells added, 800 moved, signed off | release 1.0 (run r13, RTL before the mends): 43 cells added (7 flops, 35 gates and buffers, one delay cell on A0's thinnest hold path), 0 removed, resized or moved, signed off; not run on this commit's A0 | open |
 
 ### Throughput
 
@@ -96,8 +89,9 @@ with room and of eligible cycles are sums. The testbench fails when the
 classes do not add up to the window, or when the issued and idle cycles do
 not add up to the cycles with room. Every figure is printed as a `FIGURE`
 line and reaches the sign-off report with the prefix `bench_`. The figures
-come from the sign-off tool's bench checks of run r13, A0 from
-`signoff/bpu.toml` and B0 from `signoff/bpu_b0.toml`.
+come from the sign-off tool's bench checks, A0 from `signoff/bpu.toml` in
+run r15, which gave every figure of run r13 again, and B0 from
+`signoff/bpu_b0.toml` in run r13, on the RTL before the mends.
 
 | cycles of the window | figure | A0 | B0 |
 |---|---|---|---|
@@ -128,25 +122,43 @@ therefore receives 414 blocks per 1,000 cycles in A0 and 408 in B0
 
 Known weaknesses:
 
+- A fabric reset shorter than five `core_clk` cycles can let the first
+  `FLUSH` or `DEBUG_READ` after it end with OKAY on the core's stale
+  acknowledge, before the core domain has carried it out, because the core
+  half of the handshake now sees the fabric reset two edges later than
+  before. It was seen in a simulation of the RTL with a 0.8 ns pulse and a
+  400 MHz core clock, and not with pulses of 2.6 ns or more. The integration
+  notes therefore require five `core_clk` cycles, and no RTL mend was made.
+- An access that a core reset abandons is refused, not completed, because
+  the core's cleared acknowledge passes a `core_clk` edge and the core reset
+  synchronizer before it reaches the subordinate, while the reset reaches the
+  subordinate's further synchronizer directly. No timing constraint holds
+  that order. The reset split test covers an access waiting in PENDING, not
+  one in ISSUE, and its `bpu_csr` case passes on the RTL before the mend as
+  well, so it shows no fault there.
+- The route repair stage routes the whole block again from its guides once
+  it has buffered a net, which costs about as much as the detailed route (61
+  minutes in run r15) and has no hold repair after it; in run r15 the flow's
+  worst hold at FF fell from +1.2 to -0.1 ps, and sign-off found one scan
+  path 0.13 ps short. Routing only the
+  repaired nets among the held wires left 1,431 markers in that run.
 - The B0 ECO takes every signal net's wires and routes the whole block again
-  from the guides (29,768 nets rerouted in release 1.0, against the goal of
-  2,000). Routing only the changed nets among A0's wires stopped on flop
-  pins that the router could not reach again after ripping up their A0 wires
-  (DRT-1231), and with the scan-enable nets rerouted as well it left 788
-  markers on A0's clock nets. The whole route costs about as much as A0's
-  detailed route (67 minutes on 14 threads and 34 GB in run r13) and gives
-  every A0 path new wires, so A0 data pins under 3 ps of hold in the ECO's
-  session get a delay cell first. That floor is a choice, not a measurement.
+  from the guides (29,768 nets rerouted in release 1.0). Routing only the
+  changed nets among A0's wires stopped on flop pins that the router could
+  not reach again after ripping up their A0 wires (DRT-1231), and with the
+  scan-enable nets rerouted as well it left 788 markers on A0's clock nets.
+  The whole route costs about as much as A0's detailed route (67 minutes on
+  14 threads and 34 GB in run r13) and gives every A0 path new wires, so A0
+  data pins under 3 ps of hold in the ECO's session get a delay cell first.
+  That floor is a choice, not a measurement.
 - Global route's slew estimate is low on long resistive nets: 0.267 ns
   against 0.355 ns extracted in run r9, and 0.179 ns against 0.320 ns in run
   r8. The global-route repair's 35% margin rests on the first ratio, measured
   on one net; the ratio over all nets was not measured. The route repair
   stage catches a net that the margin misses, at the cost of an incremental
   route of about the time of the full detailed route (run r10).
-- A0's hold at FF passes by 0.3 ps in runs r11 to r13, on the input
-  `dp_hint_taken[0]` into `hint_direction[0]`. Global route gives input hold
-  paths a 30 ps margin on estimated wires; this path's slack there was not
-  read. B0 mends it with a delay cell; A0 keeps it.
+- Release 1.0's A0 passes hold at FF by 0.3 ps, on the input
+  `dp_hint_taken[0]` into `hint_direction[0]`; B0 mends it with a delay cell.
 - Up to 9cde6dd the B0 ECO placed its cells a little differently from run to
   run, because its Python iterated sets in the order of a hash seed drawn for
   each process; run r12's B0 is one such draw. Its make rules now fix the
@@ -233,8 +245,9 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make b0-power-grid` | B0's own check that its VDD and VSS special wires and vias equal A0's, sbox by sbox, because the sign-off tool's frozen check leaves the power grid out; part of `make b0-signoff` with `b0-scan-chains` and `b0-scan-shift` |
 | `make b0-eco-grt` | the B0 ECO script up to its global route, for its cell counts and timing estimates, without the detailed route |
 
-The test command is `bash .ci/run`. It passed (5 passed, 0 failed) in 10.1
-minutes on 15 cores on commit 93fd1f6, with an empty HOME.
+The test command is `bash .ci/run`. It passed (6 passed, 0 failed) in 14.5
+minutes on 15 cores on commit 98fb635, with an empty HOME, beside the route
+repair of run r15.
 
 ## Documents
 
