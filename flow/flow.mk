@@ -57,12 +57,15 @@ ROUTE_SETTINGS := $(LAYOUT_SETTINGS) ROUTE_ITERATIONS
 REPAIR_INPUTS := $(BUILD_DIR)/6_3_route.odb $(BUILD_DIR)/6_3_route.spef $(CONSTRAINTS) \
 	$(addprefix $(SCRIPTS)/,eco_route.py route_repair.py)
 REPAIR_SETTINGS := $(LAYOUT_SETTINGS) ROUTE_ITERATIONS
-FINAL_INPUTS := $(BUILD_DIR)/6_4_repair.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl final.tcl)
+HOLD_INPUTS := $(BUILD_DIR)/6_4_repair.odb $(BUILD_DIR)/6_4_repair.spef $(CONSTRAINTS) \
+	$(addprefix $(SCRIPTS)/,eco_route.py eco_timing.py hold_swap.py)
+HOLD_SETTINGS := $(LAYOUT_SETTINGS) TYPICAL_LIBS
+FINAL_INPUTS := $(BUILD_DIR)/6_5_hold.odb $(CONSTRAINTS) $(addprefix $(SCRIPTS)/,load_corners.tcl final.tcl)
 FINAL_SETTINGS := $(LAYOUT_SETTINGS) FILL_CELLS
 GDS_INPUTS := $(BUILD_DIR)/6_final.def $(SCRIPTS)/gds.py
 GDS_SETTINGS := KLAYOUT_TECH TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS
 
-.PHONY: synth floorplan pdn gpl place cts grt route repair final gds FORCE
+.PHONY: synth floorplan pdn gpl place cts grt route repair hold final gds FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -73,6 +76,7 @@ cts: $(BUILD_DIR)/6_1_cts.odb
 grt: $(BUILD_DIR)/6_2_grt.odb
 route: $(BUILD_DIR)/6_3_route.odb
 repair: $(BUILD_DIR)/6_4_repair.odb
+hold: $(BUILD_DIR)/6_5_hold.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -97,6 +101,7 @@ $(eval $(call stamp,cts,$(CTS_INPUTS),$(OPENROAD) -version,$(CTS_SETTINGS)))
 $(eval $(call stamp,grt,$(GRT_INPUTS),$(OPENROAD) -version,$(GRT_SETTINGS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS),$(OPENROAD) -version,$(ROUTE_SETTINGS)))
 $(eval $(call stamp,repair,$(REPAIR_INPUTS),$(OPENROAD) -version,$(REPAIR_SETTINGS)))
+$(eval $(call stamp,hold,$(HOLD_INPUTS),$(OPENROAD) -version,$(HOLD_SETTINGS)))
 $(eval $(call stamp,final,$(FINAL_INPUTS),$(OPENROAD) -version,$(FINAL_SETTINGS)))
 $(eval $(call stamp,gds,$(GDS_INPUTS),$(KLAYOUT) -v,$(GDS_SETTINGS)))
 
@@ -163,9 +168,18 @@ $(BUILD_DIR)/6_4_repair.odb: $(STAMP_DIR)/repair
 	mv $@.partial $@
 	@grep -E "^route_repair: (extracted|estimated|cells|.*routed anew)" $(LOG_DIR)/6_4_repair.log
 
+$(BUILD_DIR)/6_4_repair.spef: $(BUILD_DIR)/6_4_repair.odb ;
+
+# The last hold misses are mended by slower threshold-voltage flavours of the cells on their paths, which keep
+# every pin and wire, so the route stands.
+$(BUILD_DIR)/6_5_hold.odb: $(STAMP_DIR)/hold
+	$(call run,6_5_hold,$(PYTHON_OPENROAD) $(SCRIPTS)/hold_swap.py $(BUILD_DIR)/6_4_repair.odb $(BUILD_DIR)/6_4_repair.spef $@.partial)
+	mv $@.partial $@
+	@grep -E "^hold_swap: (before|after|left)" $(LOG_DIR)/6_5_hold.log
+
 # fill, supplies and the hand-off database with its DEF
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def &: $(STAMP_DIR)/final
-	$(call run,6_final,INPUT_DB=$(BUILD_DIR)/6_4_repair.odb OUTPUT_DB=$(BUILD_DIR)/6_final.odb.partial OUTPUT_DEF=$(BUILD_DIR)/6_final.def.partial $(TCL_OPENROAD) $(SCRIPTS)/final.tcl)
+	$(call run,6_final,INPUT_DB=$(BUILD_DIR)/6_5_hold.odb OUTPUT_DB=$(BUILD_DIR)/6_final.odb.partial OUTPUT_DEF=$(BUILD_DIR)/6_final.def.partial $(TCL_OPENROAD) $(SCRIPTS)/final.tcl)
 	mv $(BUILD_DIR)/6_final.def.partial $(BUILD_DIR)/6_final.def
 	mv $(BUILD_DIR)/6_final.odb.partial $(BUILD_DIR)/6_final.odb
 	@cat $(REPORT_DIR)/6_final.txt
