@@ -115,10 +115,11 @@ b0-power-grid: $(A0_BUILD_DIR)/6_final.odb $(B0_BUILD_DIR)/6_final.odb
 views-b0: $(B0_BUILD_DIR)/6_final.odb $(B0_BUILD_DIR)/6_final.gds
 	$(call views,$(B0_BUILD_DIR))
 
-# the views and every own check run even when an earlier one fails, then the sign-off tool
+# The views and every own check run even when an earlier one fails, then the sign-off tool. The patched sources
+# are copied again first, since the netlist's rule copies them only when it runs and the bench may have changed.
 B0_OWN_STEPS := views-b0 b0-power-grid b0-scan-chains b0-scan-shift
 
-b0-signoff: $(B0_BUILD_DIR)/6_final.gds
+b0-signoff: $(B0_BUILD_DIR)/6_final.gds b0-sources
 	@failed=0; \
 	for step in $(B0_OWN_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "own step failed: $$step"; failed=1; }; \
