@@ -5,8 +5,8 @@ The architecture in the specification was reviewed before design work against
 the block's requirements. Each finding below was shown with a concrete failing
 case worked through the design, and the architecture now carries the fix. The
 last column says which test or run covers the finding and what it gave. Bench
-results are from sign-off's bench check of run r13 (commit bbf0994), where all
-eleven runs pass for A0 and for B0.
+results are from sign-off's bench check of run r16 (commit 5172f5c), where all
+twelve runs pass for A0 and for B0.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +54,7 @@ eleven runs pass for A0 and for B0.
        ``test=directed`` requires the alternate to be chosen over a weak
        provider that is right and over one that is wrong, and the counter to
        move both ways, with the predictions checked against the model. It
-       passes in seeds 8 and 4 in B0's sign-off of run r13, which also signed
+       passes in seeds 8 and 4 in B0's sign-off of run r16, which also signed
        off the B0 ECO.
    * - R4
      - A return-stack checkpoint of pointers alone loses a live entry when a
@@ -115,8 +115,8 @@ eleven runs pass for A0 and for B0.
      - ``test=workload`` checks that every override costs exactly three
        bubbles. Passes. Placed timing of the P0 hash and P1 paths met at the
        slow corner with ideal clocks (run t2). Sign-off's slack check of run
-       r13 on the routed layout meets setup on every path in both modes at
-       SS, TT and FF, worst +47.4 ps at SS.
+       r16 on the routed layout meets setup on every path in both modes at
+       SS, TT and FF, worst +35.0 ps at SS.
    * - R9
      - The tables hold unknown data at power-up, so the first predictions and
        the four-state check see unknown hits.
@@ -148,14 +148,14 @@ eleven runs pass for A0 and for B0.
      - low
      - Synchronizer and reset-synchronizer flops are left out of scan.
      - ``scripts/scan_chains.py`` lists the flops outside scan and fails on
-       any other (24 synchronizer flops), and ``scripts/scan_shift.py``
+       any other (28 synchronizer flops), and ``scripts/scan_shift.py``
        shifts a pattern through all 16 chains. Both pass on the placed
        netlist of run t2 and on the netlist after the clock tree, hold
-       repair and global route of run be1. In run r13 the chain reference
-       of the placed database held 10,094 scan flops and the 24 synchronizer
+       repair and global route of run be1. In run r16 the chain reference
+       of the placed database held 10,097 scan flops and the 28 synchronizer
        flops outside scan, and the final netlist shifted every chain at
        those lengths. B0's final netlist passed both in the same run, with
-       10,101 scan flops.
+       10,104 scan flops.
    * - R13
      - Channel rows narrower than 14 um get no taps, and the index registers
        in the channels rely on them.
@@ -165,7 +165,7 @@ eleven runs pass for A0 and for B0.
      - ``scripts/check_floorplan.py`` checks halos and channel row widths
        and passes on the placed database (rows of 14.6 um). Sign-off's tap
        rule passed in the early run on the placed database. Its placement
-       check on the routed layout of run r13 passes for A0 and B0: the
+       check on the routed layout of run r16 passes for A0 and B0: the
        placement is legal, and the farthest cell lies 12.42 um from a tap
        against a limit of 30 um.
    * - R14
@@ -174,18 +174,18 @@ eleven runs pass for A0 and for B0.
        rewrite is wrong.
      - low
      - The project writes its own models of both macros.
-     - Sign-off's gatesim check of run r13 runs the eleven bench runs, among
+     - Sign-off's gatesim check of run r16 runs the twelve bench runs, among
        them the rewrite of a queue entry (``test=queue``) and the decrement
        of a confidence (``test=directed``), on the synthesized and the final
        netlist with the project's macro models, each from four initial
-       states. All 44 runs of each netlist pass, for A0 and for B0.
+       states. All 48 runs of each netlist pass, for A0 and for B0.
    * - R15
      - Taking the whole 3% IR-drop limit at the block is right only if it is
        the block's share under the core's grid.
      - none
      - No change. The block is one flat level and the requirements give it
        3%.
-     - Sign-off's ir check of run r13: static drop of 1.03% on VDD and
+     - Sign-off's ir check of run r16: static drop of 1.03% on VDD and
        1.11% on VSS against 3%, for A0 and B0 alike. These are estimates,
        because the SRAM views are typical only and the macro power is the
        plan's figure.
@@ -294,7 +294,7 @@ gave the rest. Each case was worked through the design as it stood.
        2, checked against the model, which completes the earlier restore.
        ``test=directed``: cold calls and returns restored through the
        delayed path, with a second redirect two cycles after every redirect
-       in two of four rounds. Both pass in run r13.
+       in two of four rounds. Both pass in run r16.
    * - R22
      - In the same case the block address register takes the earlier
        restart address at edge *k* + 3 while the issue index takes the
@@ -361,7 +361,7 @@ gave the rest. Each case was worked through the design as it stood.
        the count is taken to 7 and moved between 7 and 8 every other cycle
        while a weak-provider loop issues between the bubbles; at least 8
        predictions must differ from a C2 step. B0's sign-off bench of run
-       r13 found 34 and 30 such predictions in seeds 8 and 4 and passes. A copy
+       r16 found 34 and 30 such predictions in seeds 8 and 4 and passes. A copy
        stepping in C2 fails. A step one cycle late (C4) cannot be seen at
        the ports, because no block issues in the cycle after C1, and is
        not caught.
@@ -370,8 +370,8 @@ gave the rest. Each case was worked through the design as it stood.
        from the earlier patch. The C3 step adds seven flops.
      - low
      - The notes are corrected after the next B0 run.
-     - Run r13: B0's chain reference, written from its final database, puts
-       the seven new flops in chain 3, which grows from 663 to 670 flops, and
+     - Run r16: B0's chain reference, written from its final database, puts
+       the seven new flops in chain 4, which grows from 664 to 671 flops, and
        B0's scan shift passes at those lengths. The integration notes,
        section Scan, give these figures.
    * - R30
@@ -382,7 +382,7 @@ gave the rest. Each case was worked through the design as it stood.
      - The specification names the nearest ungated ``core_clk`` leaf.
      - The ECO script looks for leaves only on the nets that ``core_clk``
        reaches through buffers, so it cannot choose a leaf behind any of the
-       88 clock gates. In run r13 it put the seven flops on six leaves, and
+       88 clock gates. In run r16 it put the seven flops on six leaves, and
        B0's final database of that run shows each of them driven from the
        ``core_clk`` port through buffers alone. No check repeats this for a
        later ECO.
@@ -393,8 +393,9 @@ gave the rest. Each case was worked through the design as it stood.
      - low
      - Each figure is given once in section Size of the specification,
        with the run that measured it.
-     - Documents only. Section Size gives run r13's figures: 52,695
-       synthesized cells, 58,707 cells and 50.4% utilization at the end.
+     - Documents only. Section Size gives the figures of runs r15 and r16:
+       53,647 synthesized cells, 60,214 cells and 50.9% utilization at the
+       end.
 
 Recomputed without finding a fault: the macro area (11,747 um2) and the
 outline of about 270 x 135 um at 48%, the row, channel, strip and queue
@@ -406,5 +407,5 @@ estimate, the path-history depth (128 + 36 of 256 entries), the queue credits
 and the redirect's priority on the checkpoint read port.
 
 Not shown by reading: the P3 override path and the one-cycle next-block loop
-at the slow corner. Sign-off's slack check of run r13 meets setup on every
+at the slow corner. Sign-off's slack check of run r16 meets setup on every
 path at SS, these two among them.

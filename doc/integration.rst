@@ -133,10 +133,10 @@ Clocks
 The two clocks need no phase or frequency relation. The block builds its own
 clock tree from each clock pin, and the port budgets below count from the mean
 clock arrival at its port registers. The figures below are from the sign-off
-clock check of runs r11, r12 and r13 on A0, which agree. In B0 of run r13
-the mean arrivals lie within 1 ps of them (``core_clk`` 331.6, 247.1 and
-201.0 ps; ``fabric_clk`` 150.0, 111.3 and 90.7 ps) and the skew at the port
-registers at SS is 39.2 and 19.0 ps.
+clock check of run r16 on A0. In B0 of run r16 the mean arrivals lie within
+1 ps of them (``core_clk`` 329.0, 244.7 and 198.7 ps; ``fabric_clk`` 137.6,
+101.3 and 82.2 ps) and the skew at the port registers at SS is 41.6 and
+12.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -149,17 +149,17 @@ registers at SS is 39.2 and 19.0 ps.
      - skew at the port registers, SS
      - port registers
    * - ``core_clk``
-     - 331.5 ps
-     - 247.0 ps
-     - 200.9 ps
-     - 38.8 ps
-     - 1,150
+     - 328.6 ps
+     - 244.4 ps
+     - 198.4 ps
+     - 40.9 ps
+     - 1,158
    * - ``fabric_clk``
-     - 150.1 ps
-     - 111.4 ps
-     - 90.8 ps
-     - 19.6 ps
-     - 85
+     - 137.9 ps
+     - 101.5 ps
+     - 82.3 ps
+     - 12.1 ps
+     - 80 (78 in ``shift``)
 
 Resets
 ------
@@ -404,16 +404,15 @@ enables, the status bit, the handshakes and the two reset copies.
      -
      - 10,097 in all
 
-The lengths are those of A0's chain reference of run r15, which
+The lengths are those of A0's chain reference of run r16, which
 ``make scan-chains`` writes from the placed database to
 ``build/bpu/reports/scan_chains.txt``, and the shift simulation of the final
 netlist shifted every chain at these lengths. B0 puts its seven new flops
 into the nearest chain of ``core_clk``, which its chain reference names, and
 that reference is written from its final database to
-``build/bpu_b0/reports/scan_chains.txt``. In run r13, on the A0 of release
-1.0 (10,094 flops, 663 and 664 a chain), they went into chain 3,
-which grew from 663 to 670 flops, and every other chain kept its A0 length
-(10,101 flops in all); the shift simulation of B0's final netlist shifted
+``build/bpu_b0/reports/scan_chains.txt``. In run r16 they went into chain 4,
+which grew from 664 to 671 flops, and every other chain kept its A0 length
+(10,104 flops in all); the shift simulation of B0's final netlist shifted
 every chain at these lengths. Each reference lists the
 flops of every chain in shift order, from the one behind ``scan_in`` to the
 one in front of ``scan_out``.
@@ -509,7 +508,7 @@ unchanged.
 
 The macro figures are planning values. The block holds its static drop to 3%
 of the supply on each rail, measured from its M7 pins with ideal supplies
-there. The sign-off power check of run r13 gave 157.1 mW for A0 on the
+there. The sign-off power check of run r16 gave 157.3 mW for A0 on the
 sustained workload at TT, and its IR drop check found these drops.
 
 .. list-table::
@@ -518,11 +517,11 @@ sustained workload at TT, and its IR drop check found these drops.
 
    * - rail
      - limit
-     - A0, run r13
+     - A0, run r16
      - worst at
    * - ``VDD``
      - 3%
-     - 1.03% (7.23 mV)
+     - 1.03% (7.22 mV)
      - register file ``u_core.u_queue.g_checkpoint[1].u_regfile.u_macro``
        at (226.384, 119.664) um
    * - ``VSS``
@@ -534,9 +533,9 @@ These drops are estimates, because the kit's SRAM views are typical only and
 the macro power is the plan's figure. The top's grid adds its own drop down
 to the M7 pins, which these figures leave out and which is budgeted on top of
 the block's 3%. Of that 3%, the block takes 1.03% on ``VDD`` and 1.11% on
-``VSS``. B0 adds 43 cells to A0 and keeps its grid; in run r13 its drops
-were 1.03% (7.23 mV) and 1.11% (7.77 mV) at the same places, and its power
-157.2 mW.
+``VSS``. B0 adds 40 cells to A0 and keeps its grid; in run r16 its drops
+were 1.03% (7.22 mV) and 1.11% (7.77 mV) at the same places, and its power
+157.5 mW.
 
 Hand-off views
 --------------
@@ -547,7 +546,7 @@ databases, A0's under ``build/bpu/views`` and B0's under
 for each sign-off corner (SS, TT and FF) and SDC for each mode, each corner and
 mode in an OpenROAD session of its own, so that no view mixes corners. The
 netlist, LEF and SDC are written in the SS sessions before extraction. The
-sizes are those of the views that the current flow built from run r13's final
+sizes are those of the views that the current flow built from run r16's final
 databases.
 
 .. list-table::
@@ -561,40 +560,40 @@ databases.
    * - ``bpu.gds``
      - the layout of the block
      - 130.8 MB
-     - 131.0 MB
+     - 130.8 MB
    * - ``bpu.lef``
      - the abstract, with the outline, pins and obstructions on M1 to M7
      - 186 kB
      - 186 kB
    * - ``bpu.v``
      - the final Verilog netlist, without fill cells
-     - 7.73 MB
-     - 7.73 MB
+     - 7.89 MB
+     - 7.89 MB
    * - ``bpu_ss.lib``
      - the timing model of the ports at SS (0.63 V, 100 C), in mode ``func``
-     - 916 kB
-     - 916 kB
+     - 915 kB
+     - 915 kB
    * - ``bpu_tt.lib``
      - the timing model of the ports at TT (0.70 V, 25 C), in mode ``func``
      - 914 kB
      - 914 kB
    * - ``bpu_ff.lib``
      - the timing model of the ports at FF (0.77 V, 0 C), in mode ``func``
-     - 914 kB
-     - 914 kB
+     - 913 kB
+     - 913 kB
    * - ``bpu_ss.spef``, ``bpu_tt.spef``, ``bpu_ff.spef``
      - parasitics extracted from the final layout, the same extraction at
        every corner
-     - 127.5 MB each
-     - 127.9 MB each
+     - 126.6 MB each
+     - 126.7 MB each
    * - ``bpu_func.sdc``
      - the constraints of mode ``func`` as read by the timer
-     - 500 kB
-     - 500 kB
+     - 504 kB
+     - 504 kB
    * - ``bpu_shift.sdc``
      - the constraints of mode ``shift`` as read by the timer
-     - 547 kB
-     - 547 kB
+     - 501 kB
+     - 501 kB
 
 The timing models are written without the clock ports' driving cell, which
 would otherwise be counted into every arc. The SDC files give each port budget
@@ -605,5 +604,5 @@ files of a stepping therefore hold the same nominal extraction and differ only
 in their date line, and sign-off times SS, TT and FF on that same extraction
 too. The corner of each timing model is set by its cell libraries alone. In
 A0's views the clock-to-output delay of ``fq_flush`` at the smallest load is
-725 ps at SS, 531 ps at TT and 419 ps at FF. The timing of every view rests on the
+743 ps at SS, 551 ps at TT and 441 ps at FF. The timing of every view rests on the
 kit's typical-only SRAM views and is an estimate.

@@ -1172,7 +1172,9 @@ with 10,110 flops, 8 asynchronous-reset flops in the reset synchronizers and
 and 48.9% after placement). Run r15 (commit c5d00c8, after the mends of three
 faults) synthesized 53,647 cells with 10,125 flops (10,097 of them scan flops)
 and ended with 60,214 cells and 50.9% utilization (55,304 cells and 49.3% after
-placement).
+placement). Run r16 (commit 5172f5c), whose hold stage gave nine flops of run
+r15's layout a slower threshold-voltage flavour, ended with the same 60,214
+cells.
 
 .. list-table::
    :header-rows: 1

@@ -474,3 +474,14 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - 60,214
      - 50.9%
      - ``whole-run-r15.rst``
+   * - r16
+     - 5172f5c in run r15's build folder, B0 sign-off again at 9d70e76
+     - hold stage on run r15's repaired A0 (nine scan flops LVT to RVT, no wire changed), final, A0 sign-off PASS; B0 ECO (40 cells added, whole route clean after seven passes), B0 sign-off PASS after its stale bench copy was mended; release bars PASS at both levels
+     - +35.0 (A0), +33.7 (B0)
+     - 0
+     - +3.2 (A0, FF), +2.1 (B0, FF)
+     - 0
+     - 0 router markers; sign-off routing, DRC, LVS and electrical clean at both levels
+     - 60,214 (A0), 60,254 (B0)
+     - 50.9%
+     - ``whole-run-r16.rst``

@@ -19,19 +19,19 @@ bpu,bench_stopped_cycles,3
 bpu,bench_table_write_cycles,255
 bpu,bench_write_bubble_cycles,245
 bpu,bench_write_bubble_percent,2.72
-bpu,cell_area_um2,8482.13
+bpu,cell_area_um2,8657.3
 bpu,core_area_um2,40461.9
 bpu,die_area_um2,42322.6
 bpu,excepted_endpoints,504
 bpu,exceptions,13
-bpu,hold_slack_ns,0.000315
+bpu,hold_slack_ns,0.003212
 bpu,max_delays_ns,1.111
 bpu,period_ns,1.111
-bpu,power_mw,157.071
-bpu,setup_slack_ns,0.047354
-bpu,synth_cells,52674
-bpu,timed_endpoints,44520
-bpu,wire_length_um,622616
+bpu,power_mw,157.308
+bpu,setup_slack_ns,0.034964
+bpu,synth_cells,53647
+bpu,timed_endpoints,44540
+bpu,wire_length_um,623321
 bpu_b0,bench_blocks_per_eligible_cycle,1
 bpu_b0,bench_blocks_per_kcycle,408
 bpu_b0,bench_cycles,9405
@@ -52,16 +52,16 @@ bpu_b0,bench_stopped_cycles,3
 bpu_b0,bench_table_write_cycles,263
 bpu_b0,bench_write_bubble_cycles,252
 bpu_b0,bench_write_bubble_percent,2.8
-bpu_b0,cell_area_um2,8488.02
+bpu_b0,cell_area_um2,8663.1
 bpu_b0,core_area_um2,40461.9
 bpu_b0,die_area_um2,42322.6
 bpu_b0,excepted_endpoints,506
 bpu_b0,exceptions,13
-bpu_b0,hold_slack_ns,0.004884
+bpu_b0,hold_slack_ns,0.002083
 bpu_b0,max_delays_ns,1.111
 bpu_b0,period_ns,1.111
-bpu_b0,power_mw,157.225
-bpu_b0,setup_slack_ns,0.04627
-bpu_b0,synth_cells,53072
-bpu_b0,timed_endpoints,44549
-bpu_b0,wire_length_um,623403
+bpu_b0,power_mw,157.472
+bpu_b0,setup_slack_ns,0.033728
+bpu_b0,synth_cells,52773
+bpu_b0,timed_endpoints,44569
+bpu_b0,wire_length_um,624028

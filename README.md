@@ -13,38 +13,37 @@ eight event counters. The block `bpu` is hardened flat in ASAP7 at 900 MHz with
 
 ![Routed block](runs/layout.png)
 
-The routed block of run r15 (final database, 288 x 147 um die): macros grey,
+The routed A0 block of run r16 (final database, 288 x 147 um die): macros grey,
 cells coloured by unit (queue blue, return stack teal, P3 prediction yellow,
 P0 next-block logic red, L0 buffer pink, path history green, indirect tables
 magenta, BTB orange, commit purple, refill pipeline dark blue, AHB subordinate
 white). The picture is drawn by `scripts/layout_picture.py`; B0's final
-database of run r13 (release 1.0) is drawn the same way in
+database of run r16 is drawn the same way in
 [runs/layout-b0.png](runs/layout-b0.png).
 
 ## Status
 
-**A0 is not signed off at this commit, and B0 has not been rebuilt.** Three
-faults seen at the ports were mended in the RTL (c5d00c8): a redirect
-presented in the C1 cycle of the named block's block-end record stopped
-prediction for good, a core reset while an AHB access waited could lock the
-subordinate, and `ahb_hreadyout` could be low after the first edge of the
-power-up reset. Each has a test that fails on the RTL before the mend
-(`+test=end_redirect`, `make reset-split`, and the power-up checks of the
-bench and of `make fourstate`). A0 was laid out again from the RTL in run
-r15 ([runs/whole-run-r15.rst](runs/whole-run-r15.rst)). Its sign-off
-(`SIGNOFF FAIL bpu: 26 passed; failed: slack, record`) misses hold at FF by
-0.13 ps on one scan path, after the route repair had to route the whole
-block again, and the record check fails because `runs/signoff.csv` still
-holds release 1.0's figures. Both stand in `signoff/pending`. The B0 ECO was
-not run on this A0. Next are a hold repair on the routed A0, then the B0 ECO
-and one clean-checkout `make signoff` of both levels.
+**A0 and B0 of the mended RTL: SIGNOFF PASS at both levels, from run r16
+([runs/whole-run-r16.rst](runs/whole-run-r16.rst)), with the sign-off tool's
+release bars passed for both.** Three faults seen at the ports were mended in
+the RTL (c5d00c8): a redirect presented in the C1 cycle of the named block's
+block-end record stopped prediction for good, a core reset while an AHB
+access waited could lock the subordinate, and `ahb_hreadyout` could be low
+after the first edge of the power-up reset. Each has a test that fails on the
+RTL before the mend (`+test=end_redirect`, `make reset-split`, and the
+power-up checks of the bench and of `make fourstate`). A0 was laid out again
+from the RTL in run r15 ([runs/whole-run-r15.rst](runs/whole-run-r15.rst)),
+which missed hold at FF by 0.13 ps after the route repair's whole-block
+route. The hold stage added in 5172f5c gave nine scan flops the RVT flavour
+with no wire changed, and run r16 then built the final database and GDS, ran
+A0's sign-off, the B0 ECO on that A0 and B0's sign-off. Run r16 reused run
+r15's build folder, whose stages up to the route repair were found up to date
+by their content stamps, so no clean checkout was built end to end at the
+commits of the sign-off. `signoff/pending` is empty.
 
-**Release 1.0** is commit 93fd1f6, with the RTL before the mends. Its A0 and
-B0 were signed off by run r13, one `make signoff` from a clean checkout of
-bbf0994 (`SIGNOFF PASS bpu`, 28 checks, and `SIGNOFF PASS bpu_b0`, 29
-checks, with the goals of at most 200 cells added and 800 moved), and the
-sign-off tool's release bars passed for both levels
-([runs/whole-run-r13.rst](runs/whole-run-r13.rst)).
+**Release 1.0** is commit 93fd1f6, with the RTL before the mends, signed off
+by run r13 ([runs/whole-run-r13.rst](runs/whole-run-r13.rst)). It no longer
+describes the design.
 
 ## Targets and results
 
@@ -53,31 +52,31 @@ each with its reason: the return stack's read (7f27dd4, from run a0's worst
 setup path), the redirect's restore from a registered checkpoint (d682e1a,
 from run r7's worst setup path), which makes the first block after a redirect
 issue one cycle later, and the mends of the three faults above (c5d00c8). The
-A0 figures come from run r15: a clean clone of c5d00c8 built A0 with
-`THREADS=14`, the route repair stage ran again at 98fb635, and the A0 half of
-`make signoff` then ran at 98fb635. The B0 figures are release 1.0's, from
-run r13, on the RTL before the mends. Every slack that passes through an
-SRAM rests on the kit's typical-only SRAM views and is an estimate, and so
-do power and IR drop.
+stage figures come from run r15, in which a clean clone of c5d00c8 built A0
+with `THREADS=14` and the route repair stage ran again at 98fb635. The
+sign-off figures come from run r16, `make signoff` in the same build folder at
+5172f5c, with B0's sign-off run again at 9d70e76. Every slack that passes
+through an SRAM rests on the kit's typical-only SRAM views and is an
+estimate, and so do power and IR drop.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| setup at SS, func | met at 900 MHz | run r15: +25.1 ps after placement (ideal clocks), -0.9 ps after the tree, +22.6 ps after global route, +33.2 ps after the detailed route, +35.1 ps after the route repair; sign-off +35.0 ps at SS, +164.0 ps at TT, +214.4 ps at FF | met |
-| hold at SS, TT and FF, func and shift | met | run r15 sign-off: +3.7 ps at SS, +2.8 ps at TT, -0.13 ps at FF on one scan path (`u_core.u_predict.block_p1[79]_reg` to the scan input of `u_core.u_history.g_group[24].stored[2]_reg`), in both modes | missed by 0.13 ps |
-| setup in shift | met at 100 MHz | run r15: +788.8 ps at SS | met |
-| SLVT share of cells | at most 35% | run r15: 9.3% of 60,214 cells in the final database | met |
+| setup at SS, func | met at 900 MHz | run r15: +25.1 ps after placement (ideal clocks), -0.9 ps after the tree, +22.6 ps after global route, +33.2 ps after the detailed route, +35.1 ps after the route repair; run r16 sign-off +35.0 ps at SS, +164.0 ps at TT, +214.4 ps at FF | met |
+| hold at SS, TT and FF, func and shift | met | run r16 sign-off: +8.4 ps at SS, +7.3 ps at TT, +3.2 ps at FF, in both modes, after the hold stage gave nine scan flops the RVT flavour (-0.13 ps at FF before it, in run r15) | met |
+| setup in shift | met at 100 MHz | run r16: +788.8 ps at SS | met |
+| SLVT share of cells | at most 35% | run r16: 9.3% of 60,214 cells in the final database | met |
 | global-route overflow in the macro channels | none | run r15: 0 | met |
 | detailed route, every macro and boundary pin reached | clean | run r15: the router ended with no marker after seven passes (72 minutes on 14 threads), and the route repair's whole-block route with none after 36 passes (61 minutes); sign-off's routing, DRC and LVS checks pass | met |
-| static IR drop | at most 3% per rail | run r15: 1.11% (an estimate, macro power is the plan's figure) | met |
-| clock-pin slew, skew at the port registers | at most 60 ps slew | run r15: 43.4 ps; port skew at most 40.9 ps | met |
-| slew at every pin | at most 0.32 ns | run r15: no pin over at any corner after the route repair, which buffered the one net over the limit on the extracted wires (0.3837 ns) | met |
+| static IR drop | at most 3% per rail | run r16: 1.11% (an estimate, macro power is the plan's figure) | met |
+| clock-pin slew, skew at the port registers | at most 60 ps slew | run r16: 43.4 ps; port skew at most 40.9 ps | met |
+| slew at every pin | at most 0.32 ns | run r16: no pin over at any corner, worst 0.3067 ns at SS (`input_hold_15115611/A`); the route repair of run r15 buffered the one net over the limit on the extracted wires (0.3837 ns) | met |
 | lost prediction cycles in the sustained workload | 0 | 0 (bench at this commit) | met |
 | throughput with the queue not full | one block per cycle, less bubble, redirect and flush cycles | 1.000 blocks per eligible cycle in the workload (7,872 in 7,872), write bubbles 2.72% of its cycles, and 414 blocks per 1,000 cycles with fetch stalls (table below) | met |
-| placed cells | about 50,000 | run r15: 55,304 after placement (53,647 synthesized), 60,214 final | near plan |
-| utilization | 48% at the floorplan | run r15: 49.3% after placement, 50.9% final, of a 283.824 x 142.560 um core | met |
-| coverage of lines and branches | 90% | run r15: 100% of lines, 99.7% of branches | met |
-| mutants caught | 26 of 30, 14 of 20 in control | run r15: 30 of 30, 19 of 20 in control; the survivor is listed below | met |
-| B0 change | at most 200 cells added, 800 moved, signed off | release 1.0 (run r13, RTL before the mends): 43 cells added (7 flops, 35 gates and buffers, one delay cell on A0's thinnest hold path), 0 removed, resized or moved, signed off; not run on this commit's A0 | open |
+| placed cells | about 50,000 | run r15: 55,304 after placement (53,647 synthesized); run r16: 60,214 final | near plan |
+| utilization | 48% at the floorplan | run r15: 49.3% after placement; run r16: 50.9% final, of a 283.824 x 142.560 um core | met |
+| coverage of lines and branches | 90% | run r16: 100% of lines, 99.7% of branches | met |
+| mutants caught | 26 of 30, 14 of 20 in control | run r16: 30 of 30, 19 of 20 in control; the survivor is listed below | met |
+| B0 change | at most 200 cells added, 800 moved, signed off | run r16: 40 cells added (the change's 7 flops and 31 other cells, one slew buffer and one delay cell), 0 removed, resized or moved; B0 sign-off setup +33.7 ps and hold +2.1 ps at worst, `SIGNOFF PASS bpu_b0` | met |
 
 ### Throughput
 
@@ -90,8 +89,8 @@ classes do not add up to the window, or when the issued and idle cycles do
 not add up to the cycles with room. Every figure is printed as a `FIGURE`
 line and reaches the sign-off report with the prefix `bench_`. The figures
 come from the sign-off tool's bench checks, A0 from `signoff/bpu.toml` in
-run r15, which gave every figure of run r13 again, and B0 from
-`signoff/bpu_b0.toml` in run r13, on the RTL before the mends.
+run r16, and B0 from `signoff/bpu_b0.toml` in run r16. Both gave every
+figure of run r13 again.
 
 | cycles of the window | figure | A0 | B0 |
 |---|---|---|---|
@@ -138,17 +137,19 @@ Known weaknesses:
   well, so it shows no fault there.
 - The route repair stage routes the whole block again from its guides once
   it has buffered a net, which costs about as much as the detailed route (61
-  minutes in run r15) and has no hold repair after it; in run r15 the flow's
-  worst hold at FF fell from +1.2 to -0.1 ps, and sign-off found one scan
-  path 0.13 ps short. Routing only the
-  repaired nets among the held wires left 1,431 markers in that run.
+  minutes in run r15), and the new wires moved the worst hold at FF from +1.2
+  to -0.13 ps. Routing only the repaired nets among the held wires left 1,431
+  markers in that run. The hold stage after it can only give the driver or the
+  launching cell of a thin path a slower flavour, with no delay cell, and it
+  fails when a path is still short of hold after that.
 - The B0 ECO takes every signal net's wires and routes the whole block again
-  from the guides (29,768 nets rerouted in release 1.0). Routing only the
+  from the guides (61,751 nets in run r16, of which the sign-off tool's
+  frozen check counts 30,395 as rerouted). Routing only the
   changed nets among A0's wires stopped on flop pins that the router could
   not reach again after ripping up their A0 wires (DRT-1231), and with the
   scan-enable nets rerouted as well it left 788 markers on A0's clock nets.
-  The whole route costs about as much as A0's detailed route (67 minutes on
-  14 threads and 34 GB in run r13) and gives every A0 path new wires, so A0
+  The whole route costs about as much as A0's detailed route (68 minutes on
+  14 threads and 37.4 GB in run r16) and gives every A0 path new wires, so A0
   data pins under 3 ps of hold in the ECO's session get a delay cell first.
   That floor is a choice, not a measurement.
 - Global route's slew estimate is low on long resistive nets: 0.267 ns
@@ -157,17 +158,21 @@ Known weaknesses:
   on one net; the ratio over all nets was not measured. The route repair
   stage catches a net that the margin misses, at the cost of an incremental
   route of about the time of the full detailed route (run r10).
-- Release 1.0's A0 passes hold at FF by 0.3 ps, on the input
-  `dp_hint_taken[0]` into `hint_direction[0]`; B0 mends it with a delay cell.
+- B0's whole route took 1.1 ps of A0's hold at FF (+3.2 to +2.1 ps in run
+  r16), on paths that the ECO's 3 ps floor does not reach because A0 already
+  had more.
+- A0's worst slew is 0.3067 ns at SS (`input_hold_15115611/A`) in run r16,
+  inside the 0.32 ns limit but over the route repair's 10% bound, because
+  that stage judges slew before its whole-block route and not after it.
 - Up to 9cde6dd the B0 ECO placed its cells a little differently from run to
   run, because its Python iterated sets in the order of a hash seed drawn for
   each process; run r12's B0 is one such draw. Its make rules now fix the
   seed, and two trial runs and run r13's ECO then printed the same lines.
   A0's Python stages still run with a drawn seed; they gave the same
   database in runs r11, r12 and r13.
-- B0's worst slew rose from A0's 0.2628 ns to 0.2865 ns at SS in run r13
-  (0.281 ns in run r12) once every net was routed again, where the ECO
-  estimated 0.2628 ns; the limit is 0.32 ns.
+- B0's whole route moves the worst slew: from A0's 0.2628 ns to 0.2865 ns
+  at SS in run r13, and from A0's 0.3067 ns to 0.2882 ns in run r16, where
+  the ECO's estimate was A0's figure each time; the limit is 0.32 ns.
 - The B0 ECO resizes A0 cells on its failing paths only where the larger
   cell fits in place, so a path whose cells have no room beside them keeps
   A0's sizes.
@@ -236,7 +241,7 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make fourstate` | four-state Icarus simulation after reset |
 | `make reset-split` | `bpu_ahb` and `bpu_csr` synthesized alone by the flow's script and simulated in Icarus while the reset of the other domain falls, its fall reaching each load of the reset input, or each flop that reads it, before or after a clock edge |
 | `make formal` | the two proofs that the surviving mutant changes no port, about five minutes |
-| `make cts grt route repair final gds` | clock tree, global route, detailed route (run until no marker is left), slew repair on the extracted wires with the router's incremental route, fill and GDS |
+| `make cts grt route repair hold final gds` | clock tree, global route, detailed route (run until no marker is left), slew repair on the extracted wires with a whole-block route after it, hold mended by slower threshold-voltage flavours with the wires kept, fill and GDS |
 | `make views` | hand-off views of A0 and B0 under `build/bpu/views` and `build/bpu_b0/views`: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and SDC of modes func and shift |
 | `make signoff` | the whole flow to GDS, the views, the project's own checks and every sign-off check, and the same for B0 |
 | `make excerpts` | short excerpts of the sign-off timing reports (worst path of each group, per mode, corner and check) and of the global-route usage of A0 and B0, written to `runs/excerpts`; `make signoff` writes them after each sign-off, and `EXCERPT_FROM` names another build folder |
