@@ -250,9 +250,8 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make b0-power-grid` | B0's own check that its VDD and VSS special wires and vias equal A0's, sbox by sbox, because the sign-off tool's frozen check leaves the power grid out; part of `make b0-signoff` with `b0-scan-chains` and `b0-scan-shift` |
 | `make b0-eco-grt` | the B0 ECO script up to its global route, for its cell counts and timing estimates, without the detailed route |
 
-The test command is `bash .ci/run`. It passed (6 passed, 0 failed) in 14.5
-minutes on 15 cores on commit 98fb635, with an empty HOME, beside the route
-repair of run r15.
+The test command is `bash .ci/run`. It passed (6 passed, 0 failed) in 11.8
+minutes on 15 cores on commit 84ff4fa, from a clean clone with an empty HOME.
 
 ## Documents
 
