@@ -47,6 +47,12 @@ setup through the swapped flop's output, lowest for ``hint_block[0]``. The
 stage took 2.8 minutes. The final stage, which adds fill and extracts again,
 and the layout picture show the same block as run r15, since no cell moved.
 
+The stage's failure was seen once on the same database, from a copy of the
+script outside the tree with the setup floor raised to 10,000 ps: it kept
+every flop, and stopped with exit status 2::
+
+    hold_swap: FAIL setup 34.60 ps and hold -0.13 ps after the swaps
+
 A0 sign-off
 -----------
 
