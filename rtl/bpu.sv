@@ -91,13 +91,14 @@ module bpu #(
   logic        op_done;
   logic [63:0] op_data;
 
-  logic        request_toggle;
+  logic        request;
+  logic        fabric_link;
   logic        request_counter;
   logic        request_clear;
   logic [2:0]  request_event;
   logic [3:0]  request_macro;
   logic [7:0]  request_row;
-  logic        acknowledge_toggle;
+  logic        acknowledge;
   logic [63:0] response;
 
   // reset synchronizers, one for each domain and one for each crossing
@@ -199,13 +200,14 @@ module bpu #(
     .hresp(ahb_hresp),
     .ctrl(ctrl),
     .running(running),
-    .request_toggle(request_toggle),
+    .request(request),
     .request_counter(request_counter),
     .request_clear(request_clear),
     .request_event(request_event),
     .request_macro(request_macro),
     .request_row(request_row),
-    .acknowledge_toggle(acknowledge_toggle),
+    .link(fabric_link),
+    .acknowledge(acknowledge),
     .response(response)
   );
 
@@ -217,13 +219,14 @@ module bpu #(
     .scan_en(scan_en),
     .ctrl(ctrl),
     .enable(enable),
-    .request_toggle(request_toggle),
+    .request(request),
     .request_counter(request_counter),
     .request_clear(request_clear),
     .request_event(request_event),
     .request_macro(request_macro),
     .request_row(request_row),
-    .acknowledge_toggle(acknowledge_toggle),
+    .fabric_link(fabric_link),
+    .acknowledge(acknowledge),
     .response(response),
     .op_valid(op_valid),
     .op_flush(op_flush),

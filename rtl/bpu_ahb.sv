@@ -20,15 +20,17 @@ module bpu_ahb (
   input  logic        running,
 
   // request to the core domain
-  output logic        request_toggle,
+  output logic        request,
   output logic        request_counter,
   output logic        request_clear,
   output logic [2:0]  request_event,
   output logic [3:0]  request_macro,
   output logic [7:0]  request_row,
 
+  output logic        link,
+
   // answer from the core domain
-  input  logic        acknowledge_toggle,
+  input  logic        acknowledge,
   input  logic [63:0] response
 );
 
@@ -48,7 +50,6 @@ module bpu_ahb (
   logic        acknowledge_sync;
   logic        running_sync;
   logic        core_ready;
-  logic        link;
   logic [1:0]  issue_wait;
   logic        hready_register;
   logic        hresp_register;
@@ -87,7 +88,7 @@ module bpu_ahb (
   // synchronizers
   sync_2ff u_sync_acknowledge (
     .clk(clk),
-    .data_in(acknowledge_toggle),
+    .data_in(acknowledge),
     .data_out(acknowledge_sync)
   );
 
@@ -97,9 +98,7 @@ module bpu_ahb (
     .data_out(running_sync)
   );
 
-  // The core reset is read here as data, so its copy from the reset synchronizer is synchronized once more.
-  // A core reset clears the acknowledge toggle only at a core_clk edge after it has passed the core domain's
-  // reset synchronizer, so it reaches this synchronizer first and an abandoned access is never seen to complete.
+  // the core reset is read here as data, so its copy from the reset synchronizer is synchronized once more
   sync_2ff u_sync_core_reset (
     .clk(clk),
     .data_in(core_rst_n),
@@ -163,9 +162,12 @@ module bpu_ahb (
   end
 
   // data phase of an access to the core domain
+  // The request and acknowledge return to zero between accesses, and either reset only returns them to zero.
+  // A request is raised once the previous acknowledge is seen low and ends only on a high one, so an
+  // acknowledge cleared by a core reset is never taken as the answer, whichever crossing arrives first.
   assign flush_skip = state == ISSUE && !request_counter && request_clear && !hwdata[0];
-  assign issue = state == ISSUE && !flush_skip && core_ready && link;
-  assign complete = state == PENDING && core_ready && acknowledge_sync == request_toggle;
+  assign issue = state == ISSUE && !flush_skip && core_ready && !acknowledge_sync;
+  assign complete = state == PENDING && core_ready && acknowledge_sync;
 
   // An access that finds the core in reset waits three cycles before it is
   // refused, because the core reset is still seen here for four cycles after
@@ -255,18 +257,19 @@ module bpu_ahb (
     end
   end
 
-  // A reset of either domain clears the core's acknowledge within four core
-  // cycles of its assertion. Holding the first request back one cycle makes
-  // its answer check read an acknowledge sampled at least two fabric cycles
-  // after the assertion.
+  // The link tells the core domain that a core reset has been seen here. It falls at the edge that
+  // withdraws a request sent before the reset was seen, and the core domain takes no request after its
+  // own reset until the link has fallen and risen again.
   always_ff @(posedge clk) begin
     if (!rst_n || !core_ready) begin
       link <= 1'b0;
-      request_toggle <= 1'b0;
+      request <= 1'b0;
     end else begin
       link <= 1'b1;
       if (issue)
-        request_toggle <= !request_toggle;
+        request <= 1'b1;
+      else if (complete)
+        request <= 1'b0;
     end
   end
 

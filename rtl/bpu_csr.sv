@@ -9,13 +9,14 @@ module bpu_csr (
   output logic [4:0]  enable,
 
   // request from the fabric domain
-  input  logic        request_toggle,
+  input  logic        request,
   input  logic        request_counter,
   input  logic        request_clear,
   input  logic [2:0]  request_event,
   input  logic [3:0]  request_macro,
   input  logic [7:0]  request_row,
-  output logic        acknowledge_toggle,
+  input  logic        fabric_link,
+  output logic        acknowledge,
   output logic [63:0] response,
 
   // table operations in bpu_core
@@ -31,18 +32,22 @@ module bpu_csr (
 
   localparam logic [4:0] CTRL_RESET = 5'h1F;
 
-  // After a reset of either domain the fabric side can still flip its
-  // request toggle or change CTRL for one fabric cycle, and the synchronizer
-  // shows that up to three core cycles later, so the handshake and the
-  // enables wait four core cycles past the release.
+  // After a reset of either domain the fabric side can still raise its
+  // request or change CTRL for one fabric cycle, and the synchronizer shows
+  // that up to three core cycles later, so the handshake and the enables
+  // wait four core cycles past the release.
   localparam int SETTLE_CYCLES = 4;
 
   logic [4:0]  ctrl_sync;
   logic        request_sync;
   logic        fabric_ready;
+  logic        fabric_link_sync;
   logic        clear;
   logic [SETTLE_CYCLES-1:0] settle;
   logic        link;
+  logic        reset_seen;
+  logic [SETTLE_CYCLES-1:0] link_settle;
+  logic        open;
   logic        serving;
   logic        dispatched;
   logic        busy;
@@ -70,8 +75,14 @@ module bpu_csr (
   // request handshake
   sync_2ff u_sync_request (
     .clk(clk),
-    .data_in(request_toggle),
+    .data_in(request),
     .data_out(request_sync)
+  );
+
+  sync_2ff u_sync_link (
+    .clk(clk),
+    .data_in(fabric_link),
+    .data_out(fabric_link_sync)
   );
 
   // the fabric reset is read here as data, so its copy from the reset synchronizer is synchronized once more
@@ -83,7 +94,7 @@ module bpu_csr (
 
   assign clear = !rst_n || !fabric_ready;
   assign link = settle[SETTLE_CYCLES-1];
-  assign accept = link && !serving && request_sync != acknowledge_toggle;
+  assign accept = link && open && !serving && !acknowledge && request_sync;
   assign start = !clear && serving && !captured_counter && !dispatched && running && !busy;
   assign counter_done = !clear && serving && captured_counter;
   assign table_done = !clear && dispatched && op_done;
@@ -94,7 +105,7 @@ module bpu_csr (
       settle <= '0;
       serving <= 1'b0;
       dispatched <= 1'b0;
-      acknowledge_toggle <= 1'b0;
+      acknowledge <= 1'b0;
     end else begin
       settle <= {settle[SETTLE_CYCLES-2:0], 1'b1};
       if (accept)
@@ -106,11 +117,32 @@ module bpu_csr (
       else if (table_done)
         dispatched <= 1'b0;
       if (counter_done || table_done)
-        acknowledge_toggle <= !acknowledge_toggle;
+        acknowledge <= 1'b1;
+      else if (!request_sync)
+        acknowledge <= 1'b0;
     end
   end
 
-  // request copy, loaded once the synchronized toggle shows it is stable
+  // A request sent just before the AHB side saw a core reset can arrive after that reset has ended. The AHB
+  // side withdraws it at the edge at which its link falls, so after a core reset a request is taken only once
+  // the link has been seen low and then high for four cycles.
+  always_ff @(posedge clk) begin
+    if (!fabric_link_sync)
+      reset_seen <= 1'b1;
+    else if (!rst_n)
+      reset_seen <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!fabric_link_sync)
+      link_settle <= '0;
+    else
+      link_settle <= {link_settle[SETTLE_CYCLES-2:0], 1'b1};
+  end
+
+  assign open = reset_seen && link_settle[SETTLE_CYCLES-1];
+
+  // request copy, loaded once the synchronized request shows it is stable
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       captured_counter <= 1'b0;

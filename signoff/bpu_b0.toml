@@ -54,18 +54,18 @@ driver = "BUFx4_ASAP7_75t_R"
 # crossings between core_clk and fabric_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.ctrl[*]_reg", "u_ahb.request_toggle_reg", "u_core.u_table_port.running_reg", "u_csr.acknowledge_toggle_reg"]
-reason = "CTRL bits are static enables; the request and acknowledge toggles and the running flag are single bits that change once per handshake or reset"
+from = ["u_ahb.ctrl[*]_reg", "u_ahb.request_reg", "u_ahb.link_reg", "u_core.u_table_port.running_reg", "u_csr.acknowledge_reg"]
+reason = "CTRL bits are static enables; the request, the acknowledge, the subordinate's link and the running flag are single bits that each change once per handshake phase or reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.request_row[*]_reg", "u_ahb.request_macro[*]_reg", "u_ahb.request_event[*]_reg", "u_ahb.request_counter_reg", "u_ahb.request_clear_reg"]
-reason = "the request is held while no operation is outstanding and is loaded in the core domain only after the synchronized request toggle has changed"
+reason = "the request is held while no operation is outstanding and is loaded in the core domain only after the synchronized request has risen"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.response[*]_reg"]
-reason = "the response is held until the next request and is loaded in the fabric domain only after the synchronized acknowledge toggle has changed"
+reason = "the response is held until the next request and is loaded in the fabric domain only after the synchronized acknowledge has risen"
 
 [[crossing]]
 scheme = "reset"

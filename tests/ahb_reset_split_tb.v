@@ -18,7 +18,7 @@ module ahb_reset_split_tb;
   reg [2:0] hsize = 3'd2;
   reg [31:0] hwdata = 32'd0;
   reg running = 1'b1;
-  reg acknowledge_toggle = 1'b0;
+  reg acknowledge = 1'b0;
   reg [63:0] response = 64'd0;
 
   wire hready;
@@ -26,7 +26,8 @@ module ahb_reset_split_tb;
   wire hreadyout;
   wire hresp;
   wire [4:0] ctrl;
-  wire request_toggle;
+  wire request;
+  wire link;
   wire request_counter;
   wire request_clear;
   wire [2:0] request_event;
@@ -52,30 +53,34 @@ module ahb_reset_split_tb;
     .hresp(hresp),
     .ctrl(ctrl),
     .running(running),
-    .request_toggle(request_toggle),
+    .request(request),
     .request_counter(request_counter),
     .request_clear(request_clear),
     .request_event(request_event),
     .request_macro(request_macro),
     .request_row(request_row),
-    .acknowledge_toggle(acknowledge_toggle),
+    .link(link),
+    .acknowledge(acknowledge),
     .response(response)
   );
 
-  // The core half of the handshake answers a request four cycles after its toggle. It holds back while
-  // core_hold is set, and while the core domain is in reset, which clears its acknowledge toggle.
+  // The core half of the handshake answers a request four cycles after it rises and drops the answer once the
+  // request has dropped. It holds back while core_hold is set, and while the core domain is in reset, which
+  // clears its acknowledge.
   reg core_hold = 1'b0;
   reg core_in_reset = 1'b0;
   integer core_wait = 0;
 
   always @(posedge clk) begin
-    if (core_in_reset || core_hold || request_toggle === acknowledge_toggle) begin
+    if (core_in_reset || core_hold || request !== 1'b1 || acknowledge) begin
       core_wait <= 0;
+      if (request !== 1'b1)
+        acknowledge <= 1'b0;
     end else if (core_wait < 4) begin
       core_wait <= core_wait + 1;
     end else begin
       response <= {20'hD0D0D, request_macro, request_row, 32'hC0DE0000 | request_event};
-      acknowledge_toggle <= !acknowledge_toggle;
+      acknowledge <= 1'b1;
       core_wait <= 0;
     end
   end
@@ -143,7 +148,6 @@ module ahb_reset_split_tb;
   reg [LOADS-1:0] masks [0:COUNT-1];
   reg [LOADS-1:0] mask;
   reg [1023:0] assignment_file;
-  reg toggle_before;
   integer assignment;
   integer passed;
   integer kind;
@@ -167,13 +171,13 @@ module ahb_reset_split_tb;
       core_rst_n = {LOADS{1'b1}};
       core_in_reset = 1'b0;
       core_hold = 1'b0;
-      acknowledge_toggle = 1'b0;
+      acknowledge = 1'b0;
       running = 1'b1;
       repeat (3) @(posedge clk);
       #0.1 rst_n = 1'b1;
       repeat (4) @(posedge clk);
 
-      // every other assignment first completes an access, so that the toggles meet at one
+      // every other assignment first completes an access
       if (assignment % 2) begin
         transfer(1'b0, 12'h020 + 4 * number, 32'd0, 40);
         if (!ended || error !== 1'b0 || read_data !== (32'hC0DE0000 | number)) begin
@@ -185,30 +189,29 @@ module ahb_reset_split_tb;
 
       // a FLUSH write, an EVENT read or a DEBUG_READ write waits for the core domain
       core_hold = 1'b1;
-      toggle_before = request_toggle;
       case (kind)
         0: address_phase(1'b1, 12'h008, 32'h0000_0001);
         1: address_phase(1'b0, 12'h020 + 4 * number, 32'd0);
         default: address_phase(1'b1, 12'h00C, 32'h0000_0A53);
       endcase
       waits = 0;
-      while (request_toggle === toggle_before && waits < 12) begin
+      while (request !== 1'b1 && waits < 12) begin
         @(negedge clk);
         waits = waits + 1;
       end
-      if (request_toggle === toggle_before || hreadyout !== 1'b0) begin
-        $display("assignment %0d mask %b: the access was not issued, request_toggle %b hreadyout %b", assignment, mask,
-                 request_toggle, hreadyout);
+      if (request !== 1'b1 || hreadyout !== 1'b0) begin
+        $display("assignment %0d mask %b: the access was not issued, request %b hreadyout %b", assignment, mask,
+                 request, hreadyout);
         disable one;
       end
       @(negedge clk);
 
       // The fall reaches the early loads before the next edge and the late ones after it. The core domain clears
-      // its acknowledge toggle once every load has seen the fall.
+      // its acknowledge once every load has seen the fall.
       #0.65 core_rst_n = core_rst_n & ~mask;
       #0.7 core_rst_n = {LOADS{1'b0}};
       #0.2 core_in_reset = 1'b1;
-      acknowledge_toggle = 1'b0;
+      acknowledge = 1'b0;
       running = 1'b0;
       @(negedge clk);
       data_phase(30);

@@ -12,7 +12,8 @@ module csr_reset_split_tb;
   reg rst_n = 1'b0;
   reg [LOADS-1:0] fabric_rst_n = {LOADS{1'b0}};
   reg [4:0] ctrl = 5'h1F;
-  reg request_toggle = 1'b0;
+  reg request = 1'b0;
+  reg fabric_link = 1'b0;
   reg request_counter = 1'b0;
   reg request_clear = 1'b0;
   reg [2:0] request_event = 3'd0;
@@ -22,7 +23,7 @@ module csr_reset_split_tb;
   reg [63:0] op_data = 64'd0;
 
   wire [4:0] enable;
-  wire acknowledge_toggle;
+  wire acknowledge;
   wire [63:0] response;
   wire op_valid;
   wire op_flush;
@@ -36,13 +37,14 @@ module csr_reset_split_tb;
     .scan_en(1'b0),
     .ctrl(ctrl),
     .enable(enable),
-    .request_toggle(request_toggle),
+    .request(request),
     .request_counter(request_counter),
     .request_clear(request_clear),
     .request_event(request_event),
     .request_macro(request_macro),
     .request_row(request_row),
-    .acknowledge_toggle(acknowledge_toggle),
+    .fabric_link(fabric_link),
+    .acknowledge(acknowledge),
     .response(response),
     .op_valid(op_valid),
     .op_flush(op_flush),
@@ -79,12 +81,12 @@ module csr_reset_split_tb;
     end
   end
 
-  // the fabric side of the handshake: the request is held a cycle before its toggle flips
+  // the fabric side of the handshake: the request is held a cycle before it is raised, and dropped once answered
   reg answered;
   reg [63:0] answer;
   integer waits;
 
-  task request(input counter, input clear, input [2:0] number, input [11:0] target);
+  task raise_request(input counter, input clear, input [2:0] number, input [11:0] target);
     begin
       @(negedge clk);
       request_counter = counter;
@@ -92,19 +94,26 @@ module csr_reset_split_tb;
       request_event = number;
       {request_macro, request_row} = target;
       @(negedge clk);
-      request_toggle = !request_toggle;
+      request = 1'b1;
     end
   endtask
 
   task acknowledged(input integer limit);
     begin
       waits = 0;
-      while (acknowledge_toggle !== request_toggle && waits < limit) begin
+      while (acknowledge !== 1'b1 && waits < limit) begin
         @(negedge clk);
         waits = waits + 1;
       end
-      answered = acknowledge_toggle === request_toggle;
+      answered = acknowledge === 1'b1;
       answer = response;
+      request = 1'b0;
+      while (acknowledge !== 1'b0 && waits < limit + 10) begin
+        @(negedge clk);
+        waits = waits + 1;
+      end
+      if (acknowledge !== 1'b0)
+        answered = 1'b0;
     end
   endtask
 
@@ -131,13 +140,16 @@ module csr_reset_split_tb;
       // both resets, then the handshake settles
       rst_n = 1'b0;
       fabric_rst_n = {LOADS{1'b0}};
-      request_toggle = 1'b0;
+      request = 1'b0;
+      fabric_link = 1'b0;
       ctrl = 5'h1F;
       core_hold = 1'b0;
       repeat (4) @(posedge clk);
       #0.1;
       rst_n = 1'b1;
       fabric_rst_n = {LOADS{1'b1}};
+      repeat (3) @(posedge clk);
+      #0.1 fabric_link = 1'b1;
       core_busy = 1'b0;
       core_overlap = 1'b0;
       repeat (10) @(posedge clk);
@@ -146,9 +158,9 @@ module csr_reset_split_tb;
       // answered around the edge of the fall.
       core_hold = kind != 2;
       case (kind)
-        0: request(1'b0, 1'b0, 3'd0, 12'h5A3);
-        1: request(1'b0, 1'b1, 3'd0, 12'h000);
-        default: request(1'b1, 1'b0, 3'd5, 12'h000);
+        0: raise_request(1'b0, 1'b0, 3'd0, 12'h5A3);
+        1: raise_request(1'b0, 1'b1, 3'd0, 12'h000);
+        default: raise_request(1'b1, 1'b0, 3'd5, 12'h000);
       endcase
       if (kind != 2) begin
         waits = 0;
@@ -164,32 +176,35 @@ module csr_reset_split_tb;
       repeat (offset + 1) @(negedge clk);
 
       // The fall reaches the early loads before the next edge and the late ones after it. The fabric side then
-      // clears its request toggle, and the operation in bpu_core ends a few cycles later.
+      // drops its request and its link, and the operation in bpu_core ends a few cycles later.
       #0.25 fabric_rst_n = fabric_rst_n & ~mask;
       #0.4 fabric_rst_n = {LOADS{1'b0}};
-      #1.0 request_toggle = 1'b0;
+      #1.0 request = 1'b0;
+      fabric_link = 1'b0;
       ctrl = 5'h1F;
       repeat (3) @(posedge clk);
       core_hold = 1'b0;
       repeat (4) @(posedge clk);
       #0.1 fabric_rst_n = {LOADS{1'b1}};
+      repeat (5) @(posedge clk);
+      #0.1 fabric_link = 1'b1;
       repeat (10) @(posedge clk);
       @(negedge clk);
-      if (acknowledge_toggle !== 1'b0 || core_busy || core_overlap) begin
-        $display("assignment %0d mask %b: after the fabric reset acknowledge_toggle %b, operation running %b, overlap %b",
-                 assignment, mask, acknowledge_toggle, core_busy, core_overlap);
+      if (acknowledge !== 1'b0 || core_busy || core_overlap) begin
+        $display("assignment %0d mask %b: after the fabric reset acknowledge %b, operation running %b, overlap %b",
+                 assignment, mask, acknowledge, core_busy, core_overlap);
         disable one;
       end
 
       // the handshake, the operations and the enables work again
-      request(1'b0, 1'b0, 3'd0, 12'h3C7);
+      raise_request(1'b0, 1'b0, 3'd0, 12'h3C7);
       acknowledged(40);
       if (!answered || answer !== {40'hD0D0D0D0D0, 12'd0, 12'h3C7}) begin
         $display("assignment %0d mask %b: debug read after the fabric reset answered %0d with %h", assignment, mask,
                  answered, answer);
         disable one;
       end
-      request(1'b1, 1'b0, 3'd3, 12'h000);
+      raise_request(1'b1, 1'b0, 3'd3, 12'h000);
       acknowledged(20);
       if (!answered || answer !== 64'd0) begin
         $display("assignment %0d mask %b: counter read after the fabric reset answered %0d with %h", assignment, mask,
