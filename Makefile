@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/bpu.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help function early floorplan-check fourstate reset-split cell-targets views views-a0 ci signoff own-steps signoff-tool
+.PHONY: help function early floorplan-check fourstate reset-split handshake-reset cell-targets views views-a0 ci signoff own-steps signoff-tool
 .PHONY: excerpts excerpts-a0 excerpts-b0
 
 help:
@@ -20,6 +20,7 @@ help:
 	@echo "make early        the sign-off tool's early checks on the placed database"
 	@echo "make fourstate    four-state Icarus simulation of the RTL after reset"
 	@echo "make reset-split  netlists of bpu_ahb and bpu_csr with a reset's fall split over its loads"
+	@echo "make handshake-reset  RTL of bpu_ahb and bpu_csr with core and fabric resets landing on waiting accesses"
 	@echo "make formal       proofs that the surviving mutant changes no port"
 	@echo "make ci           what CI runs"
 	@echo "make views        hand-off views of A0 and B0 under build/bpu/views and build/bpu_b0/views, Liberty and SPEF at SS, TT and FF"
@@ -58,6 +59,20 @@ reset-split:
 	rm -rf $(RESET_SPLIT_DIR)
 	python3 tests/reset_split.py --work $(RESET_SPLIT_DIR) --yosys $(YOSYS)
 
+# core and fabric resets landing on AHB accesses that wait for the core domain, at random clock phases and
+# crossing wire delays
+HANDSHAKE_RESET_DIR := $(BUILD_DIR)/handshake_reset
+HANDSHAKE_RESET_SOURCES := rtl/bpu_ahb.sv rtl/bpu_csr.sv rtl/bpu_event_counter.sv rtl/clock_gate.sv rtl/reset_sync.sv \
+	rtl/sync_2ff.sv tests/icg_model.v tests/handshake_reset_tb.sv
+
+handshake-reset:
+	rm -rf $(HANDSHAKE_RESET_DIR)
+	mkdir -p $(HANDSHAKE_RESET_DIR)
+	iverilog -g2012 -o $(HANDSHAKE_RESET_DIR)/sim -s handshake_reset_tb $(HANDSHAKE_RESET_SOURCES)
+	vvp -n $(HANDSHAKE_RESET_DIR)/sim | tee $(HANDSHAKE_RESET_DIR)/sim.log
+	grep -q "^HANDSHAKE RESET PASS" $(HANDSHAKE_RESET_DIR)/sim.log
+	! grep -q "^HANDSHAKE RESET FAIL" $(HANDSHAKE_RESET_DIR)/sim.log
+
 # SLVT share and utilization of the final database
 cell-targets:
 	$(PYTHON_OPENROAD) scripts/cell_targets.py $(BUILD_DIR)/6_final.odb --report $(REPORT_DIR)/cell_targets.txt
@@ -75,7 +90,7 @@ ci:
 # sign-off tool on A0, which reads only the final database, GDS and netlist. The B0 ECO, its views, own checks and
 # sign-off follow alone, since the ECO's detailed route takes about 30 GB. SIGNOFF_FLAGS passes options such as -j
 # to the sign-off tool.
-OWN_STEPS = views-a0 scan-chains "scan-shift DB=$(BUILD_DIR)/6_final.odb" fourstate reset-split cell-targets
+OWN_STEPS = views-a0 scan-chains "scan-shift DB=$(BUILD_DIR)/6_final.odb" fourstate reset-split handshake-reset cell-targets
 SIGNOFF_FLAGS ?=
 
 # B0's synthesis needs nothing of A0's layout, so it runs beside the A0 flow.
