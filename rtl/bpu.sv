@@ -93,6 +93,7 @@ module bpu #(
 
   logic        request;
   logic        fabric_link;
+  logic        core_link;
   logic        request_counter;
   logic        request_clear;
   logic [2:0]  request_event;
@@ -207,6 +208,7 @@ module bpu #(
     .request_macro(request_macro),
     .request_row(request_row),
     .link(fabric_link),
+    .core_link(core_link),
     .acknowledge(acknowledge),
     .response(response)
   );
@@ -226,6 +228,7 @@ module bpu #(
     .request_macro(request_macro),
     .request_row(request_row),
     .fabric_link(fabric_link),
+    .link(core_link),
     .acknowledge(acknowledge),
     .response(response),
     .op_valid(op_valid),

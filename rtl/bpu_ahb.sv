@@ -30,6 +30,7 @@ module bpu_ahb (
   output logic        link,
 
   // answer from the core domain
+  input  logic        core_link,
   input  logic        acknowledge,
   input  logic [63:0] response
 );
@@ -48,6 +49,9 @@ module bpu_ahb (
   state_t next_state;
 
   logic        acknowledge_sync;
+  logic        core_link_sync;
+  logic        reset_seen;
+  logic        issue_ready;
   logic        running_sync;
   logic        core_ready;
   logic [1:0]  issue_wait;
@@ -96,6 +100,12 @@ module bpu_ahb (
     .clk(clk),
     .data_in(running),
     .data_out(running_sync)
+  );
+
+  sync_2ff u_sync_core_link (
+    .clk(clk),
+    .data_in(core_link),
+    .data_out(core_link_sync)
   );
 
   // the core reset is read here as data, so its copy from the reset synchronizer is synchronized once more
@@ -166,13 +176,14 @@ module bpu_ahb (
   // A request is raised once the previous acknowledge is seen low and ends only on a high one, so an
   // acknowledge cleared by a core reset is never taken as the answer, whichever crossing arrives first.
   assign flush_skip = state == ISSUE && !request_counter && request_clear && !hwdata[0];
-  assign issue = state == ISSUE && !flush_skip && core_ready && !acknowledge_sync;
+  assign issue = state == ISSUE && !flush_skip && core_ready && reset_seen && core_link_sync && !acknowledge_sync;
   assign complete = state == PENDING && core_ready && acknowledge_sync;
 
   // An access that finds the core in reset waits three cycles before it is
   // refused, because the core reset is still seen here for four cycles after
-  // it ends and an access in the first cycle after it must go through.
-  assign core_lost = !core_ready && (state == PENDING || (state == ISSUE && issue_wait == 2'd3));
+  // it ends and an access in the first cycle after it must go through. One
+  // that saw the core out of reset is refused at once.
+  assign core_lost = !core_ready && (state == PENDING || (state == ISSUE && (issue_wait == 2'd3 || issue_ready)));
 
   always_comb begin
     next_state = state;
@@ -206,6 +217,7 @@ module bpu_ahb (
     if (!rst_n) begin
       state <= IDLE;
       issue_wait <= '0;
+      issue_ready <= 1'b0;
       hready_register <= !sample && !hold[0];
       hresp_register <= 1'b0;
     end else begin
@@ -214,6 +226,10 @@ module bpu_ahb (
         issue_wait <= '0;
       else if (issue_wait != 2'd3)
         issue_wait <= issue_wait + 2'd1;
+      if (state != ISSUE)
+        issue_ready <= 1'b0;
+      else if (core_ready)
+        issue_ready <= 1'b1;
       hready_register <= next_state == IDLE;
       hresp_register <= next_state == ERROR || state == ERROR;
     end
@@ -255,6 +271,16 @@ module bpu_ahb (
         request_row <= hwdata[11:4];
       end
     end
+  end
+
+  // An answer that the core domain sends before it sees a fabric reset can arrive after a short one has ended.
+  // The core domain drops its link at the edge at which it clears that answer, so after a fabric reset a
+  // request is raised only once the core's link has been seen low and then high.
+  always_ff @(posedge clk) begin
+    if (!core_link_sync)
+      reset_seen <= 1'b1;
+    else if (!rst_n)
+      reset_seen <= 1'b0;
   end
 
   // The link tells the core domain that a core reset has been seen here. It falls at the edge that

@@ -16,6 +16,7 @@ module bpu_csr (
   input  logic [3:0]  request_macro,
   input  logic [7:0]  request_row,
   input  logic        fabric_link,
+  output logic        link,
   output logic        acknowledge,
   output logic [63:0] response,
 
@@ -44,7 +45,6 @@ module bpu_csr (
   logic        fabric_link_sync;
   logic        clear;
   logic [SETTLE_CYCLES-1:0] settle;
-  logic        link;
   logic        reset_seen;
   logic [SETTLE_CYCLES-1:0] link_settle;
   logic        open;

@@ -54,8 +54,8 @@ driver = "BUFx4_ASAP7_75t_R"
 # crossings between core_clk and fabric_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.ctrl[*]_reg", "u_ahb.request_reg", "u_ahb.link_reg", "u_core.u_table_port.running_reg", "u_csr.acknowledge_reg"]
-reason = "CTRL bits are static enables; the request, the acknowledge, the subordinate's link and the running flag are single bits that each change once per handshake phase or reset"
+from = ["u_ahb.ctrl[*]_reg", "u_ahb.request_reg", "u_ahb.link_reg", "u_core.u_table_port.running_reg", "u_csr.acknowledge_reg", "u_csr.settle[3]_reg"]
+reason = "CTRL bits are static enables; the request, the acknowledge, the links of both sides and the running flag are single bits that each change once per handshake phase or reset"
 
 [[crossing]]
 scheme = "qualified"

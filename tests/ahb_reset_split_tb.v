@@ -19,6 +19,7 @@ module ahb_reset_split_tb;
   reg [31:0] hwdata = 32'd0;
   reg running = 1'b1;
   reg acknowledge = 1'b0;
+  reg core_link = 1'b0;
   reg [63:0] response = 64'd0;
 
   wire hready;
@@ -60,6 +61,7 @@ module ahb_reset_split_tb;
     .request_macro(request_macro),
     .request_row(request_row),
     .link(link),
+    .core_link(core_link),
     .acknowledge(acknowledge),
     .response(response)
   );
@@ -168,6 +170,7 @@ module ahb_reset_split_tb;
       // fabric reset, with the core domain up
       idle;
       rst_n = 1'b0;
+      core_link = 1'b0;
       core_rst_n = {LOADS{1'b1}};
       core_in_reset = 1'b0;
       core_hold = 1'b0;
@@ -175,6 +178,8 @@ module ahb_reset_split_tb;
       running = 1'b1;
       repeat (3) @(posedge clk);
       #0.1 rst_n = 1'b1;
+      repeat (2) @(posedge clk);
+      #0.1 core_link = 1'b1;
       repeat (4) @(posedge clk);
 
       // every other assignment first completes an access
@@ -212,6 +217,7 @@ module ahb_reset_split_tb;
       #0.7 core_rst_n = {LOADS{1'b0}};
       #0.2 core_in_reset = 1'b1;
       acknowledge = 1'b0;
+      core_link = 1'b0;
       running = 1'b0;
       @(negedge clk);
       data_phase(30);
@@ -227,6 +233,7 @@ module ahb_reset_split_tb;
       core_in_reset = 1'b0;
       core_hold = 1'b0;
       repeat (6) @(posedge clk);
+      #0.1 core_link = 1'b1;
       running = 1'b1;
 
       // the subordinate works again

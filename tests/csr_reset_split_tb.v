@@ -44,6 +44,7 @@ module csr_reset_split_tb;
     .request_macro(request_macro),
     .request_row(request_row),
     .fabric_link(fabric_link),
+    .link(),
     .acknowledge(acknowledge),
     .response(response),
     .op_valid(op_valid),

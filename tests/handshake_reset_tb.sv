@@ -44,6 +44,7 @@ module handshake_reset_harness (
   logic [4:0] enable;
   logic       request;
   logic       fabric_link;
+  logic       core_link;
 
   reset_sync u_reset_sync_core (
     .clk(core_clk),
@@ -104,6 +105,7 @@ module handshake_reset_harness (
     .request_macro(request_macro),
     .request_row(request_row),
     .link(fabric_link),
+    .core_link(core_link),
     .acknowledge(acknowledge),
     .response(response)
   );
@@ -122,6 +124,7 @@ module handshake_reset_harness (
     .request_macro(request_macro),
     .request_row(request_row),
     .fabric_link(fabric_link),
+    .link(core_link),
     .acknowledge(acknowledge),
     .response(response),
     .op_valid(op_valid),
