@@ -38,11 +38,13 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 1111 -from [get_ports fabric_rst_n]
 set_false_path -hold -from [get_ports fabric_rst_n]
 
-# core to fabric: enables pass two-flop synchronizers and requests toggle handshakes whose data is held
-# until the toggle has been synchronized, so these wires need a bound of one core period and no hold check
+# core to fabric: single bits pass two-flop synchronizers and the answer is held until the synchronized
+# acknowledge rises, so these wires need no hold check. The bound of one core period also keeps the clearing of
+# an answer ahead of the core's link, which the subordinate waits for after its own reset.
 set_max_delay -ignore_clock_latency 1111 -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
-# fabric to core: the same synchronizers and held data in the other direction
+# fabric to core: the same in the other direction, where the bound keeps the withdrawal of a request ahead of
+# the subordinate's link
 set_max_delay -ignore_clock_latency 1111 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
