@@ -88,13 +88,25 @@ twelve runs pass for A0 and for B0.
        accesses makes the core replay a request that was never made, and
        answer the next debug read at once with stale data.
      - high
-     - Each domain's reset, synchronized into the other, clears both halves
-       of every handshake. A pending access ends with ERROR and the core
-       abandons its operation.
+     - The request and the acknowledge are levels that return to zero
+       between accesses, and either reset only returns them to zero. The
+       subordinate raises a request only while it sees the acknowledge low
+       and ends an access only on an acknowledge seen high, and the core
+       domain answers only a request seen high. A pending access ends with
+       ERROR and the core abandons its operation. Each side drives a link
+       that is low while it is in reset or sees the other's reset. After
+       its own reset the core domain takes a request only once it has seen
+       the subordinate's link low and then high for four core cycles, and
+       the subordinate raises a request only once it has seen the core
+       domain's link low and then high.
      - ``test=core_reset``: a two-cycle core reset in mid-flush expects
        ERROR. ``test=fabric_reset``: a fabric reset after an odd number of
        accesses, then a debug read in its first cycle, checked against the
-       model, with no unrequested table operation. Both pass.
+       model, with no unrequested table operation.
+       ``make handshake-reset``: core and fabric resets during accesses to
+       the subordinate and the register block, with up to 1.111 ns on the
+       wire of each reset copy, back-to-back accesses that meet a core reset,
+       and fabric resets of 0.3 to 2.5 ns with a 400 MHz core clock.
    * - R7
      - Refill beats in flight or arriving during a core reset are lost, and
        the bus has no ready to resend them.
@@ -148,7 +160,7 @@ twelve runs pass for A0 and for B0.
      - low
      - Synchronizer and reset-synchronizer flops are left out of scan.
      - ``scripts/scan_chains.py`` lists the flops outside scan and fails on
-       any other (28 synchronizer flops), and ``scripts/scan_shift.py``
+       any other (32 synchronizer flops), and ``scripts/scan_shift.py``
        shifts a pattern through all 16 chains. Both pass on the placed
        netlist of run t2 and on the netlist after the clock tree, hold
        repair and global route of run be1. In run r16 the chain reference

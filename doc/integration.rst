@@ -130,13 +130,21 @@ Clocks
      - 10 ns
      - AHB subordinate and its registers
 
-The two clocks need no phase or frequency relation. The block builds its own
-clock tree from each clock pin, and the port budgets below count from the mean
-clock arrival at its port registers. The figures below are from the sign-off
-clock check of run r16 on A0. In B0 of run r16 the mean arrivals lie within
-1 ps of them (``core_clk`` 329.0, 244.7 and 198.7 ps; ``fabric_clk`` 137.6,
-101.3 and 82.2 ps) and the skew at the port registers at SS is 41.6 and
-12.1 ps.
+The two clocks need no phase relation. The links between the two halves of
+the AHB handshake (specification, section Clock-domain crossings) need a
+``fabric_clk`` period shorter than five ``core_clk`` periods, and a
+``core_clk`` period shorter than two ``fabric_clk`` periods. With a slower
+``fabric_clk`` the subordinate can miss the low phase of the core domain's
+link, and the first access to the core domain after a short fabric reset then
+waits until a later fabric reset. The first limit was seen in simulation of
+the RTL (periods of 5.4 ns pass and 5.8 ns stall) and the second is derived
+from the subordinate's link staying low for two ``fabric_clk`` cycles. The
+block builds its own clock tree from each clock
+pin, and the port budgets below count from the mean clock arrival at its port
+registers. The figures below are from the sign-off clock check of run r16 on
+A0. In B0 of run r16 the mean arrivals lie within 1 ps of them (``core_clk``
+329.0, 244.7 and 198.7 ps; ``fabric_clk`` 137.6, 101.3 and 82.2 ps) and the
+skew at the port registers at SS is 41.6 and 12.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -169,11 +177,7 @@ through a two-stage reset synchronizer in its own domain. It reaches the other
 domain through a reset synchronizer there and a further two-stage
 synchronizer, so that domain sees it a few of its own cycles later (interface
 manual, section Resets alone). Either reset can be asserted and released at
-any time, alone or with the other. ``fabric_rst_n`` must stay low for at least
-five ``core_clk`` cycles, so that the core half of the handshake is cleared
-before the subordinate's first answer check. With a shorter pulse, a
-``FLUSH`` or ``DEBUG_READ`` presented just after it can end with OKAY before
-the core domain has carried it out. In scan shift the reset synchronizers are
+any time, alone or with the other. In scan shift the reset synchronizers are
 bypassed, each reset port drives its domain's reset directly and the tester
 must hold both high. The refill pass-through has no reset.
 
@@ -207,10 +211,11 @@ must hold both high. The refill pass-through has no reset.
      - ``CTRL`` and the AHB subordinate are reset. The manager must drive
        IDLE, and ``ahb_hreadyout`` is high from the first ``fabric_clk`` edge
        of the reset with ``ahb_hresp`` low. In the core domain any operation
-       that the AHB side requested is abandoned and the core half of every
-       handshake is cleared once the core domain sees the reset. A table
-       flush already running completes, the enables return to their reset
-       value 0x1F in the core domain, and prediction and the queue continue.
+       that the AHB side requested is abandoned and the acknowledge is
+       cleared at the edge after the core domain first sees the reset. A
+       table flush already running completes, the enables return to their
+       reset value 0x1F in the core domain, and prediction and the queue
+       continue.
      - The subordinate leaves reset two ``fabric_clk`` edges after
        ``fabric_rst_n`` rises. A transfer presented in those two cycles is
        held with ``ahb_hreadyout`` low and then carried out.
@@ -380,9 +385,10 @@ In functional mode ``scan_en`` and ``scan_mode`` must be held low. In scan
 shift both are high, both clocks run at 100 MHz and the tester must hold
 ``core_rst_n`` and ``fabric_rst_n`` high, because the shift constraints time
 no path from either reset. The 16 chains are stitched by location, and no
-chain mixes the two clock domains. The 28 synchronizer flops are on no chain,
-8 in the four reset synchronizers and 20 in the two-stage synchronizers of the
-enables, the status bit, the handshakes and the two reset copies.
+chain mixes the two clock domains. The 32 synchronizer flops are on no chain,
+8 in the four reset synchronizers and 24 in the two-stage synchronizers of the
+enables, the status bit, the request, the acknowledge, the two links and the
+two reset copies.
 
 .. list-table::
    :header-rows: 1

@@ -668,9 +668,18 @@ Reads of ``EVENT`` registers and writes of ``FLUSH``, ``DEBUG_READ`` and
 ``EVENT`` registers need the core domain. It starts the operation (the counter
 read, the first cycle of the flush or the bubble of the debug read) within one
 ``fabric_clk`` cycle and seven core cycles of the ``fabric_clk`` edge that ends
-the address phase. A debug read waits for every commit bubble that is pending,
-so the bound grows by one core cycle for each. A ``FLUSH`` or ``DEBUG_READ``
-that reaches the core domain while a table flush runs starts once the flush
+the address phase. The subordinate raises its request only once it sees the
+acknowledge low, so an access that follows another access to the core domain
+can wait for that access's acknowledge to return to zero. Its operation then
+starts by the later of that bound and three ``fabric_clk`` cycles and 13
+core cycles after the ``fabric_clk`` edge that ends the previous access. Both
+bounds allow on each crossing for a wire of up to 1.111 ns and for a first
+flop that settles late. In a simulation of the RTL they are one ``fabric_clk``
+cycle and five core cycles, and two ``fabric_clk`` cycles and eight core
+cycles. The first access to the core domain after a reset of either domain can
+take longer. A debug read waits for every commit bubble that is pending, so the
+bounds grow by one core cycle for each. A ``FLUSH`` or ``DEBUG_READ`` that
+reaches the core domain while a table flush runs starts once the flush
 has ended, and a counter access does not wait for the flush. The core domain
 answers at the end of the counter read's cycle, of the third cycle after the
 debug read's bubble, or of the cycle in which the readies rise after the
@@ -790,11 +799,12 @@ and a transfer presented in those two cycles is held with ``ahb_hreadyout`` low
 and carried out once the subordinate is out of reset. A transfer presented
 while ``fabric_rst_n`` is low, against the protocol, takes one wait state and
 then completes with OKAY and no effect. At the edge after the core domain first
-sees the reset, it abandons any operation that the AHB side requested, clears
-the core half of the handshakes and returns the enables to their reset value
-0x1F. A table flush already running completes. Prediction and the queue
-continue. The statements of this section hold for a fabric reset that stays
-low for at least five ``core_clk`` cycles (integration notes, section Resets).
+sees the reset, it abandons any operation that the AHB side requested and
+clears its half of the handshake. The enables return to their reset value
+0x1F no later than that edge, and can do so earlier through the ``CTRL``
+synchronizers, because ``CTRL`` itself returns to 0x1F at the first
+``fabric_clk`` edge of the reset. In a simulation of the RTL they return at
+that edge or one edge before it. A table flush already running completes. Prediction and the queue continue.
 
 In the first cycle after either reset ends, every port behaves as stated
 above: the AHB subordinate takes a transfer in the first cycle after

@@ -34,10 +34,13 @@ a failing test, named in its commit message. The B0 stepping changes the RTL
 only through the patch in eco/. Changes made since the freeze: the
 return-stack read described at the end of section Return stack, which took the
 L0 lookup out of the worst setup path of run a0; the redirect's restore from a
-registered checkpoint, from the worst setup path of run r7; and the mends of
+registered checkpoint, from the worst setup path of run r7; the mends of
 three faults seen at the ports, in the redirect's rollback pointer, in the
 reset copies that each domain reads as data (section Clock-domain crossings),
-and in ``ahb_hreadyout`` during the fabric reset.
+and in ``ahb_hreadyout`` during the fabric reset; and the AHB handshake's
+return to zero with the links of both sides (section Clock-domain crossings),
+from simulations in which an access to the core domain ended OKAY without
+having been carried out.
 
 Pipeline
 --------
@@ -630,9 +633,10 @@ has no scan version).
        affected.
    * - ``fabric_rst_n``
      - Resets ``CTRL`` and the AHB subordinate. In the core domain it
-       abandons any operation that the AHB side requested and clears the core
-       half of every handshake. A table flush already running completes, the
-       enables return to 0x1F, and prediction and the queue continue.
+       abandons any operation that the AHB side requested and returns the
+       handshake's acknowledge to zero. A table flush already running
+       completes, the enables return to 0x1F, and prediction and the queue
+       continue.
 
 The refill pipeline has no reset. A bus without a ready cannot refuse a beat,
 so it keeps its two-cycle latency through a core reset. The cycle-level
@@ -680,23 +684,47 @@ Every crossing goes through a synchronizer wrapper.
      - two-flop synchronizer
    * - flush, debug read and event counter requests
      - fabric to core
-     - toggle handshake, with the macro, row, counter number and write flag
-       held stable from the toggle until the acknowledge
-   * - completion, error, debug data (64 bits) and counter value (32 bits)
+     - request level on a two-flop synchronizer, in a return-to-zero
+       handshake. The subordinate raises it once it sees the acknowledge
+       low and drops it once it sees the acknowledge high. The macro, row,
+       counter number and write flag are held stable from its rise until
+       the acknowledge.
+   * - completion, debug data (64 bits) and counter value (32 bits)
      - core to fabric
-     - toggle acknowledge, with the data held stable until the next request
+     - acknowledge level on a two-flop synchronizer. The core domain raises
+       it with the data for a request that it sees high while the
+       acknowledge is low, and drops it once it sees the request low. The
+       data is held stable until the next request.
+   * - subordinate's link
+     - fabric to core
+     - two-flop synchronizer. The link is low while the subordinate is in
+       reset or sees the core reset. The core domain takes a request only
+       once the link has been high for four core cycles, and after its own
+       reset only once it has also seen the link low, because a request
+       raised just before the subordinate saw a core reset can arrive after
+       a short core reset has ended.
+   * - core domain's link
+     - core to fabric
+     - two-flop synchronizer. The link is low while the core domain is in
+       reset or sees the fabric reset, and for four core cycles after. The
+       subordinate raises a request only while it sees the link high, and
+       after its own reset only once it has also seen the link low, because
+       an acknowledge raised just before the core domain saw a fabric reset
+       can arrive after a short fabric reset has ended.
    * - ``core_rst_n``
      - into the fabric domain
      - reset synchronizer, then a two-flop synchronizer whose output the
-       subordinate reads as data. It clears the fabric half of every
-       handshake and ends a pending access with ERROR.
+       subordinate reads as data. It clears the request and the
+       subordinate's link and ends a pending access with ERROR.
    * - ``fabric_rst_n``
      - into the core domain
      - reset synchronizer, then a two-flop synchronizer whose output the core
-       domain reads as data. It clears the core half of every handshake and
-       abandons the running operation.
+       domain reads as data. It clears the acknowledge and the core domain's
+       link and abandons the running operation.
 
-The held data of a handshake is sampled only after its toggle has passed two
+Either reset only returns the request and the acknowledge to zero, and a zero
+is never taken as a request or an answer. The held data of the handshake is
+sampled only after the rise of the request or the acknowledge has passed two
 synchronizer flops, so its paths are bounded by a maximum delay of one core
 period (1.111 ns) rather than timed as synchronous paths.
 
@@ -957,8 +985,8 @@ estimate gives the fabric domain one chain.
      - They need an asynchronous reset, and the kit's only
        asynchronous-reset flop has no scan version. In ``shift`` they are
        bypassed.
-   * - synchronizers of the enables, the status bit, the handshakes and the
-       two reset copies
+   * - synchronizers of the enables, the status bit, the request, the
+       acknowledge, the two links and the two reset copies
      - A scan mux between the two stages would take settling time from the
        first stage.
 
