@@ -327,6 +327,8 @@ module bpu_tb;
   bit            ahb_judged;
   bit            ahb_data_phase;
   int            ahb_accesses;
+  int            ahb_waits;
+  int            ahb_error_from;
   int            writes_read_back;
   int            indirect_writes_read_back;
 
@@ -1302,6 +1304,7 @@ module bpu_tb;
                               input bit at_once, input int max_waits, output bit [31:0] rdata, output bit error,
                               output realtime address_time, output realtime done_time);
     int waits;
+    int error_from;
     bit last_resp;
     bit last_ready;
     while (ahb_busy)
@@ -1318,6 +1321,7 @@ module bpu_tb;
     ahb_idle();
     ahb_hwdata = wdata;
     waits = 0;
+    error_from = 0;
     last_resp = 0;
     last_ready = 1;
     while (ahb_hreadyout !== 1'b1) begin
@@ -1326,6 +1330,8 @@ module bpu_tb;
       last_resp = ahb_hresp;
       last_ready = 0;
       waits++;
+      if (last_resp && error_from == 0)
+        error_from = waits;
       if (waits > max_waits)
         fail($sformatf("AHB transfer at %h waits more than %0d cycles", address, max_waits));
       @(negedge fabric_clk);
@@ -1339,6 +1345,8 @@ module bpu_tb;
     @(posedge fabric_clk);
     done_time = $realtime;
     ahb_accesses++;
+    ahb_waits = waits;
+    ahb_error_from = error_from;
     ahb_busy = 0;
   endtask
 
@@ -1467,6 +1475,7 @@ module bpu_tb;
                                           output bit [31:0] rdata, output bit error, output realtime address_time,
                                           output realtime done_time);
     int waits;
+    int error_from;
     bit last_resp;
     bit last_ready;
     while (ahb_busy)
@@ -1484,12 +1493,15 @@ module bpu_tb;
     ahb_idle();
     ahb_hwdata = wdata;
     waits = 0;
+    error_from = 0;
     last_resp = 0;
     last_ready = 1;
     while (ahb_hreadyout !== 1'b1) begin
       last_resp = ahb_hresp;
       last_ready = 0;
       waits++;
+      if (last_resp && error_from == 0)
+        error_from = waits;
       if (waits > max_waits)
         fail($sformatf("AHB transfer at %h waits more than %0d cycles", address, max_waits));
       @(negedge fabric_clk);
@@ -1503,6 +1515,8 @@ module bpu_tb;
     @(posedge fabric_clk);
     done_time = $realtime;
     ahb_accesses++;
+    ahb_waits = waits;
+    ahb_error_from = error_from;
     ahb_busy = 0;
   endtask
 
@@ -1580,11 +1594,99 @@ module bpu_tb;
     checks.push_back(c);
   endtask
 
-  task automatic ahb_event_read_error(int number);
+  // ERROR whose first cycle is the given cycle of the data phase
+  function automatic void check_refusal(bit [11:0] address, bit error, int error_cycle);
+    if (!error || ahb_waits != error_cycle || ahb_error_from != error_cycle)
+      fail($sformatf("AHB access at %h answered %s with hreadyout low for %0d cycles and hresp high from cycle %0d, expected ERROR from cycle %0d",
+                     address, error ? "ERROR" : "OKAY", ahb_waits, ahb_error_from, error_cycle));
+  endfunction
+
+  // sampled while the subordinate sees the core reset, and answered before core_rst_n rises
+  task automatic ahb_refused_in_core_reset(bit write, bit [11:0] address, bit [31:0] wdata);
     bit [31:0] data;
+    bit error;
     realtime a;
     realtime d;
-    ahb_expect(0, 12'h020 + 12'(4 * number), 3'd2, 0, 1, 60, data, a, d);
+    ahb_transfer(write, address, 3'd2, wdata, 0, 60, data, error, a, d);
+    if (!core_in_reset || a - core_reset_time < 5.0)
+      fail($sformatf("AHB access at %h not sampled and answered while the subordinate saw the core reset", address));
+    check_refusal(address, error, 5);
+  endtask
+
+  // sampled at the first fabric edge after core_rst_n falls
+  task automatic ahb_event_read_meets_core_reset(int number, int cycles);
+    bit [31:0] data;
+    bit error;
+    realtime a;
+    realtime d;
+    while (ahb_busy)
+      @(negedge fabric_clk);
+    ahb_busy = 1;
+    @(negedge fabric_clk);
+    core_reset_request = cycles;
+    ahb_busy = 0;
+    ahb_transfer(0, 12'h020 + 12'(4 * number), 3'd2, 0, 1, 60, data, error, a, d);
+    if (core_reset_time <= a - 2.5 || core_reset_time >= a)
+      fail($sformatf("core_rst_n fell at %0.3f ns, outside the address phase of the EVENT read sampled at %0.3f ns",
+                     core_reset_time, a));
+
+    // In RTL simulation the subordinate sees the reset from the second fabric edge after the fall, the address
+    // edge being the first, so the read is refused from the third cycle of its data phase.
+    check_refusal(12'h020 + 12'(4 * number), error, 3);
+    while (core_in_reset)
+      @(cycle_done);
+  endtask
+
+  // whether a core reset requested at this falling core_clk edge is released with fabric_clk high
+  function automatic bit released_with_fabric_clk_high(int cycles);
+    realtime period;
+    realtime rise;
+    realtime phase;
+    period = edge_time[cycle % 1024] - edge_time[(cycle - 1) % 1024];
+    rise = $realtime + (cycles + 1) * period;
+
+    // fabric_clk is high from 1.25 ns to 2.5 ns of each period, and the margins keep the release clear of both edges
+    phase = rise - 2.5 * $floor(rise / 2.5);
+    return phase > 1.5 && phase < 2.25;
+  endfunction
+
+  // sampled at the first fabric edge after core_rst_n rises, and carried out
+  task automatic ahb_event_read_at_core_release(int number, int cycles);
+    bit [31:0] data;
+    bit error;
+    realtime rise;
+    realtime a;
+    realtime d;
+    check_t c;
+    int n;
+
+    // The release is placed while fabric_clk is high, so that the address driven at the next falling edge is
+    // sampled at the first rising edge after it.
+    while (ahb_busy)
+      @(negedge fabric_clk);
+    ahb_busy = 1;
+    n = 0;
+    do begin
+      wait_cycles(1);
+      n++;
+      if (n > 20)
+        fail("no core_clk edge releases the core reset with fabric_clk high");
+    end while (!released_with_fabric_clk_high(cycles));
+    core_reset(cycles);
+    rise = $realtime;
+    ahb_busy = 0;
+    ahb_transfer(0, 12'h020 + 12'(4 * number), 3'd2, 0, 0, 60, data, error, a, d);
+    if (a - 1.25 <= rise || a - rise >= 2.5)
+      fail($sformatf("EVENT read sampled at %0.3f ns, not at the first fabric edge after core_rst_n rose at %0.3f ns",
+                     a, rise));
+    if (error)
+      fail($sformatf("EVENT %0d read sampled at the first fabric edge after a core reset answered ERROR", number));
+
+    c.kind = CHECK_EVENT;
+    c.number = number;
+    c.value = data;
+    c.at = a;
+    checks.push_back(c);
   endtask
 
   // every register and a few refused accesses
@@ -2191,8 +2293,8 @@ module bpu_tb;
       core_reset(80);
       begin
         wait_cycles(12);
-        ahb_event_read_error(random_test.range(0, 7));
-        ahb_core_write(12'h00C, 32'h0000_0123, OP_DEBUG_READ, 0, 0, 60, 1, 0);
+        ahb_refused_in_core_reset(0, 12'h020 + 12'(4 * random_test.range(0, 7)), 0);
+        ahb_refused_in_core_reset(1, 12'h00C, 32'h0000_0123);
         wait_cycles(20);
         ahb_read_status();
         ahb_read_ctrl();
@@ -2202,6 +2304,19 @@ module bpu_tb;
     run_traffic(600);
     ahb_read_status();
     write_ctrl_in_traffic(5'h1F);
+
+    // event reads at the fall and at the rise of core_rst_n
+    background_on = 0;
+    ahb_event_read_meets_core_reset(random_test.range(0, 7), random_test.range(20, 60));
+    wait_core_up(400);
+    run_traffic(300);
+
+    // CTRL is read first, so that stale read data cannot pass for a cleared counter
+    ahb_read_ctrl();
+    ahb_event_read_at_core_release(random_test.range(0, 7), random_test.range(4, 40));
+    wait_core_up(400);
+    background_on = 1;
+    run_traffic(300);
 
     // core resets that meet a debug read on its way through the core domain
     for (int i = 0; i < 6; i++) begin
@@ -2559,6 +2674,8 @@ module bpu_tb;
     ahb_judged = 0;
     ahb_data_phase = 0;
     ahb_accesses = 0;
+    ahb_waits = 0;
+    ahb_error_from = 0;
     writes_read_back = 0;
     indirect_writes_read_back = 0;
     background_on = 0;
