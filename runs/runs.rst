@@ -485,3 +485,14 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - 60,214 (A0), 60,254 (B0)
      - 50.9%
      - ``whole-run-r16.rst``
+   * - r17
+     - 083160f, clean clone
+     - A0 of the four-phase handshake from the RTL: detailed route clean after eight passes; route repair buffered one net and routed the whole block again (running at the record)
+     - +9.1 (detailed route)
+     - 0
+     - -1.4 (FF, detailed route)
+     - 0
+     - 0 router markers after the detailed route
+     - 59,620
+     - 50.8%
+     - ``whole-run-r17.rst``

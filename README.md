@@ -23,23 +23,30 @@ database of run r16 is drawn the same way in
 
 ## Status
 
-**A0 and B0 of the mended RTL: SIGNOFF PASS at both levels, from run r16
-([runs/whole-run-r16.rst](runs/whole-run-r16.rst)), with the sign-off tool's
-release bars passed for both.** Three faults seen at the ports were mended in
-the RTL (c5d00c8): a redirect presented in the C1 cycle of the named block's
-block-end record stopped prediction for good, a core reset while an AHB
-access waited could lock the subordinate, and `ahb_hreadyout` could be low
-after the first edge of the power-up reset. Each has a test that fails on the
-RTL before the mend (`+test=end_redirect`, `make reset-split`, and the
-power-up checks of the bench and of `make fourstate`). A0 was laid out again
-from the RTL in run r15 ([runs/whole-run-r15.rst](runs/whole-run-r15.rst)),
-which missed hold at FF by 0.13 ps after the route repair's whole-block
-route. The hold stage added in 5172f5c gave nine scan flops the RVT flavour
-with no wire changed, and run r16 then built the final database and GDS, ran
-A0's sign-off, the B0 ECO on that A0 and B0's sign-off. Run r16 reused run
-r15's build folder, whose stages up to the route repair were found up to date
-by their content stamps, so no clean checkout was built end to end at the
-commits of the sign-off. `signoff/pending` is empty.
+**The current RTL is not signed off.** The AHB handshake between the
+subordinate and the core domain was mended in 8c4cb42 and 083160f: a core
+reset's cleared acknowledge could reach the subordinate before its own copy
+of the reset, and a waiting access then ended OKAY with an earlier access's
+data. The request and acknowledge are now levels that return to zero, and
+each side waits for the other's link after its own reset. `make
+handshake-reset` fails on the RTL before each mend and passes after them,
+and the bench's `test=core_reset` times the ERROR of an access that meets a
+core reset. A0 of this RTL is being laid out from a clean checkout in run
+r17 ([runs/whole-run-r17.rst](runs/whole-run-r17.rst)): its detailed route
+ended with no marker, and its route repair had buffered one net and was
+routing the whole block again when that record was written. A0's sign-off,
+the B0 ECO and B0's sign-off of this RTL have not run.
+
+**Run r16** ([runs/whole-run-r16.rst](runs/whole-run-r16.rst)) gave
+SIGNOFF PASS at both levels, with the release bars passed, for the RTL of
+c5d00c8, which has the toggle handshake. Its figures are those in the table
+below. Three faults seen at the ports were mended in that RTL: a redirect
+presented in the C1 cycle of the named block's block-end record stopped
+prediction for good, a core reset while an AHB access waited could lock the
+subordinate, and `ahb_hreadyout` could be low after the first edge of the
+power-up reset. Each has a test that fails on the RTL before the mend
+(`+test=end_redirect`, `make reset-split`, and the power-up checks of the
+bench and of `make fourstate`). `signoff/pending` is empty.
 
 **Release 1.0** is commit 93fd1f6, with the RTL before the mends, signed off
 by run r13 ([runs/whole-run-r13.rst](runs/whole-run-r13.rst)). It no longer
@@ -47,15 +54,17 @@ describes the design.
 
 ## Targets and results
 
-The RTL was frozen at commit 8d24b75, and three changes have been made since,
+The RTL was frozen at commit 8d24b75, and four changes have been made since,
 each with its reason: the return stack's read (7f27dd4, from run a0's worst
 setup path), the redirect's restore from a registered checkpoint (d682e1a,
 from run r7's worst setup path), which makes the first block after a redirect
-issue one cycle later, and the mends of the three faults above (c5d00c8). The
-stage figures come from run r15, in which a clean clone of c5d00c8 built A0
-with `THREADS=14` and the route repair stage ran again at 98fb635. The
-sign-off figures come from run r16, `make signoff` in the same build folder at
-5172f5c, with B0's sign-off run again at 9d70e76. Every slack that passes
+issue one cycle later, the mends of the three faults above (c5d00c8), and
+the handshake mend (8c4cb42 and 083160f). The table describes the RTL of
+c5d00c8. Its stage figures come from run r15, in which a clean clone of
+c5d00c8 built A0 with `THREADS=14` and the route repair stage ran again at
+98fb635. Its sign-off figures come from run r16, `make signoff` in the same
+build folder at 5172f5c, with B0's sign-off run again at 9d70e76. The stage
+figures of the current RTL so far are in run r17's record. Every slack that passes
 through an SRAM rests on the kit's typical-only SRAM views and is an
 estimate, and so do power and IR drop.
 
@@ -121,20 +130,36 @@ therefore receives 414 blocks per 1,000 cycles in A0 and 408 in B0
 
 Known weaknesses:
 
-- A fabric reset shorter than five `core_clk` cycles can let the first
-  `FLUSH` or `DEBUG_READ` after it end with OKAY on the core's stale
-  acknowledge, before the core domain has carried it out, because the core
-  half of the handshake now sees the fabric reset two edges later than
-  before. It was seen in a simulation of the RTL with a 0.8 ns pulse and a
-  400 MHz core clock, and not with pulses of 2.6 ns or more. The integration
-  notes therefore require five `core_clk` cycles, and no RTL mend was made.
-- An access that a core reset abandons is refused, not completed, because
-  the core's cleared acknowledge passes a `core_clk` edge and the core reset
-  synchronizer before it reaches the subordinate, while the reset reaches the
-  subordinate's further synchronizer directly. No timing constraint holds
-  that order. The reset split test covers an access waiting in PENDING, not
-  one in ISSUE, and its `bpu_csr` case passes on the RTL before the mend as
-  well, so it shows no fault there.
+- The links between the two halves of the AHB handshake need a
+  `fabric_clk` period under five `core_clk` periods and a `core_clk` period
+  under two `fabric_clk` periods. With a slower `fabric_clk` the subordinate
+  can miss the low phase of the core domain's link, and the first access to
+  the core domain after a short fabric reset waits until a later fabric
+  reset. The first limit was seen in a simulation of the RTL (5.4 ns passes,
+  5.8 ns stalls, with a 1.111 ns core clock), the second is derived. A runt
+  fabric reset that reaches the subordinate's reset synchronizer but not the
+  core domain's should stall the same way, which is reasoned and not
+  simulated. The specification's clocks are inside both limits.
+- After a reset, each side withdraws a request or an answer at the edge at
+  which its link falls, and the other side waits for that link. The
+  withdrawal arrives first only because every crossing wire is bounded to
+  1,111 ps, which the sign-off slack check holds; at the specification's
+  clocks the margin is more than two core cycles. A zero on the request or
+  the acknowledge is never read as an event, so no path order decides
+  whether an access ends OKAY or ERROR.
+- The reference model can lose a pending debug read after a core reset: its
+  merge of candidate states keeps the earliest debug completion and the
+  earliest operation cycle separately, so a candidate that finished a debug
+  read can be merged with one that never started it. `test=core_reset` then
+  fails with "AHB CHECK_DONE check ... fits no model" on about 4% of seeds
+  outside the configured ones (4 of 100 before the bench's ERROR timing
+  checks were added, 9 of 140 after). The configured seeds pass, and the
+  model is not mended.
+- `make handshake-reset` stands in for bpu_core's side with a short start-up
+  flush and one answer per operation, and matches EVENT answers to accesses
+  by time and request fields, so a stale counter answer could be credited to
+  the next EVENT read. Its exact edge counts hold for an RTL simulation with
+  no first flop settling late.
 - The route repair stage routes the whole block again from its guides once
   it has buffered a net, which costs about as much as the detailed route (61
   minutes in run r15), and the new wires moved the worst hold at FF from +1.2
@@ -232,7 +257,7 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI run: sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement, sign-off's early checks, the floorplan and scan target check, the four-state simulation and the reset split |
+| `make ci` | the CI run: sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement, sign-off's early checks, the floorplan and scan target check, the four-state simulation, the reset split and the handshake reset simulation |
 | `make function` | sign-off's lock, design and bench checks |
 | `make gpl`, `make place` | synthesis, floorplan, power grid, global placement with scan stitching, then legal placement with setup repair |
 | `make early` | sign-off's early checks on the placed database |
@@ -240,6 +265,7 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make scan-chains`, `make scan-shift DB=...` | chain reference and the scan shift simulation of a netlist |
 | `make fourstate` | four-state Icarus simulation after reset |
 | `make reset-split` | `bpu_ahb` and `bpu_csr` synthesized alone by the flow's script and simulated in Icarus while the reset of the other domain falls, its fall reaching each load of the reset input, or each flop that reads it, before or after a clock edge |
+| `make handshake-reset` | `bpu_ahb`, `bpu_csr` and the reset synchronizers simulated in Icarus with core and fabric resets landing on accesses that wait for the core domain, at random clock phases and up to 1.111 ns on each reset copy's wire, including back-to-back accesses and short fabric resets at a 400 MHz core clock |
 | `make formal` | the two proofs that the surviving mutant changes no port, about five minutes |
 | `make cts grt route repair hold final gds` | clock tree, global route, detailed route (run until no marker is left), slew repair on the extracted wires with a whole-block route after it, hold mended by slower threshold-voltage flavours with the wires kept, fill and GDS |
 | `make views` | hand-off views of A0 and B0 under `build/bpu/views` and `build/bpu_b0/views`: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and SDC of modes func and shift |
@@ -250,8 +276,9 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make b0-power-grid` | B0's own check that its VDD and VSS special wires and vias equal A0's, sbox by sbox, because the sign-off tool's frozen check leaves the power grid out; part of `make b0-signoff` with `b0-scan-chains` and `b0-scan-shift` |
 | `make b0-eco-grt` | the B0 ECO script up to its global route, for its cell counts and timing estimates, without the detailed route |
 
-The test command is `bash .ci/run`. It passed (6 passed, 0 failed) in 11.8
-minutes on 15 cores on commit 84ff4fa, from a clean clone with an empty HOME.
+The test command is `bash .ci/run`. It passed (7 passed, 0 failed) in 26
+minutes on commit 3fb1e7e, from a clean clone with an empty HOME, on 15 cores
+that were also running run r17's detailed route.
 
 ## Documents
 
