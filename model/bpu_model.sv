@@ -337,6 +337,9 @@ package bpu_model_pkg;
     bit [63:0]   debug_data;
     longint      debug_done;
 
+    // a debug read is outstanding until its row is read, or until its access ends with ERROR
+    bit          debug_outstanding;
+
     // event counters
     bit [31:0]   events [8];
     bit [31:0]   event_history [EVENT_HISTORY][8];
@@ -377,6 +380,7 @@ package bpu_model_pkg;
         event_history[i][e] = 0;
       debug_data = 0;
       debug_done = -1;
+      debug_outstanding = 0;
       core_reset();
     endfunction
 
@@ -462,6 +466,8 @@ package bpu_model_pkg;
     function void start_op(int slot, op_kind_e kind, bit [31:0] arg);
       op_started[slot] = 1;
       op_cycle[slot] = cycle;
+      if (kind == OP_DEBUG_READ)
+        debug_outstanding = 1;
       if (in_reset)
         return;
       case (kind)
@@ -942,6 +948,7 @@ package bpu_model_pkg;
         debug_data = mem[debug_macro][debug_row];
         debug_done = cycle;
         debug_read_next = 0;
+        debug_outstanding = 0;
       end
 
       // The debug read reads in the P1 slot that its bubble empties, after the writes of a commit bubble just before.
@@ -1235,6 +1242,9 @@ package bpu_model_pkg;
       bit [31:0] low;
       bit [31:0] high;
       bit [31:0] widest;
+
+      // Merging needs equal debug_outstanding, so that the earliest debug_done never pairs a read with a candidate
+      // that lost it to a core reset.
       if (other.debug_done < debug_done)
         debug_done = other.debug_done;
       for (int i = 0; i < MAX_OPS; i++)
@@ -1278,7 +1288,7 @@ package bpu_model_pkg;
         if (ras_addr[i] != other.ras_addr[i] || ras_link[i] != other.ras_link[i] || ras_held[i] != other.ras_held[i])
           s = {s, $sformatf(" return stack %0d", i)};
       if (debug_pending != other.debug_pending || debug_read_issued != other.debug_read_issued
-          || debug_read_next != other.debug_read_next)
+          || debug_read_next != other.debug_read_next || debug_outstanding != other.debug_outstanding)
         s = {s, " debug pending"};
       if (debug_data != other.debug_data)
         s = {s, " debug data"};
@@ -1329,7 +1339,7 @@ package bpu_model_pkg;
       if (hold_q && (hold_checkpoint != other.hold_checkpoint || hold_branch != other.hold_branch))
         return 0;
       if (debug_pending != other.debug_pending || debug_read_issued != other.debug_read_issued
-          || debug_read_next != other.debug_read_next)
+          || debug_read_next != other.debug_read_next || debug_outstanding != other.debug_outstanding)
         return 0;
       if (debug_data != other.debug_data)
         return 0;

@@ -626,6 +626,7 @@ module bpu_tb;
         foreach (candidates[i]) begin
           if (!candidates[i].op_started[c.slot] || candidates[i].debug_pending)
             candidates[i].debug_pending = 0;
+          candidates[i].debug_outstanding = 0;
           candidates[i].op_started[c.slot] = 1;
         end
         continue;

@@ -147,14 +147,6 @@ Known weaknesses:
   clocks the margin is more than two core cycles. A zero on the request or
   the acknowledge is never read as an event, so no path order decides
   whether an access ends OKAY or ERROR.
-- The reference model can lose a pending debug read after a core reset: its
-  merge of candidate states keeps the earliest debug completion and the
-  earliest operation cycle separately, so a candidate that finished a debug
-  read can be merged with one that never started it. `test=core_reset` then
-  fails with "AHB CHECK_DONE check ... fits no model" on about 4% of seeds
-  outside the configured ones (4 of 100 before the bench's ERROR timing
-  checks were added, 9 of 140 after). The configured seeds pass, and the
-  model is not mended.
 - `make handshake-reset` stands in for bpu_core's side with a short start-up
   flush and one answer per operation, and matches EVENT answers to accesses
   by time and request fields, so a stale counter answer could be credited to
