@@ -336,6 +336,7 @@ package bpu_model_pkg;
     bit          debug_read_next;
     bit [63:0]   debug_data;
     longint      debug_done;
+    longint      debug_done_latest;
 
     // a debug read is outstanding until its row is read, or until its access ends with ERROR
     bit          debug_outstanding;
@@ -380,6 +381,7 @@ package bpu_model_pkg;
         event_history[i][e] = 0;
       debug_data = 0;
       debug_done = -1;
+      debug_done_latest = -1;
       debug_outstanding = 0;
       core_reset();
     endfunction
@@ -947,6 +949,7 @@ package bpu_model_pkg;
       if (debug_read_next) begin
         debug_data = mem[debug_macro][debug_row];
         debug_done = cycle;
+        debug_done_latest = cycle;
         debug_read_next = 0;
         debug_outstanding = 0;
       end
@@ -1237,7 +1240,7 @@ package bpu_model_pkg;
       return value - low <= event_spread[e];
     endfunction
 
-    // a merged candidate keeps the earliest cycles at which the two did an operation
+    // a merged candidate keeps the earliest cycles at which the two did an operation, and the latest row read
     function void absorb(bpu_model other);
       bit [31:0] low;
       bit [31:0] high;
@@ -1247,6 +1250,8 @@ package bpu_model_pkg;
       // that lost it to a core reset.
       if (other.debug_done < debug_done)
         debug_done = other.debug_done;
+      if (other.debug_done_latest > debug_done_latest)
+        debug_done_latest = other.debug_done_latest;
       for (int i = 0; i < MAX_OPS; i++)
         if (other.op_cycle[i] < op_cycle[i])
           op_cycle[i] = other.op_cycle[i];

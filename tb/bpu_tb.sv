@@ -159,11 +159,16 @@ module bpu_tb;
   // wait states allowed on registers that do not need the core domain
   localparam int FABRIC_WAITS = 4;
 
+  // fabric edge that never comes
+  localparam longint NO_EDGE = 64'h0FFF_FFFF_FFFF_FFFF;
+
   // run state
   string         test_name;
   int            seed;
   longint        cycle;
   realtime       edge_time [1024];
+  longint        fabric_cycle;
+  realtime       fabric_edge_time [1024];
   event          cycle_done;
   bit            compare_on;
   bit            cycle_synced;
@@ -204,7 +209,8 @@ module bpu_tb;
     int        to;
   } notice_t;
 
-  typedef enum int {CHECK_EVENT, CHECK_DEBUG_LOW, CHECK_DEBUG_HIGH, CHECK_DONE, CHECK_ABANDON} check_kind_e;
+  typedef enum int {CHECK_EVENT, CHECK_DEBUG_LOW, CHECK_DEBUG_HIGH, CHECK_DONE, CHECK_ABANDON, CHECK_ANSWERED,
+                    CHECK_LOST} check_kind_e;
 
   typedef struct {
     check_kind_e kind;
@@ -213,6 +219,9 @@ module bpu_tb;
     bit [31:0]   value;
     realtime     at;
     realtime     done;
+    longint      address_edge;
+    longint      reset_edge;
+    bit          racing;
   } check_t;
 
   window_t       windows [MAX_OPS];
@@ -227,6 +236,7 @@ module bpu_tb;
   bit            core_in_reset;
   bit            core_up;
   realtime       core_reset_time;
+  realtime       core_release_time;
   realtime       core_up_changed;
   bit            startup_pending;
 
@@ -332,6 +342,15 @@ module bpu_tb;
   int            writes_read_back;
   int            indirect_writes_read_back;
 
+  // endings of debug reads that a core reset may meet, indexed by the ERROR bit where there are two
+  int            races_okay;
+  int            races_error;
+  int            races_decided [2];
+  int            races_window [2];
+  int            races_split [2];
+  int            races_refused;
+  int            races_carried_out;
+
   // provider of each watched indirect prediction
   bit            watch_confident [$];
   bit [45:0]     watch_provider_target [$];
@@ -396,6 +415,20 @@ module bpu_tb;
     cycle = cycle + 1;
     edge_time[cycle % 1024] = $realtime;
   end
+
+  always @(posedge fabric_clk) begin
+    fabric_cycle = fabric_cycle + 1;
+    fabric_edge_time[fabric_cycle % 1024] = $realtime;
+  end
+
+  // the first fabric edge after time t
+  function automatic longint fabric_edge_after(realtime t);
+    longint e;
+    e = fabric_cycle + 1;
+    while (e - 1 >= 1 && fabric_edge_time[(e - 1) % 1024] > t)
+      e--;
+    return e;
+  endfunction
 
   // the first core edge after time t
   function automatic longint edge_after(realtime t);
@@ -567,7 +600,68 @@ module bpu_tb;
     candidates = next;
   endfunction
 
+  // debug read racing a core reset
+
+  // The core domain answers at the end of the third cycle after the bubble, the bubble being the cycle before the
+  // row is read. The answer is not sent once core_rst_n has fallen.
+  function automatic longint answer_edge(longint read_cycle, realtime fall);
+    if (read_cycle + 3 > cycle || time_of(read_cycle + 3) > fall)
+      return NO_EDGE;
+    return fabric_edge_after(time_of(read_cycle + 3));
+  endfunction
+
+  function automatic bit row_read(bpu_model m, int slot);
+    return m.op_started[slot] && m.debug_done >= m.op_cycle[slot];
+  endfunction
+
+  // The answer crosses on a two-flop synchronizer, and the data phase ends at the fourth or fifth fabric edge after
+  // it, so the subordinate sees it from the second or third edge. When it sees the answer and the reset in the same
+  // cycle, either ending is accepted.
+  function automatic bit okay_allowed(bpu_model m, check_t c);
+    longint first;
+    if (!row_read(m, c.slot))
+      return 0;
+    first = answer_edge(m.debug_done, c.at);
+    return first != NO_EDGE && first + 1 <= c.reset_edge;
+  endfunction
+
+  function automatic bit error_allowed(bpu_model m, check_t c);
+    longint last;
+    if (!row_read(m, c.slot))
+      return 1;
+    last = answer_edge(m.debug_done_latest, c.at);
+    return last == NO_EDGE || last + 2 >= c.reset_edge;
+  endfunction
+
+  function automatic void count_race(check_t c);
+    int either;
+    int okay_only;
+    int error_only;
+    bit okay;
+    bit error;
+    either = 0;
+    okay_only = 0;
+    error_only = 0;
+    foreach (candidates[i]) begin
+      okay = okay_allowed(candidates[i], c);
+      error = error_allowed(candidates[i], c);
+      if (okay && error)
+        either++;
+      else if (okay)
+        okay_only++;
+      else if (error)
+        error_only++;
+    end
+    if (either > 0)
+      races_window[c.kind == CHECK_LOST]++;
+    else if (okay_only > 0 && error_only > 0)
+      races_split[c.kind == CHECK_LOST]++;
+    else
+      races_decided[c.kind == CHECK_LOST]++;
+  endfunction
+
   function automatic bit check_holds(bpu_model m, check_t c);
+    longint end_edge;
     longint first_edge;
     longint lo;
     longint hi;
@@ -594,6 +688,12 @@ module bpu_tb;
           default: return time_of(m.op_cycle[c.slot]) < c.done;
         endcase
       end
+      CHECK_ANSWERED: begin
+        end_edge = fabric_edge_after(c.done) - 1;
+        return okay_allowed(m, c) && end_edge >= answer_edge(m.debug_done, c.at) + 3
+               && end_edge <= answer_edge(m.debug_done_latest, c.at) + 4;
+      end
+      CHECK_LOST: return error_allowed(m, c);
       default: return 0;
     endcase
   endfunction
@@ -609,6 +709,17 @@ module bpu_tb;
           s = {s, $sformatf(" %0d:%h", x, m.event_history[x % EVENT_HISTORY][c.number])};
       end
       CHECK_DONE: s = $sformatf("operation cycle %0d, debug read in %0d", m.op_cycle[c.slot], m.debug_done);
+      CHECK_ANSWERED, CHECK_LOST: begin
+        s = $sformatf("operation cycle %0d, row read in cycle %0d; fabric edges from the address edge:",
+                      m.op_cycle[c.slot], m.debug_done);
+        if (row_read(m, c.slot) && answer_edge(m.debug_done, c.at) != NO_EDGE)
+          s = {s, $sformatf(" first after the answer %0d,", answer_edge(m.debug_done, c.at) - c.address_edge)};
+        else
+          s = {s, " no answer before the reset,"};
+        if (c.reset_edge != NO_EDGE)
+          s = {s, $sformatf(" core reset seen from %0d,", c.reset_edge - c.address_edge)};
+        s = {s, $sformatf(" end of the data phase %0d", fabric_edge_after(c.done) - 1 - c.address_edge)};
+      end
       default: s = $sformatf("debug data %h", m.debug_data);
     endcase
     return s;
@@ -634,6 +745,8 @@ module bpu_tb;
       if (trace_on)
         $display("%0d check %s number %0d value %h on %0d candidates", cycle, c.kind.name(), c.number, c.value,
                  candidates.size());
+      if ((c.kind == CHECK_ANSWERED || c.kind == CHECK_LOST) && c.racing)
+        count_race(c);
       next.delete();
       foreach (candidates[i])
         if (check_holds(candidates[i], c))
@@ -1254,6 +1367,7 @@ module bpu_tb;
       if (core_reset_left == 0) begin
         core_rst_n = 1;
         core_in_reset = 0;
+        core_release_time = $realtime;
         startup_pending = 1;
         foreach (candidates[i])
           candidates[i].core_release();
@@ -1569,26 +1683,76 @@ module bpu_tb;
     end
   endtask
 
-  // a debug read that a core reset may meet: ERROR then, or the row read before the reset
+  // A debug read that a core reset may meet, judged at the fabric edges from which the subordinate sees the reset
+  // (second after the fall) and its release (fourth after the rise), the first of each count since the bench has
+  // no wire delay.
   task automatic ahb_debug_read_racing_reset(int macro, int row);
     bit [31:0] data;
     bit error;
+    realtime start;
     realtime a;
     realtime d;
     int slot;
+    longint address_edge;
+    longint reset_edge;
+    longint release_edge;
     check_t c;
+    start = $realtime;
     ahb_transfer_with_notice(1, 12'h00C, {20'(random_ahb.next()), 8'(row), 4'(macro)}, OP_DEBUG_READ,
                              32'({8'(row), 4'(macro)}), 0, 1, 400, slot, data, error, a, d);
-    if (error) begin
-      c.kind = CHECK_ABANDON;
-      c.slot = slot;
-      checks.push_back(c);
-      return;
+    if (error)
+      races_error++;
+    else
+      races_okay++;
+
+    // edges of the data phase
+    address_edge = fabric_edge_after(a) - 1;
+    reset_edge = NO_EDGE;
+    release_edge = NO_EDGE;
+    c.at = d + 1000.0;
+    if (core_reset_time > start) begin
+      c.at = core_reset_time;
+      reset_edge = fabric_edge_after(core_reset_time) + 1;
+      if (core_release_time > core_reset_time)
+        release_edge = fabric_edge_after(core_release_time) + 3;
     end
-    c.kind = CHECK_DONE;
     c.slot = slot;
     c.done = d;
-    checks.push_back(c);
+    c.address_edge = address_edge;
+    c.reset_edge = reset_edge;
+    c.racing = address_edge < reset_edge;
+
+    // sampled while the subordinate sees the reset: refused in the fifth cycle unless it sees the release by the fourth
+    if (address_edge >= reset_edge) begin
+      if (release_edge > address_edge + 3) begin
+        check_refusal(12'h00C, error, 5);
+        races_refused++;
+        c.kind = CHECK_ABANDON;
+        checks.push_back(c);
+        return;
+      end
+      if (error)
+        fail($sformatf("DEBUG_READ sampled at %0.3f ns answered ERROR, although the subordinate saw the release of the core reset of %0.3f ns by the fourth cycle",
+                       a, core_reset_time));
+      races_carried_out++;
+      c.at = d + 1000.0;
+      c.reset_edge = NO_EDGE;
+      c.kind = CHECK_ANSWERED;
+      checks.push_back(c);
+    end else if (error) begin
+      if (reset_edge == NO_EDGE)
+        fail($sformatf("DEBUG_READ sampled at %0.3f ns answered ERROR with no core reset in its data phase", a));
+      check_refusal(12'h00C, error, int'(reset_edge - address_edge) + 2);
+      c.kind = CHECK_LOST;
+      checks.push_back(c);
+      c.kind = CHECK_ABANDON;
+      checks.push_back(c);
+      return;
+    end else begin
+      c.kind = CHECK_ANSWERED;
+      checks.push_back(c);
+    end
+
     ahb_expect(0, 12'h010, 3'd2, 0, 0, FABRIC_WAITS, data, a, d);
     c.kind = CHECK_DEBUG_LOW;
     c.value = data;
@@ -2324,7 +2488,7 @@ module bpu_tb;
       fork
         ahb_debug_read_racing_reset(random_test.range(0, 15), random_test.range(0, 255));
         begin
-          wait_cycles(random_test.range(0, 14));
+          wait_cycles(random_test.range(0, 24));
           core_reset(random_test.range(2, 6));
         end
       join
@@ -2661,6 +2825,7 @@ module bpu_tb;
 
   initial begin
     cycle = 0;
+    fabric_cycle = 0;
     compare_on = 0;
     cycle_synced = 0;
     progress_cycle = 0;
@@ -2704,12 +2869,20 @@ module bpu_tb;
     end_check_edge = -1;
     end_checks_allocated = 0;
     end_checks_dropped = 0;
+    races_okay = 0;
+    races_error = 0;
+    races_decided = '{0, 0};
+    races_window = '{0, 0};
+    races_split = '{0, 0};
+    races_refused = 0;
+    races_carried_out = 0;
     core_reset_request = 0;
     core_reset_left = 8;
     core_in_reset = 1;
     core_up = 0;
     core_up_changed = 0;
     core_reset_time = 0;
+    core_release_time = 0;
     startup_pending = 1;
     core_rst_n = 1;
     fabric_rst_n = 1;
@@ -2816,6 +2989,10 @@ module bpu_tb;
              redirects_accepted, commits_accepted, execution.mispredicts, ahb_accesses);
     $display("restarts checked in cycle k + 3: %0d, dropped redirects checked in k + 2: %0d, redirects at k + 2 during a restore: %0d",
              port_restarts_checked, port_drops_checked, port_overlaps_checked);
+    if (races_okay + races_error > 0)
+      $display("debug reads racing a core reset: %0d OKAY, %0d ERROR; sampled before the reset was seen, OKAY/ERROR: %0d/%0d decided, %0d/%0d in the answer window, %0d/%0d on candidates that disagree; sampled once the reset was seen: %0d refused, %0d carried out",
+               races_okay, races_error, races_decided[0], races_decided[1], races_window[0], races_window[1],
+               races_split[0], races_split[1], races_refused, races_carried_out);
     $display("BENCH PASS");
     $finish;
   end

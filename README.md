@@ -147,6 +147,15 @@ Known weaknesses:
   clocks the margin is more than two core cycles. A zero on the request or
   the acknowledge is never read as an event, so no path order decides
   whether an access ends OKAY or ERROR.
+- When a core reset meets a `DEBUG_READ`, the bench accepts either ending
+  if the subordinate sees the reset at the second or third `fabric_clk`
+  edge after the core domain's answer. The interface manual gives the
+  answer's arrival only as the fourth or fifth edge before the data phase
+  ends, and does not say which ending wins when the answer and the reset are
+  seen in the same cycle. The RTL ends with ERROR at the second edge and OKAY
+  at the third. Over seeds 1 to 100 of `test=core_reset`, 80 of 600 such
+  reads fell in this window, 20 met candidate models that disagree, and the
+  rules decided the other 500.
 - `make handshake-reset` stands in for bpu_core's side with a short start-up
   flush and one answer per operation, and matches EVENT answers to accesses
   by time and request fields, so a stale counter answer could be credited to
