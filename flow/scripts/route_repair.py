@@ -16,6 +16,11 @@ SELECT_MARGIN = 10
 NEW_NET_MARGIN = 30
 VIOLATION = re.compile(r"^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+) \(VIOLATED\)$")
 
+# The clocks check holds register clock pins to 60 ps at the typical corner, where slews are lower than here at the
+# slow one. In run r17 the tree left one register 41 um from its leaf buffer (66.1 ps at typical, 72.6 ps here),
+# so a pin over the limit here moves to the nearest leaf at its own depth in the tree.
+CLOCK_PIN_SLEW = 60
+
 
 def violations(tcl, check):
     """Pins over a limit, read from the violator report of one check."""
@@ -49,6 +54,86 @@ def summary(tcl, what):
         + f", {len(capacitances)} capacitance violations, setup {setup:.1f} ps, hold {hold:.1f} ps")
 
 
+def clock_pins_over(tcl):
+    tcl("""proc clock_pins_over {limit} {
+        set found {}
+        foreach pin [sta::all_registers -clock_pins] {
+            set slew [get_property $pin slew_max]
+            if {$slew > $limit} {
+                lappend found "[get_full_name $pin] $slew"
+            }
+        }
+        return [join $found "\n"]
+    }""")
+    pins = []
+    for line in tcl.value(f"clock_pins_over {CLOCK_PIN_SLEW}").splitlines():
+        name, slew = line.rsplit(" ", 1)
+        pins.append((name, float(slew)))
+    return pins
+
+
+def tree_position(net):
+    """Buffers between a clock net and its port, and the port, or None behind any other cell."""
+    depth = 0
+    while (driver := net.getFirstOutput()) is not None:
+        inst = driver.getInst()
+        if not inst.getMaster().getName().startswith("BUF"):
+            return None
+        net = inst.findITerm("A").getNet()
+        depth += 1
+    ports = [bterm.getName() for bterm in net.getBTerms()]
+    return (depth, ports[0]) if ports else None
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def move_far_clock_pins(tcl, block):
+    """Each register clock pin over CLOCK_PIN_SLEW joins the leaf whose buffer is nearest, among the leaves at the
+    same depth under the same port. The nets that change are returned."""
+    far = clock_pins_over(tcl)
+    if not far:
+        return set()
+    leaves = {}
+    for net in block.getNets():
+        driver = net.getFirstOutput()
+        if net.getSigType() != "CLOCK" or driver is None or not driver.getInst().getMaster().getName().startswith("BUF"):
+            continue
+        if not any(iterm.getMTerm().getName() == "CLK" for iterm in net.getITerms()):
+            continue
+        position = tree_position(net)
+        if position is not None:
+            leaves.setdefault(position, []).append((net, centre(driver.getInst())))
+    micron = block.getDbUnitsPerMicron()
+    changed = set()
+    for name, slew in far:
+        instance, _, terminal = name.rpartition("/")
+        inst = block.findInst(instance.replace("[", "\\[").replace("]", "\\]")) or block.findInst(instance)
+        iterm = inst.findITerm(terminal)
+        net = iterm.getNet()
+        found, x, y = iterm.getAvgXY()
+        position = tree_position(net)
+        if not found or position is None:
+            fail(f"clock pin {name} at {slew:.1f} ps has no place or no buffer tree to move in")
+        distance = lambda item: abs(item[1][0] - x) + abs(item[1][1] - y)
+        target, target_place = min(leaves[position], key=distance)
+        if target == net:
+            fail(f"clock pin {name} at {slew:.1f} ps already has the nearest leaf, {net.getName()}")
+        iterm.disconnect()
+        iterm.connect(target)
+        changed |= {net.getName(), target.getName()}
+        say(f"clock pin {name} at {slew:.1f} ps moved from {net.getName()}"
+            f" ({distance((net, centre(net.getFirstOutput().getInst()))) / micron:.1f} um) to {target.getName()}"
+            f" ({distance((target, target_place)) / micron:.1f} um)")
+    estimate(tcl, changed)
+    left = clock_pins_over(tcl)
+    say(f"{len(left)} clock pins over {CLOCK_PIN_SLEW} ps on estimates"
+        + "".join(f", {name} {slew:.1f} ps" for name, slew in left))
+    return changed
+
+
 def new_nets(block, cells):
     return set().union(*(signal_nets(inst) for inst in cells)) if cells else set()
 
@@ -78,6 +163,9 @@ def main():
     summary(tcl, "extracted")
     limit = float(tcl.value("sta::max_slew_check_limit"))
 
+    # register clock pins far from their leaf buffer
+    clock_nets = move_far_clock_pins(tcl, block)
+
     # every net over the bound on its extracted wires
     repair_design(tcl, SELECT_MARGIN)
     added = [inst for inst in block.getInsts() if inst.getName() not in start]
@@ -86,7 +174,7 @@ def main():
     estimate(tcl, new_nets(block, changed))
     left = over_bound(tcl, limit, SELECT_MARGIN)
     say(f"{len(left)} nets over the bound after the first repair: {', '.join(sorted(left))}")
-    if not changed and not left:
+    if not changed and not left and not clock_nets:
         say("no net over the bound, nothing changed")
         odb.write_db(block.getDataBase(), arguments.output)
         return
@@ -117,8 +205,8 @@ def main():
     # nets whose pins changed or moved, and those of their neighbours
     changed = added + [inst for inst in resized + moved if inst not in added]
     rewired = new_nets(block, changed)
-    touched = rewired | neighbours(block, changed)
-    say(f"{len(touched)} nets lose their wires, {len(rewired)} of them on changed cells")
+    touched = rewired | neighbours(block, changed) | clock_nets
+    say(f"{len(touched)} nets lose their wires, {len(rewired)} of them on changed cells, {len(clock_nets)} clock nets")
     global_route(block, tcl, touched)
 
     # Among the held wires the router stopped on pins it could not reach again (DRT-1231) and then kept 1,431
