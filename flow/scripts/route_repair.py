@@ -90,10 +90,9 @@ def centre(inst):
     return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
 
 
-def move_far_clock_pins(tcl, block):
-    """Each register clock pin over CLOCK_PIN_SLEW joins the leaf whose buffer is nearest, among the leaves at the
-    same depth under the same port. The nets that change are returned."""
-    far = clock_pins_over(tcl)
+def move_clock_pins(tcl, block, far):
+    """Each of the register clock pins joins the leaf whose buffer is nearest, among the leaves at the same depth
+    under the same port. The nets that change are returned."""
     if not far:
         return set()
     leaves = {}
@@ -163,8 +162,11 @@ def main():
     summary(tcl, "extracted")
     limit = float(tcl.value("sta::max_slew_check_limit"))
 
-    # register clock pins far from their leaf buffer
-    clock_nets = move_far_clock_pins(tcl, block)
+    # Register clock pins far from their leaf buffer are moved after the repairs, since repair_design stops on the
+    # parasitics of a rewired clock net (EST-0104).
+    far = clock_pins_over(tcl)
+    say(f"{len(far)} register clock pins over {CLOCK_PIN_SLEW} ps" + "".join(f", {name} {slew:.1f} ps"
+                                                                          for name, slew in far))
 
     # every net over the bound on its extracted wires
     repair_design(tcl, SELECT_MARGIN)
@@ -174,7 +176,7 @@ def main():
     estimate(tcl, new_nets(block, changed))
     left = over_bound(tcl, limit, SELECT_MARGIN)
     say(f"{len(left)} nets over the bound after the first repair: {', '.join(sorted(left))}")
-    if not changed and not left and not clock_nets:
+    if not changed and not left and not far:
         say("no net over the bound, nothing changed")
         odb.write_db(block.getDataBase(), arguments.output)
         return
@@ -201,6 +203,8 @@ def main():
     summary(tcl, "estimated")
     left = over_bound(tcl, limit, SELECT_MARGIN)
     say(f"{len(left)} nets over the bound on estimates: {', '.join(sorted(left))}")
+
+    clock_nets = move_clock_pins(tcl, block, far)
 
     # nets whose pins changed or moved, and those of their neighbours
     changed = added + [inst for inst in resized + moved if inst not in added]
