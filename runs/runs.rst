@@ -487,12 +487,12 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - ``whole-run-r16.rst``
    * - r17
      - 083160f, clean clone
-     - A0 of the four-phase handshake from the RTL: detailed route clean after eight passes; route repair buffered one net and routed the whole block again (running at the record)
-     - +9.1 (detailed route)
+     - A0 of the four-phase handshake from the RTL: detailed route clean after eight passes; route repair buffered one net and routed the whole block again (clean after seven passes); hold stage swapped one flop; A0 sign-off FAIL on one register clock pin at 66.1 ps at TT (limit 60); B0 not built
+     - +6.5 (A0 sign-off)
      - 0
-     - -1.4 (FF, detailed route)
+     - +3.7 (FF)
      - 0
-     - 0 router markers after the detailed route
-     - 59,620
+     - 0 router markers; sign-off routing, DRC, LVS and electrical clean
+     - 59,621
      - 50.8%
      - ``whole-run-r17.rst``

@@ -13,12 +13,12 @@ eight event counters. The block `bpu` is hardened flat in ASAP7 at 900 MHz with
 
 ![Routed block](runs/layout.png)
 
-The routed A0 block of run r16 (final database, 288 x 147 um die): macros grey,
+The routed A0 block of run r17 (final database, 288 x 147 um die): macros grey,
 cells coloured by unit (queue blue, return stack teal, P3 prediction yellow,
 P0 next-block logic red, L0 buffer pink, path history green, indirect tables
 magenta, BTB orange, commit purple, refill pipeline dark blue, AHB subordinate
 white). The picture is drawn by `scripts/layout_picture.py`; B0's final
-database of run r16 is drawn the same way in
+database of run r16, on the RTL of c5d00c8, is drawn the same way in
 [runs/layout-b0.png](runs/layout-b0.png).
 
 ## Status
@@ -31,22 +31,29 @@ data. The request and acknowledge are now levels that return to zero, and
 each side waits for the other's link after its own reset. `make
 handshake-reset` fails on the RTL before each mend and passes after them,
 and the bench's `test=core_reset` times the ERROR of an access that meets a
-core reset. A0 of this RTL is being laid out from a clean checkout in run
-r17 ([runs/whole-run-r17.rst](runs/whole-run-r17.rst)): its detailed route
-ended with no marker, and its route repair had buffered one net and was
-routing the whole block again when that record was written. A0's sign-off,
-the B0 ECO and B0's sign-off of this RTL have not run.
+core reset and checks which ending a debug read that races the reset must
+have.
+
+A0 of this RTL was laid out from a clean checkout of 083160f in run r17
+([runs/whole-run-r17.rst](runs/whole-run-r17.rst)). Its sign-off passed
+every check but one. The clocks check found one register clock pin at 66.1
+ps of slew at TT, against 60 ps: the clock tree left
+`u_core.u_btb.g_way[0].write_data[35]_reg` 41.9 um from its leaf buffer. The
+route repair stage now moves such a pin to the nearest leaf at its depth in
+the tree (352e24f, 762a581). That stage has not yet run in a full build, and
+the B0 ECO and B0's sign-off of this RTL have not run. The miss stands in
+`signoff/pending`.
 
 **Run r16** ([runs/whole-run-r16.rst](runs/whole-run-r16.rst)) gave
 SIGNOFF PASS at both levels, with the release bars passed, for the RTL of
-c5d00c8, which has the toggle handshake. Its figures are those in the table
-below. Three faults seen at the ports were mended in that RTL: a redirect
+c5d00c8, which has the toggle handshake. Its figures are in its record.
+Three faults seen at the ports were mended in that RTL: a redirect
 presented in the C1 cycle of the named block's block-end record stopped
 prediction for good, a core reset while an AHB access waited could lock the
 subordinate, and `ahb_hreadyout` could be low after the first edge of the
 power-up reset. Each has a test that fails on the RTL before the mend
 (`+test=end_redirect`, `make reset-split`, and the power-up checks of the
-bench and of `make fourstate`). `signoff/pending` is empty.
+bench and of `make fourstate`).
 
 **Release 1.0** is commit 93fd1f6, with the RTL before the mends, signed off
 by run r13 ([runs/whole-run-r13.rst](runs/whole-run-r13.rst)). It no longer
@@ -60,32 +67,30 @@ setup path), the redirect's restore from a registered checkpoint (d682e1a,
 from run r7's worst setup path), which makes the first block after a redirect
 issue one cycle later, the mends of the three faults above (c5d00c8), and
 the handshake mend (8c4cb42 and 083160f). The table describes the RTL of
-c5d00c8. Its stage figures come from run r15, in which a clean clone of
-c5d00c8 built A0 with `THREADS=14` and the route repair stage ran again at
-98fb635. Its sign-off figures come from run r16, `make signoff` in the same
-build folder at 5172f5c, with B0's sign-off run again at 9d70e76. The stage
-figures of the current RTL so far are in run r17's record. Every slack that passes
-through an SRAM rests on the kit's typical-only SRAM views and is an
-estimate, and so do power and IR drop.
+083160f, laid out in run r17 from a clean checkout of that commit (A0
+only). Later commits change the bench, tests, documents, comments and the
+route repair stage, which has not run in a full build since. Every slack
+that passes through an SRAM rests on the kit's typical-only SRAM views and
+is an estimate, and so do power and IR drop.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| setup at SS, func | met at 900 MHz | run r15: +25.1 ps after placement (ideal clocks), -0.9 ps after the tree, +22.6 ps after global route, +33.2 ps after the detailed route, +35.1 ps after the route repair; run r16 sign-off +35.0 ps at SS, +164.0 ps at TT, +214.4 ps at FF | met |
-| hold at SS, TT and FF, func and shift | met | run r16 sign-off: +8.4 ps at SS, +7.3 ps at TT, +3.2 ps at FF, in both modes, after the hold stage gave nine scan flops the RVT flavour (-0.13 ps at FF before it, in run r15) | met |
-| setup in shift | met at 100 MHz | run r16: +788.8 ps at SS | met |
-| SLVT share of cells | at most 35% | run r16: 9.3% of 60,214 cells in the final database | met |
-| global-route overflow in the macro channels | none | run r15: 0 | met |
-| detailed route, every macro and boundary pin reached | clean | run r15: the router ended with no marker after seven passes (72 minutes on 14 threads), and the route repair's whole-block route with none after 36 passes (61 minutes); sign-off's routing, DRC and LVS checks pass | met |
-| static IR drop | at most 3% per rail | run r16: 1.11% (an estimate, macro power is the plan's figure) | met |
-| clock-pin slew, skew at the port registers | at most 60 ps slew | run r16: 43.4 ps; port skew at most 40.9 ps | met |
-| slew at every pin | at most 0.32 ns | run r16: no pin over at any corner, worst 0.3067 ns at SS (`input_hold_15115611/A`); the route repair of run r15 buffered the one net over the limit on the extracted wires (0.3837 ns) | met |
+| setup at SS, func | met at 900 MHz | run r17: +33.7 ps after placement (ideal clocks), +20.9 ps after the tree, +22.7 ps after global route, +9.1 ps after the detailed route, +6.5 ps after the route repair; sign-off +6.5 ps at SS, +166.5 ps at TT, +225.7 ps at FF | met |
+| hold at SS, TT and FF, func and shift | met | run r17 sign-off: +5.2 ps at SS, +4.0 ps at TT, +3.7 ps at FF, in both modes, after the hold stage gave one flop the RVT flavour (-1.4 ps at FF before it) | met |
+| setup in shift | met at 100 MHz | run r17: +815.4 ps at SS | met |
+| SLVT share of cells | at most 35% | run r17: 7.8% of 59,621 cells in the final database | met |
+| global-route overflow in the macro channels | none | run r17: 0 | met |
+| detailed route, every macro and boundary pin reached | clean | run r17: the router ended with no marker after eight passes, and the route repair's whole-block route with none after seven; sign-off's routing, DRC and LVS checks pass | met |
+| static IR drop | at most 3% per rail | run r17: 1.30% on VDD, 1.11% on VSS (an estimate, macro power is the plan's figure) | met |
+| clock-pin slew, skew at the port registers | at most 60 ps slew | run r17: 66.1 ps at TT on `u_core.u_btb.g_way[0].write_data[35]_reg/CLK`, 41.9 um from its leaf buffer, and under 60 ps on the other 10,135 register clock pins; port skew at most 30.7 ps | not met |
+| slew at every pin | at most 0.32 ns | run r17: no pin over at any corner, worst 0.2924 ns at SS (`u_refill.stage1_data[243]_reg/D`); the route repair buffered the one net over its 10% bound on the extracted wires (`wire15612`) | met |
 | lost prediction cycles in the sustained workload | 0 | 0 (bench at this commit) | met |
 | throughput with the queue not full | one block per cycle, less bubble, redirect and flush cycles | 1.000 blocks per eligible cycle in the workload (7,872 in 7,872), write bubbles 2.72% of its cycles, and 414 blocks per 1,000 cycles with fetch stalls (table below) | met |
-| placed cells | about 50,000 | run r15: 55,304 after placement (53,647 synthesized); run r16: 60,214 final | near plan |
-| utilization | 48% at the floorplan | run r15: 49.3% after placement; run r16: 50.9% final, of a 283.824 x 142.560 um core | met |
-| coverage of lines and branches | 90% | run r16: 100% of lines, 99.7% of branches | met |
-| mutants caught | 26 of 30, 14 of 20 in control | run r16: 30 of 30, 19 of 20 in control; the survivor is listed below | met |
-| B0 change | at most 200 cells added, 800 moved, signed off | run r16: 40 cells added (the change's 7 flops and 31 other cells, one slew buffer and one delay cell), 0 removed, resized or moved; B0 sign-off setup +33.7 ps and hold +2.1 ps at worst, `SIGNOFF PASS bpu_b0` | met |
+| placed cells | about 50,000 | run r17: 54,731 after placement (53,272 synthesized), 59,621 final | near plan |
+| utilization | 48% at the floorplan | run r17: 49.2% after placement, 50.8% final, of a 283.824 x 142.560 um core | met |
+| coverage of lines and branches | 90% | run r17: 100% of lines, 99.7% of branches | met |
+| mutants caught | 26 of 30, 14 of 20 in control | run r17, with the bench of 083160f: 29 of 30, 18 of 20 in control; the bench at fb4bf71 (`--only bench,coverage,mutants`): 30 of 30, 19 of 20, the survivor listed below | met |
+| B0 change | at most 200 cells added, 800 moved, signed off | not run on this RTL; run r16 on the RTL of c5d00c8: 40 cells added, 0 removed, resized or moved, `SIGNOFF PASS bpu_b0` | open |
 
 ### Throughput
 
@@ -98,8 +103,8 @@ classes do not add up to the window, or when the issued and idle cycles do
 not add up to the cycles with room. Every figure is printed as a `FIGURE`
 line and reaches the sign-off report with the prefix `bench_`. The figures
 come from the sign-off tool's bench checks, A0 from `signoff/bpu.toml` in
-run r16, and B0 from `signoff/bpu_b0.toml` in run r16. Both gave every
-figure of run r13 again.
+run r17, and B0 from `signoff/bpu_b0.toml` in run r16, on the RTL of
+c5d00c8. Runs r13, r16 and r17 gave the same A0 figures.
 
 | cycles of the window | figure | A0 | B0 |
 |---|---|---|---|
@@ -187,9 +192,18 @@ Known weaknesses:
 - B0's whole route took 1.1 ps of A0's hold at FF (+3.2 to +2.1 ps in run
   r16), on paths that the ECO's 3 ps floor does not reach because A0 already
   had more.
-- A0's worst slew is 0.3067 ns at SS (`input_hold_15115611/A`) in run r16,
-  inside the 0.32 ns limit but over the route repair's 10% bound, because
-  that stage judges slew before its whole-block route and not after it.
+- A0's worst slew is 0.2924 ns at SS (`u_refill.stage1_data[243]_reg/D`)
+  in run r17 and was 0.3067 ns in run r16, inside the 0.32 ns limit but over
+  the route repair's 10% bound, because that stage judges slew before its
+  whole-block route and not after it.
+- The clock tree stage splits a leaf whose far register sees more than 35 ps
+  at SS on placement estimates, once, across the leaf's longer side. In run
+  r17 it left one register 41.9 um from its leaf buffer, with the leaf's
+  other 19 registers within 7 um, and no stage before sign-off reads clock
+  pin slew at TT. The route repair now moves a register clock pin over 60 ps
+  at SS on extracted wires to the nearest leaf at its depth, which changes
+  that register's clock arrival by the difference between the two leaves.
+  The tree stage itself is unchanged.
 - Up to 9cde6dd the B0 ECO placed its cells a little differently from run to
   run, because its Python iterated sets in the order of a hash seed drawn for
   each process; run r12's B0 is one such draw. Its make rules now fix the
