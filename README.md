@@ -167,8 +167,9 @@ Known weaknesses:
   the next EVENT read. Its exact edge counts hold for an RTL simulation with
   no first flop settling late.
 - The route repair stage routes the whole block again from its guides once
-  it has buffered a net, which costs about as much as the detailed route (61
-  minutes in run r15), and the new wires moved the worst hold at FF from +1.2
+  it has buffered a net or moved a clock pin, which costs about as much as
+  the detailed route (61 minutes in run r15, 2 h 15 min in run r17 beside
+  other work), and the new wires moved the worst hold at FF from +1.2
   to -0.13 ps. Routing only the repaired nets among the held wires left 1,431
   markers in that run. The hold stage after it can only give the driver or the
   launching cell of a thin path a slower flavour, with no delay cell, and it
