@@ -496,3 +496,14 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - 59,621
      - 50.8%
      - ``whole-run-r17.rst``
+   * - r18
+     - c058d4d, clean clone
+     - A0 and B0 from the RTL with the route repair's clock-pin move; placement identical to run r17 (running at the record)
+     - +33.7 (placement)
+     - 0
+     - not timed
+     - 
+     - 
+     - 54,731
+     - 49.2%
+     - ``whole-run-r18.rst``

@@ -228,4 +228,7 @@ the run started again at 00:37 with that change::
     route_repair: 4 nets lose their wires, 2 of them on changed cells, 2 clock nets
     route_repair: 61113 signal nets lose their wires and keep their guides
 
-Its whole-block route was running when this record was written.
+Its whole-block route ended its first pass with 22,633 markers (22,334 in
+run r17) and was stopped at 01:25 in its second pass, so that run r18 could
+have the machine. That run builds the current commit from a clean checkout
+and includes the changed stage.

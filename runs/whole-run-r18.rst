@@ -1,0 +1,26 @@
+Run r18: A0 and B0 of the four-phase handshake from a clean checkout of the current flow
+=========================================================================================
+
+Run r17's A0 failed sign-off on one register clock pin, and the route
+repair stage now moves such a pin to a nearer leaf (352e24f, 762a581). The
+comment lines that 7fbb25c changed in ``constraints/common.tcl`` are an
+input of every stage from global placement on, so no database of run r17
+can be reused at the current commit, and this run builds every stage again.
+
+How it was run
+--------------
+
+``make signoff THREADS=14 SIGNOFF_FLAGS="-j 4 --record"`` started at 00:43
+on a clean clone of c058d4d with an empty build folder. Later commits change
+only the README and run records.
+
+Synthesis, floorplan, power grid, global placement, scan insertion and
+placement gave databases identical to run r17's, byte for byte (SHA-256 of
+``1_synth.v`` and of every database up to ``5_place.odb``), as expected of a
+run at the same thread count whose inputs differ only in comments.
+
+Not run yet
+-----------
+
+At the time of this record the clock tree stage was running. The later
+stages, both sign-offs and the B0 ECO had not run.
