@@ -42,7 +42,8 @@ ps of slew at TT, against 60 ps: the clock tree left
 route repair stage now moves such a pin to the nearest leaf at its depth in
 the tree (352e24f, 762a581). That stage has not yet run in a full build, and
 the B0 ECO and B0's sign-off of this RTL have not run. The miss stands in
-`signoff/pending`.
+`signoff/pending`. Run r18, a build of c058d4d from a clean checkout, was
+running at this commit ([runs/whole-run-r18.rst](runs/whole-run-r18.rst)).
 
 **Run r16** ([runs/whole-run-r16.rst](runs/whole-run-r16.rst)) gave
 SIGNOFF PASS at both levels, with the release bars passed, for the RTL of
