@@ -498,12 +498,12 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - ``whole-run-r17.rst``
    * - r18
      - c058d4d, clean clone
-     - A0 and B0 from the RTL with the route repair's clock-pin move; placement identical to run r17 (running at the record)
-     - +33.7 (placement)
+     - A0 and B0 from the RTL with the route repair's clock-pin move; placement and clock tree identical to run r17; detailed route running at the record
+     - +22.7 (global route)
      - 0
-     - not timed
+     - +6.4 (FF, global route)
+     - 0
      - 
-     - 
-     - 54,731
-     - 49.2%
+     - 59,620
+     - 50.8%
      - ``whole-run-r18.rst``

@@ -14,13 +14,17 @@ How it was run
 on a clean clone of c058d4d with an empty build folder. Later commits change
 only the README and run records.
 
-Synthesis, floorplan, power grid, global placement, scan insertion and
-placement gave databases identical to run r17's, byte for byte (SHA-256 of
-``1_synth.v`` and of every database up to ``5_place.odb``), as expected of a
-run at the same thread count whose inputs differ only in comments.
+Synthesis, floorplan, power grid, global placement, scan insertion,
+placement and the clock tree gave databases identical to run r17's, byte
+for byte (SHA-256 of ``1_synth.v`` and of every database up to
+``6_1_cts.odb``), as expected of a run at the same thread count whose
+inputs differ only in comments. The global route's database differs from
+run r17's in content, while its report gives the same figures: setup +22.7
+ps at SS, hold +6.4 ps at FF, 59,620 cells, 50.8%, no overflow.
 
 Not run yet
 -----------
 
-At the time of this record the clock tree stage was running. The later
-stages, both sign-offs and the B0 ECO had not run.
+At the time of this record the detailed route had started at 01:59. The
+route repair with the clock-pin move, the later stages, both sign-offs and
+the B0 ECO had not run.
