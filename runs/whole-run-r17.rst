@@ -214,6 +214,11 @@ the clock-pin move. B0 of the current RTL has neither been built nor signed
 off, and A0 is not signed off. ``runs/signoff.csv`` still holds run r16's
 figures.
 
+The miss stands in ``signoff/pending`` as ``bpu:clocks:slew/*/TT``. The
+clocks check alone (``signoff run --only clocks``), run at c41bcf8 on this
+run's A0, reported ``OPEN  clocks  14 of 16 items passed`` with both items
+under that row.
+
 A run of the changed route repair stage, the hold and final stages and A0's
 sign-off was started at 00:33 on a copy of this build folder, in a clone of
 083160f with 352e24f applied, so that the earlier stages' content stamps
