@@ -130,18 +130,24 @@ Clocks
      - 10 ns
      - AHB subordinate and its registers
 
-The two clocks need no phase relation. The links between the two halves of
-the AHB handshake (specification, section Clock-domain crossings) need a
-``fabric_clk`` period shorter than five ``core_clk`` periods, and a
-``core_clk`` period shorter than two ``fabric_clk`` periods. With a slower
-``fabric_clk`` the subordinate can miss the low phase of the core domain's
-link, and the first access to the core domain after a short fabric reset then
-waits until a later fabric reset. The first limit was seen in simulation of
-the RTL (periods of 5.4 ns pass and 5.8 ns stall) and the second is derived
-from the subordinate's link staying low for two ``fabric_clk`` cycles. The
-block builds its own clock tree from each clock
-pin, and the port budgets below count from the mean clock arrival at its port
-registers. The figures below are from the sign-off clock check of run r16 on
+The two clocks need no phase relation, but the links between the two halves
+of the AHB handshake (specification, section Clock-domain crossings) bound
+their ratio. Either domain can see a reset of the other for a single cycle,
+because the wire of the reset's copy can shift the low phase of the reset
+synchronizer so that the further synchronizer samples it at one edge. The
+core domain's link then stays low for only four ``core_clk`` cycles and the
+subordinate's link for only one ``fabric_clk`` cycle, and each low phase must
+be sampled on the other side before that side takes its next access. A link's
+own wire delays both of its edges alike, so it does not shorten the low phase.
+The ``fabric_clk`` period must therefore be shorter than four ``core_clk``
+periods, and the ``core_clk`` period shorter than the ``fabric_clk`` period,
+each by at least the setup and hold window of a synchronizer flop. Outside
+these limits a short reset can leave the next access to the core domain
+waiting in its data phase with ``ahb_hreadyout`` low. The rated periods lie
+well inside both (2.5 ns against 4.44 ns, and 1.111 ns against 2.5 ns).
+
+The block builds its own clock tree from each clock pin, and the port budgets
+below count from the mean clock arrival at its port registers. The figures below are from the sign-off clock check of run r16 on
 A0. In B0 of run r16 the mean arrivals lie within 1 ps of them (``core_clk``
 329.0, 244.7 and 198.7 ps; ``fabric_clk`` 137.6, 101.3 and 82.2 ps) and the
 skew at the port registers at SS is 41.6 and 12.1 ps.

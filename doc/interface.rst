@@ -676,8 +676,25 @@ core cycles after the ``fabric_clk`` edge that ends the previous access. Both
 bounds allow on each crossing for a wire of up to 1.111 ns and for a first
 flop that settles late. In a simulation of the RTL they are one ``fabric_clk``
 cycle and five core cycles, and two ``fabric_clk`` cycles and eight core
-cycles. The first access to the core domain after a reset of either domain can
-take longer. A debug read waits for every commit bubble that is pending, so the
+cycles.
+
+The first access to the core domain after a reset also waits for the links of
+the handshake, so its operation starts by the later of the first bound above
+and a bound counted from the release. After a fabric reset that bound is four
+``fabric_clk`` cycles and 17 core cycles after ``fabric_rst_n`` rises. The core
+domain sees the release by the sixth core edge after it and raises its link
+four edges later, the subordinate sees the link by the third ``fabric_clk``
+edge after that and raises its request at the next one, and the seven core
+cycles of the first bound follow. After a core reset, a counter access starts
+its read by six ``fabric_clk`` cycles and 11 core cycles after ``core_rst_n``
+rises, or by four ``fabric_clk`` cycles and 14 core cycles if that is later.
+The first figure waits for the subordinate's link, which rises at the sixth
+edge after the release and must then be seen high for four core cycles. The
+second waits for the core domain's link, which rises at the seventh core edge
+after the release. A ``FLUSH`` or ``DEBUG_READ`` waits for the start-up flush
+as well.
+
+A debug read waits for every commit bubble that is pending, so the
 bounds grow by one core cycle for each. A ``FLUSH`` or ``DEBUG_READ`` that
 reaches the core domain while a table flush runs starts once the flush
 has ended, and a counter access does not wait for the flush. The core domain

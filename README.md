@@ -137,15 +137,13 @@ therefore receives 414 blocks per 1,000 cycles in A0 and 408 in B0
 Known weaknesses:
 
 - The links between the two halves of the AHB handshake need a
-  `fabric_clk` period under five `core_clk` periods and a `core_clk` period
-  under two `fabric_clk` periods. With a slower `fabric_clk` the subordinate
-  can miss the low phase of the core domain's link, and the first access to
-  the core domain after a short fabric reset waits until a later fabric
-  reset. The first limit was seen in a simulation of the RTL (5.4 ns passes,
-  5.8 ns stalls, with a 1.111 ns core clock), the second is derived. A runt
-  fabric reset that reaches the subordinate's reset synchronizer but not the
-  core domain's should stall the same way, which is reasoned and not
-  simulated. The specification's clocks are inside both limits.
+  `fabric_clk` period under four `core_clk` periods and a `core_clk` period
+  under one `fabric_clk` period, derived in the integration notes (section
+  Clocks). Outside them a short reset can leave the next access to the core
+  domain waiting for good. The specification's clocks are well inside both.
+  A runt fabric reset that reaches the subordinate's reset synchronizer but
+  not the core domain's should stall the same way, which is reasoned and not
+  simulated.
 - After a reset, each side withdraws a request or an answer at the edge at
   which its link falls, and the other side waits for that link. The
   withdrawal arrives first only because every crossing wire is bounded to
