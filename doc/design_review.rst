@@ -5,8 +5,8 @@ The architecture in the specification was reviewed before design work against
 the block's requirements. Each finding below was shown with a concrete failing
 case worked through the design, and the architecture now carries the fix. The
 last column says which test or run covers the finding and what it gave. Bench
-results are from sign-off's bench check of run r16 (commit 5172f5c), where all
-twelve runs pass for A0 and for B0.
+results are from sign-off's bench check of run r19 (commit 2d90917), where all
+twelve runs pass for A0, and of run r16 (commit 5172f5c) for B0.
 
 .. list-table::
    :header-rows: 1
@@ -127,8 +127,8 @@ twelve runs pass for A0 and for B0.
      - ``test=workload`` checks that every override costs exactly three
        bubbles. Passes. Placed timing of the P0 hash and P1 paths met at the
        slow corner with ideal clocks (run t2). Sign-off's slack check of run
-       r16 on the routed layout meets setup on every path in both modes at
-       SS, TT and FF, worst +35.0 ps at SS.
+       r19 on the routed layout meets setup on every path in both modes at
+       SS, TT and FF, worst +6.0 ps at SS.
    * - R9
      - The tables hold unknown data at power-up, so the first predictions and
        the four-state check see unknown hits.
@@ -163,11 +163,10 @@ twelve runs pass for A0 and for B0.
        any other (32 synchronizer flops), and ``scripts/scan_shift.py``
        shifts a pattern through all 16 chains. Both pass on the placed
        netlist of run t2 and on the netlist after the clock tree, hold
-       repair and global route of run be1. In run r16 the chain reference
-       of the placed database held 10,097 scan flops and the 28 synchronizer
+       repair and global route of run be1. In run r19 the chain reference
+       of the placed database held 10,104 scan flops and the 32 synchronizer
        flops outside scan, and the final netlist shifted every chain at
-       those lengths. B0's final netlist passed both in the same run, with
-       10,104 scan flops.
+       those lengths. B0's final netlist of run r16 passed both.
    * - R13
      - Channel rows narrower than 14 um get no taps, and the index registers
        in the channels rely on them.
@@ -177,7 +176,7 @@ twelve runs pass for A0 and for B0.
      - ``scripts/check_floorplan.py`` checks halos and channel row widths
        and passes on the placed database (rows of 14.6 um). Sign-off's tap
        rule passed in the early run on the placed database. Its placement
-       check on the routed layout of run r16 passes for A0 and B0: the
+       check on the routed layout passes for A0 of run r19 and B0 of run r16: the
        placement is legal, and the farthest cell lies 12.42 um from a tap
        against a limit of 30 um.
    * - R14
@@ -186,19 +185,20 @@ twelve runs pass for A0 and for B0.
        rewrite is wrong.
      - low
      - The project writes its own models of both macros.
-     - Sign-off's gatesim check of run r16 runs the twelve bench runs, among
+     - Sign-off's gatesim check runs the twelve bench runs, among
        them the rewrite of a queue entry (``test=queue``) and the decrement
        of a confidence (``test=directed``), on the synthesized and the final
        netlist with the project's macro models, each from four initial
-       states. All 48 runs of each netlist pass, for A0 and for B0.
+       states. All 48 runs of each netlist pass, for A0 in run r19 and for
+       B0 in run r16.
    * - R15
      - Taking the whole 3% IR-drop limit at the block is right only if it is
        the block's share under the core's grid.
      - none
      - No change. The block is one flat level and the requirements give it
        3%.
-     - Sign-off's ir check of run r16: static drop of 1.03% on VDD and
-       1.11% on VSS against 3%, for A0 and B0 alike. These are estimates,
+     - Sign-off's ir check: static drop of 1.30% on VDD and 1.11% on VSS
+       against 3% for A0 in run r19, and 1.03% and 1.11% for B0 in run r16. These are estimates,
        because the SRAM views are typical only and the macro power is the
        plan's figure.
    * - R16
@@ -306,7 +306,7 @@ gave the rest. Each case was worked through the design as it stood.
        2, checked against the model, which completes the earlier restore.
        ``test=directed``: cold calls and returns restored through the
        delayed path, with a second redirect two cycles after every redirect
-       in two of four rounds. Both pass in run r16.
+       in two of four rounds. Both pass in runs r16 and r19.
    * - R22
      - In the same case the block address register takes the earlier
        restart address at edge *k* + 3 while the issue index takes the
@@ -405,9 +405,9 @@ gave the rest. Each case was worked through the design as it stood.
      - low
      - Each figure is given once in section Size of the specification,
        with the run that measured it.
-     - Documents only. Section Size gives the figures of runs r15 and r16:
-       53,647 synthesized cells, 60,214 cells and 50.9% utilization at the
-       end.
+     - Documents only. Section Size gives the figures of runs r15 to r19,
+       the last 53,272 synthesized cells, 59,621 cells and 50.8% utilization
+       at the end.
 
 Recomputed without finding a fault: the macro area (11,747 um2) and the
 outline of about 270 x 135 um at 48%, the row, channel, strip and queue
@@ -419,5 +419,5 @@ estimate, the path-history depth (128 + 36 of 256 entries), the queue credits
 and the redirect's priority on the checkpoint read port.
 
 Not shown by reading: the P3 override path and the one-cycle next-block loop
-at the slow corner. Sign-off's slack check of run r16 meets setup on every
+at the slow corner. Sign-off's slack check of run r19 meets setup on every
 path at SS, these two among them.

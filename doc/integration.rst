@@ -147,10 +147,8 @@ waiting in its data phase with ``ahb_hreadyout`` low. The rated periods lie
 well inside both (2.5 ns against 4.44 ns, and 1.111 ns against 2.5 ns).
 
 The block builds its own clock tree from each clock pin, and the port budgets
-below count from the mean clock arrival at its port registers. The figures below are from the sign-off clock check of run r16 on
-A0. In B0 of run r16 the mean arrivals lie within 1 ps of them (``core_clk``
-329.0, 244.7 and 198.7 ps; ``fabric_clk`` 137.6, 101.3 and 82.2 ps) and the
-skew at the port registers at SS is 41.6 and 12.1 ps.
+below count from the mean clock arrival at its port registers. The figures
+below are from the sign-off clock check of run r19 on A0.
 
 .. list-table::
    :header-rows: 1
@@ -163,16 +161,16 @@ skew at the port registers at SS is 41.6 and 12.1 ps.
      - skew at the port registers, SS
      - port registers
    * - ``core_clk``
-     - 328.6 ps
-     - 244.4 ps
-     - 198.4 ps
-     - 40.9 ps
-     - 1,158
+     - 346.3 ps
+     - 256.1 ps
+     - 206.8 ps
+     - 29.7 ps
+     - 1,157
    * - ``fabric_clk``
-     - 137.9 ps
-     - 101.5 ps
-     - 82.3 ps
-     - 12.1 ps
+     - 131.8 ps
+     - 96.5 ps
+     - 77.3 ps
+     - 14.3 ps
      - 80 (78 in ``shift``)
 
 Resets
@@ -403,29 +401,28 @@ two reset copies.
    * - chains
      - clock
      - flops a chain
-   * - 0, 1, 3, 5, 7, 9, 11 and 13
+   * - 0, 5 and 10
      - ``core_clk``
      - 663
-   * - 2, 4, 6, 8, 10, 12 and 14
+   * - 1 to 4, 6 to 9 and 11 to 14
      - ``core_clk``
      - 664
    * - 15
      - ``fabric_clk``
-     - 145
+     - 147
    * - all 16
      -
-     - 10,097 in all
+     - 10,104 in all
 
-The lengths are those of A0's chain reference of run r16, which
+The lengths are those of A0's chain reference of run r19, which
 ``make scan-chains`` writes from the placed database to
 ``build/bpu/reports/scan_chains.txt``, and the shift simulation of the final
 netlist shifted every chain at these lengths. B0 puts its seven new flops
 into the nearest chain of ``core_clk``, which its chain reference names, and
 that reference is written from its final database to
-``build/bpu_b0/reports/scan_chains.txt``. In run r16 they went into chain 4,
-which grew from 664 to 671 flops, and every other chain kept its A0 length
-(10,104 flops in all); the shift simulation of B0's final netlist shifted
-every chain at these lengths. Each reference lists the
+``build/bpu_b0/reports/scan_chains.txt``. In run r16, on the RTL of
+c5d00c8, they went into chain 4, and every other chain kept its A0 length.
+Each reference lists the
 flops of every chain in shift order, from the one behind ``scan_in`` to the
 one in front of ``scan_out``.
 
@@ -520,7 +517,7 @@ unchanged.
 
 The macro figures are planning values. The block holds its static drop to 3%
 of the supply on each rail, measured from its M7 pins with ideal supplies
-there. The sign-off power check of run r16 gave 157.3 mW for A0 on the
+there. The sign-off power check of run r19 gave 157.6 mW for A0 on the
 sustained workload at TT, and its IR drop check found these drops.
 
 .. list-table::
@@ -529,25 +526,24 @@ sustained workload at TT, and its IR drop check found these drops.
 
    * - rail
      - limit
-     - A0, run r16
+     - A0, run r19
      - worst at
    * - ``VDD``
      - 3%
-     - 1.03% (7.22 mV)
-     - register file ``u_core.u_queue.g_checkpoint[1].u_regfile.u_macro``
-       at (226.384, 119.664) um
+     - 1.30% (9.12 mV)
+     - clock buffer ``clkbuf_3_3_0_core_clk_regs`` at (68.148, 100.71) um
    * - ``VSS``
      - 3%
      - 1.11% (7.77 mV)
-     - the same register file at (226.384, 118.896) um
+     - register file ``u_core.u_queue.g_checkpoint[1].u_regfile.u_macro``
+       at (226.384, 118.896) um
 
 These drops are estimates, because the kit's SRAM views are typical only and
 the macro power is the plan's figure. The top's grid adds its own drop down
 to the M7 pins, which these figures leave out and which is budgeted on top of
-the block's 3%. Of that 3%, the block takes 1.03% on ``VDD`` and 1.11% on
-``VSS``. B0 adds 40 cells to A0 and keeps its grid; in run r16 its drops
-were 1.03% (7.22 mV) and 1.11% (7.77 mV) at the same places, and its power
-157.5 mW.
+the block's 3%. Of that 3%, the block takes 1.30% on ``VDD`` and 1.11% on
+``VSS``. B0 adds 40 cells to A0 and keeps its grid. In run r16, on the RTL
+of c5d00c8, its drops equalled A0's and its power was 157.5 mW.
 
 Hand-off views
 --------------
@@ -558,8 +554,8 @@ databases, A0's under ``build/bpu/views`` and B0's under
 for each sign-off corner (SS, TT and FF) and SDC for each mode, each corner and
 mode in an OpenROAD session of its own, so that no view mixes corners. The
 netlist, LEF and SDC are written in the SS sessions before extraction. The
-sizes are those of the views that the current flow built from run r16's final
-databases.
+sizes are those of the views that the current flow built from A0's final
+database of run r19 and B0's of run r16, on the RTL of c5d00c8.
 
 .. list-table::
    :header-rows: 1
@@ -571,7 +567,7 @@ databases.
      - B0
    * - ``bpu.gds``
      - the layout of the block
-     - 130.8 MB
+     - 130.3 MB
      - 130.8 MB
    * - ``bpu.lef``
      - the abstract, with the outline, pins and obstructions on M1 to M7
@@ -579,11 +575,11 @@ databases.
      - 186 kB
    * - ``bpu.v``
      - the final Verilog netlist, without fill cells
-     - 7.89 MB
+     - 7.84 MB
      - 7.89 MB
    * - ``bpu_ss.lib``
      - the timing model of the ports at SS (0.63 V, 100 C), in mode ``func``
-     - 915 kB
+     - 916 kB
      - 915 kB
    * - ``bpu_tt.lib``
      - the timing model of the ports at TT (0.70 V, 25 C), in mode ``func``
@@ -596,7 +592,7 @@ databases.
    * - ``bpu_ss.spef``, ``bpu_tt.spef``, ``bpu_ff.spef``
      - parasitics extracted from the final layout, the same extraction at
        every corner
-     - 126.6 MB each
+     - 125.6 MB each
      - 126.7 MB each
    * - ``bpu_func.sdc``
      - the constraints of mode ``func`` as read by the timer
@@ -604,7 +600,7 @@ databases.
      - 504 kB
    * - ``bpu_shift.sdc``
      - the constraints of mode ``shift`` as read by the timer
-     - 501 kB
+     - 475 kB
      - 501 kB
 
 The timing models are written without the clock ports' driving cell, which
@@ -616,5 +612,5 @@ files of a stepping therefore hold the same nominal extraction and differ only
 in their date line, and sign-off times SS, TT and FF on that same extraction
 too. The corner of each timing model is set by its cell libraries alone. In
 A0's views the clock-to-output delay of ``fq_flush`` at the smallest load is
-743 ps at SS, 551 ps at TT and 441 ps at FF. The timing of every view rests on the
+683 ps at SS, 501 ps at TT and 395 ps at FF. The timing of every view rests on the
 kit's typical-only SRAM views and is an estimate.

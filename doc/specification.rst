@@ -1192,17 +1192,20 @@ own compares them.
 Size
 ----
 
-The table is the plan's estimate by unit. Synthesis is flat, so only totals
-are measured. Run r8 (commit 99fc4d6) synthesized 52,695 cells (6,845 um2),
-with 10,110 flops, 8 asynchronous-reset flops in the reset synchronizers and
-88 clock gates. Run r13 (commit bbf0994), the release run, synthesized the same
+The table is the plan's estimate by unit. Synthesis is flat, so only totals are
+measured. Run r8 (commit 99fc4d6) synthesized 52,695 cells (6,845 um2), with
+10,110 flops, 8 asynchronous-reset flops in the reset synchronizers and 88
+clock gates. Run r13 (commit bbf0994), the release run, synthesized the same
 52,695 cells and ended with 58,707 cells and 50.4% utilization (53,937 cells
 and 48.9% after placement). Run r15 (commit c5d00c8, after the mends of three
 faults) synthesized 53,647 cells with 10,125 flops (10,097 of them scan flops)
 and ended with 60,214 cells and 50.9% utilization (55,304 cells and 49.3% after
 placement). Run r16 (commit 5172f5c), whose hold stage gave nine flops of run
 r15's layout a slower threshold-voltage flavour, ended with the same 60,214
-cells.
+cells. Run r17 (commit 083160f, after the handshake mend) synthesized 53,272
+cells with 10,136 flops (10,104 of them scan flops), placed 54,731 cells at
+49.2%, and its layout, carried on from the route repair in run r19, ended with
+59,621 cells and 50.8% utilization.
 
 .. list-table::
    :header-rows: 1

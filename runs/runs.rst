@@ -498,7 +498,7 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - ``whole-run-r17.rst``
    * - r18
      - c058d4d, clean clone
-     - A0 and B0 from the RTL with the route repair's clock-pin move; placement and clock tree identical to run r17; detailed route running at the record
+     - A0 and B0 from the RTL with the route repair's clock-pin move; placement and clock tree identical to run r17; stopped by the machine in the seventh pass of its detailed route and not started again
      - +22.7 (global route)
      - 0
      - +6.4 (FF, global route)
@@ -507,3 +507,14 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - 59,620
      - 50.8%
      - ``whole-run-r18.rst``
+   * - r19
+     - run r17's build, route repair of 762a581; sign-off at 2d90917
+     - A0 carried on from run r17's detailed route: the route repair moved the one clock pin over 60 ps and buffered one net, whole-block route clean after eight passes; A0 SIGNOFF PASS; the B0 ECO stopped on an OpenROAD crash in its hold repair
+     - +6.0 (A0 sign-off)
+     - 0
+     - +3.5 (TT)
+     - 0
+     - 0 router markers; sign-off routing, DRC, LVS and electrical clean
+     - 59,621
+     - 50.8%
+     - ``whole-run-r19.rst``

@@ -19,19 +19,19 @@ bpu,bench_stopped_cycles,3
 bpu,bench_table_write_cycles,255
 bpu,bench_write_bubble_cycles,245
 bpu,bench_write_bubble_percent,2.72
-bpu,cell_area_um2,8657.3
+bpu,cell_area_um2,8620.98
 bpu,core_area_um2,40461.9
 bpu,die_area_um2,42322.6
-bpu,excepted_endpoints,504
+bpu,excepted_endpoints,512
 bpu,exceptions,13
-bpu,hold_slack_ns,0.003212
+bpu,hold_slack_ns,0.003541
 bpu,max_delays_ns,1.111
 bpu,period_ns,1.111
-bpu,power_mw,157.308
-bpu,setup_slack_ns,0.034964
-bpu,synth_cells,53647
-bpu,timed_endpoints,44540
-bpu,wire_length_um,623321
+bpu,power_mw,157.555
+bpu,setup_slack_ns,0.006046
+bpu,synth_cells,53272
+bpu,timed_endpoints,44576
+bpu,wire_length_um,622912
 bpu_b0,bench_blocks_per_eligible_cycle,1
 bpu_b0,bench_blocks_per_kcycle,408
 bpu_b0,bench_cycles,9405

@@ -22,9 +22,14 @@ inputs differ only in comments. The global route's database differs from
 run r17's in content, while its report gives the same figures: setup +22.7
 ps at SS, hold +6.4 ps at FF, 59,620 cells, 50.8%, no overflow.
 
-Not run yet
------------
+Stopped
+-------
 
-At the time of this record the detailed route had started at 01:59. The
+The detailed route had started at 01:59 and ended its seventh pass with 7
+markers (22,300, 3,365, 2,508, 88, 8, 7 and 7 by pass, as in run r17) when
+the machine stopped every run, before ``6_3_route.odb`` was written. The run
+was not started again. Its detailed route would have to run from the start,
+about two hours, and run r19 reached a routed A0 of the same RTL and flow
+sooner by carrying run r17's routed database on from its route repair. The
 route repair with the clock-pin move, the later stages, both sign-offs and
-the B0 ECO had not run.
+the B0 ECO did not run in this build.

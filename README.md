@@ -23,27 +23,34 @@ database of run r16, on the RTL of c5d00c8, is drawn the same way in
 
 ## Status
 
-**The current RTL is not signed off.** The AHB handshake between the
-subordinate and the core domain was mended in 8c4cb42 and 083160f: a core
-reset's cleared acknowledge could reach the subordinate before its own copy
-of the reset, and a waiting access then ended OKAY with an earlier access's
-data. The request and acknowledge are now levels that return to zero, and
-each side waits for the other's link after its own reset. `make
-handshake-reset` fails on the RTL before each mend and passes after them,
-and the bench's `test=core_reset` times the ERROR of an access that meets a
-core reset and checks which ending a debug read that races the reset must
-have.
+**A0 of the current RTL is signed off, and B0 is not.** The AHB handshake
+between the subordinate and the core domain was mended in 8c4cb42 and
+083160f: a core reset's cleared acknowledge could reach the subordinate
+before its own copy of the reset, and a waiting access then ended OKAY with
+an earlier access's data. The request and acknowledge are now levels that
+return to zero, and each side waits for the other's link after its own
+reset. `make handshake-reset` fails on the RTL before each mend and passes
+after them, and the bench's `test=core_reset` times the ERROR of an access
+that meets a core reset and checks which ending a debug read that races the
+reset must have.
 
-A0 of this RTL was laid out from a clean checkout of 083160f in run r17
-([runs/whole-run-r17.rst](runs/whole-run-r17.rst)). Its sign-off passed
-every check but one. The clocks check found one register clock pin at 66.1
-ps of slew at TT, against 60 ps: the clock tree left
-`u_core.u_btb.g_way[0].write_data[35]_reg` 41.9 um from its leaf buffer. The
-route repair stage now moves such a pin to the nearest leaf at its depth in
-the tree (352e24f, 762a581). That stage has not yet run in a full build, and
-the B0 ECO and B0's sign-off of this RTL have not run. The miss stands in
-`signoff/pending`. Run r18, a build of c058d4d from a clean checkout, was
-running at this commit ([runs/whole-run-r18.rst](runs/whole-run-r18.rst)).
+A0 of this RTL was laid out in run r17 from a clean checkout of 083160f
+([runs/whole-run-r17.rst](runs/whole-run-r17.rst)), whose sign-off failed
+on one register clock pin at 66.1 ps of slew at TT. Run r19
+([runs/whole-run-r19.rst](runs/whole-run-r19.rst)) carried run r17's routed
+database on from its route repair, with the stage of 762a581, which moved
+that pin to a leaf 2.6 um away. Sign-off of run r19's A0 at 2d90917 gave
+`SIGNOFF PASS bpu` (28 checks passed), and A0's own checks passed. The
+stage inputs of 083160f differ from the current commit's only in comment
+lines of `constraints/common.tcl` and in the route repair script, which
+ran in run r19. A build of the current commit from a clean checkout (run
+r18, [runs/whole-run-r18.rst](runs/whole-run-r18.rst)) was stopped by the
+machine in its detailed route and has not been repeated.
+
+B0 of this RTL is not built yet. The B0 ECO on run r19's A0 stopped three
+times at the same step, when OpenROAD crashed on a setup slack query of an
+A0 scan input that the ECO had rewired, and B0's row below is still that of
+run r16, on the RTL of c5d00c8.
 
 **Run r16** ([runs/whole-run-r16.rst](runs/whole-run-r16.rst)) gave
 SIGNOFF PASS at both levels, with the release bars passed, for the RTL of
@@ -66,31 +73,30 @@ The RTL was frozen at commit 8d24b75, and four changes have been made since,
 each with its reason: the return stack's read (7f27dd4, from run a0's worst
 setup path), the redirect's restore from a registered checkpoint (d682e1a,
 from run r7's worst setup path), which makes the first block after a redirect
-issue one cycle later, the mends of the three faults above (c5d00c8), and
-the handshake mend (8c4cb42 and 083160f). The table describes the RTL of
-083160f, laid out in run r17 from a clean checkout of that commit (A0
-only). Later commits change the bench, tests, documents, comments and the
-route repair stage, which has not run in a full build since. Every slack
-that passes through an SRAM rests on the kit's typical-only SRAM views and
-is an estimate, and so do power and IR drop.
+issue one cycle later, the mends of the three faults above (c5d00c8), and the
+handshake mend (8c4cb42 and 083160f). The table describes the RTL of 083160f,
+laid out in run r17 up to its detailed route and carried on in run r19 from
+the route repair stage, with A0's sign-off of run r19 at 2d90917. Every slack
+that passes through an SRAM rests on the kit's typical-only SRAM views and is
+an estimate, and so do power and IR drop.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| setup at SS, func | met at 900 MHz | run r17: +33.7 ps after placement (ideal clocks), +20.9 ps after the tree, +22.7 ps after global route, +9.1 ps after the detailed route, +6.5 ps after the route repair; sign-off +6.5 ps at SS, +166.5 ps at TT, +225.7 ps at FF | met |
-| hold at SS, TT and FF, func and shift | met | run r17 sign-off: +5.2 ps at SS, +4.0 ps at TT, +3.7 ps at FF, in both modes, after the hold stage gave one flop the RVT flavour (-1.4 ps at FF before it) | met |
-| setup in shift | met at 100 MHz | run r17: +815.4 ps at SS | met |
-| SLVT share of cells | at most 35% | run r17: 7.8% of 59,621 cells in the final database | met |
+| setup at SS, func | met at 900 MHz | run r17: +33.7 ps after placement (ideal clocks), +20.9 ps after the tree, +22.7 ps after global route, +9.1 ps after the detailed route; run r19: +6.0 ps after the route repair; sign-off of run r19 +6.0 ps at SS, +168.3 ps at TT, +228.1 ps at FF | met |
+| hold at SS, TT and FF, func and shift | met | run r19 sign-off: +4.1 ps at SS, +3.5 ps at TT, +3.6 ps at FF, in both modes, after the hold stage gave one flop the RVT flavour (-1.4 ps at FF before it) | met |
+| setup in shift | met at 100 MHz | run r19: +815.7 ps at SS | met |
+| SLVT share of cells | at most 35% | run r19: 7.8% of 59,621 cells in the final database | met |
 | global-route overflow in the macro channels | none | run r17: 0 | met |
-| detailed route, every macro and boundary pin reached | clean | run r17: the router ended with no marker after eight passes, and the route repair's whole-block route with none after seven; sign-off's routing, DRC and LVS checks pass | met |
-| static IR drop | at most 3% per rail | run r17: 1.30% on VDD, 1.11% on VSS (an estimate, macro power is the plan's figure) | met |
-| clock-pin slew, skew at the port registers | at most 60 ps slew | run r17: 66.1 ps at TT on `u_core.u_btb.g_way[0].write_data[35]_reg/CLK`, 41.9 um from its leaf buffer, and under 60 ps on the other 10,135 register clock pins; port skew at most 30.7 ps | not met |
-| slew at every pin | at most 0.32 ns | run r17: no pin over at any corner, worst 0.2924 ns at SS (`u_refill.stage1_data[243]_reg/D`); the route repair buffered the one net over its 10% bound on the extracted wires (`wire15612`) | met |
+| detailed route, every macro and boundary pin reached | clean | run r17: the router ended with no marker after eight passes; run r19: the route repair's whole-block route ended with none after eight; sign-off's routing, DRC and LVS checks pass | met |
+| static IR drop | at most 3% per rail | run r19: 1.30% on VDD, 1.11% on VSS (an estimate, macro power is the plan's figure) | met |
+| clock-pin slew, skew at the port registers | at most 60 ps slew | run r19: worst 50.7 ps at TT (`u_core.u_ras.g_entry[15].stored[22]_reg/CLK`), none of 10,136 register clock pins over, after the route repair moved the pin that read 66.1 ps in run r17; port skew at most 29.7 ps | met |
+| slew at every pin | at most 0.32 ns | run r19: no pin over at any corner, worst 0.2941 ns at SS (`_54181_/B1`); the route repair buffered the one net over its 10% bound on the extracted wires (`wire15612`) | met |
 | lost prediction cycles in the sustained workload | 0 | 0 (bench at this commit) | met |
 | throughput with the queue not full | one block per cycle, less bubble, redirect and flush cycles | 1.000 blocks per eligible cycle in the workload (7,872 in 7,872), write bubbles 2.72% of its cycles, and 414 blocks per 1,000 cycles with fetch stalls (table below) | met |
-| placed cells | about 50,000 | run r17: 54,731 after placement (53,272 synthesized), 59,621 final | near plan |
-| utilization | 48% at the floorplan | run r17: 49.2% after placement, 50.8% final, of a 283.824 x 142.560 um core | met |
-| coverage of lines and branches | 90% | run r17: 100% of lines, 99.7% of branches | met |
-| mutants caught | 26 of 30, 14 of 20 in control | run r17, with the bench of 083160f: 29 of 30, 18 of 20 in control; the bench at fb4bf71 (`--only bench,coverage,mutants`): 30 of 30, 19 of 20, the survivor listed below | met |
+| placed cells | about 50,000 | run r17: 54,731 after placement (53,272 synthesized); run r19: 59,621 final | near plan |
+| utilization | 48% at the floorplan | run r17: 49.2% after placement; run r19: 50.8% final, of a 283.824 x 142.560 um core | met |
+| coverage of lines and branches | 90% | run r19 sign-off: 100% of lines, 99.7% of branches | met |
+| mutants caught | 26 of 30, 14 of 20 in control | run r19 sign-off: 30 of 30, 19 of 20 in control, the survivor listed below | met |
 | B0 change | at most 200 cells added, 800 moved, signed off | not run on this RTL; run r16 on the RTL of c5d00c8: 40 cells added, 0 removed, resized or moved, `SIGNOFF PASS bpu_b0` | open |
 
 ### Throughput
@@ -104,8 +110,8 @@ classes do not add up to the window, or when the issued and idle cycles do
 not add up to the cycles with room. Every figure is printed as a `FIGURE`
 line and reaches the sign-off report with the prefix `bench_`. The figures
 come from the sign-off tool's bench checks, A0 from `signoff/bpu.toml` in
-run r17, and B0 from `signoff/bpu_b0.toml` in run r16, on the RTL of
-c5d00c8. Runs r13, r16 and r17 gave the same A0 figures.
+run r19, and B0 from `signoff/bpu_b0.toml` in run r16, on the RTL of
+c5d00c8. Runs r13, r16, r17 and r19 gave the same A0 figures.
 
 | cycles of the window | figure | A0 | B0 |
 |---|---|---|---|
@@ -168,7 +174,7 @@ Known weaknesses:
 - The route repair stage routes the whole block again from its guides once
   it has buffered a net or moved a clock pin, which costs about as much as
   the detailed route (61 minutes in run r15, 2 h 15 min in run r17 beside
-  other work), and the new wires moved the worst hold at FF from +1.2
+  other work, 2 h 2 min in run r19), and the new wires moved the worst hold at FF from +1.2
   to -0.13 ps. Routing only the repaired nets among the held wires left 1,431
   markers in that run. The hold stage after it can only give the driver or the
   launching cell of a thin path a slower flavour, with no delay cell, and it
@@ -192,8 +198,8 @@ Known weaknesses:
 - B0's whole route took 1.1 ps of A0's hold at FF (+3.2 to +2.1 ps in run
   r16), on paths that the ECO's 3 ps floor does not reach because A0 already
   had more.
-- A0's worst slew is 0.2924 ns at SS (`u_refill.stage1_data[243]_reg/D`)
-  in run r17 and was 0.3067 ns in run r16, inside the 0.32 ns limit but over
+- A0's worst slew is 0.2941 ns at SS (`_54181_/B1`) in run r19, and was
+  0.2924 ns in run r17 and 0.3067 ns in run r16, inside the 0.32 ns limit but over
   the route repair's 10% bound, because that stage judges slew before its
   whole-block route and not after it.
 - The clock tree stage splits a leaf whose far register sees more than 35 ps
@@ -203,7 +209,9 @@ Known weaknesses:
   pin slew at TT. The route repair now moves a register clock pin over 60 ps
   at SS on extracted wires to the nearest leaf at its depth, which changes
   that register's clock arrival by the difference between the two leaves.
-  The tree stage itself is unchanged.
+  In run r19 it moved that register to a leaf 2.6 um away, and the worst
+  register clock pin then read 50.7 ps at TT. The tree stage itself is
+  unchanged.
 - Up to 9cde6dd the B0 ECO placed its cells a little differently from run to
   run, because its Python iterated sets in the order of a hash seed drawn for
   each process; run r12's B0 is one such draw. Its make rules now fix the
