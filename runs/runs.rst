@@ -509,7 +509,7 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - ``whole-run-r18.rst``
    * - r19
      - run r17's build, route repair of 762a581; sign-off at 2d90917
-     - A0 carried on from run r17's detailed route: the route repair moved the one clock pin over 60 ps and buffered one net, whole-block route clean after eight passes; A0 SIGNOFF PASS; the B0 ECO stopped on an OpenROAD crash in its hold repair
+     - A0 carried on from run r17's detailed route: the route repair moved the one clock pin over 60 ps and buffered one net, whole-block route clean after eight passes; A0 SIGNOFF PASS; the B0 ECO stopped five times on an OpenROAD crash in its hold repair, B0 not built
      - +6.0 (A0 sign-off)
      - 0
      - +3.5 (TT)

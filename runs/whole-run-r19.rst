@@ -136,18 +136,53 @@ views were built.
 B0
 --
 
-The B0 ECO started on this A0 at 07:57 (``make b0-eco`` at the current
-commit, with ``A0_BUILD_DIR`` naming this build) and stopped after its setup
-repairs, when OpenROAD aborted on an assertion in its timing graph::
+The B0 ECO ran on this A0 with ``make b0-eco`` at the current commit and
+``A0_BUILD_DIR`` naming this build. It stopped after its setup repairs,
+when OpenROAD aborted on an assertion in its timing graph::
 
     b0_eco: path sizing: no A0 cell on a path under the setup margin
-    /usr/include/c++/14/bits/stl_vector.h:1149: ... Assertion '__n < this->size()' failed.
+    /usr/include/c++/14/bits/stl_vector.h:1149: ... [with _Tp = sta::TableBlock<sta::Edge>*; ...]: Assertion '__n < this->size()' failed.
     Signal 6 received
 
-It stopped at the same point with 14 threads instead of 10, with the setup
-repair's buffer left out, and with the timing graph's delays invalidated
-after the repair. A session of the ECO's own steps up to its hold repair,
-with the same inputs, showed the cause: ``get_property slack_max`` on
-``u_core.u_indirect.g_table[2].write_data[48]_reg/SI``, the A0 scan input
-that the stitch feeds from the new flops, crashed OpenROAD (signal 11),
-while path searches to and through that pin did not.
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - result
+   * - 1, 07:57
+     - none, 10 threads
+     - stopped as above, 10 minutes in
+   * - 2
+     - none, 14 threads
+     - the same
+   * - 3
+     - the timing graph's delays invalidated after the setup repair
+     - the same
+   * - 4
+     - the setup slack of a hold endpoint read from its worst setup path
+       instead of ``get_property slack_max``
+     - the same
+   * - 5
+     - ``sta::network_changed`` and the parasitics read again before the
+       hold repair
+     - passed the hold repair, then found no timing path through the new
+       cells (``Empty command name``), so the graph was rebuilt without
+       its constraints; discarded
+
+Sessions of the ECO's own steps on this A0, outside make, narrowed it down.
+The same steps with the setup repair left out stopped at the same point.
+With a hold path search after every step, each search passed, and after the
+last step the hold paths through the new cells were found, among them five
+to ``u_core.u_indirect.g_table[2].write_data[48]_reg/SI``, the A0 scan input
+that the stitch feeds from the new flops. ``get_property slack_max`` on that
+pin then crashed OpenROAD (signal 11). Attempt 4 still stopped, so either a
+setup path search to that pin or the hold path search to the new cells'
+inputs, which comes after it, fails as well. None of the attempted changes was kept,
+and ``eco/b0_eco.py`` is as it was in run r16, where the same ECO on that
+RTL's A0 completed.
+
+B0 of the current RTL is therefore neither built nor signed off, and
+``runs/signoff.csv`` holds run r19's A0 rows and run r16's B0 rows. The next
+step is to write the database after the ECO's netlist edits and run its
+repairs in a fresh session, whose timing graph is built from that database.

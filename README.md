@@ -13,7 +13,7 @@ eight event counters. The block `bpu` is hardened flat in ASAP7 at 900 MHz with
 
 ![Routed block](runs/layout.png)
 
-The routed A0 block of run r17 (final database, 288 x 147 um die): macros grey,
+The routed A0 block of run r19 (final database, 288 x 147 um die): macros grey,
 cells coloured by unit (queue blue, return stack teal, P3 prediction yellow,
 P0 next-block logic red, L0 buffer pink, path history green, indirect tables
 magenta, BTB orange, commit purple, refill pipeline dark blue, AHB subordinate
@@ -47,10 +47,13 @@ ran in run r19. A build of the current commit from a clean checkout (run
 r18, [runs/whole-run-r18.rst](runs/whole-run-r18.rst)) was stopped by the
 machine in its detailed route and has not been repeated.
 
-B0 of this RTL is not built yet. The B0 ECO on run r19's A0 stopped three
-times at the same step, when OpenROAD crashed on a setup slack query of an
-A0 scan input that the ECO had rewired, and B0's row below is still that of
-run r16, on the RTL of c5d00c8.
+B0 of this RTL is not built yet. The B0 ECO on run r19's A0 stops at its
+hold repair, where OpenROAD crashes on a setup slack query of the A0 scan
+input that the ECO's scan stitch feeds
+(`u_core.u_indirect.g_table[2].write_data[48]_reg/SI`). The attempts and
+what each showed are in the run record. B0's row below is still that of run
+r16, on the RTL of c5d00c8, and `runs/signoff.csv` still holds run r16's B0
+rows.
 
 **Run r16** ([runs/whole-run-r16.rst](runs/whole-run-r16.rst)) gave
 SIGNOFF PASS at both levels, with the release bars passed, for the RTL of
@@ -97,7 +100,7 @@ an estimate, and so do power and IR drop.
 | utilization | 48% at the floorplan | run r17: 49.2% after placement; run r19: 50.8% final, of a 283.824 x 142.560 um core | met |
 | coverage of lines and branches | 90% | run r19 sign-off: 100% of lines, 99.7% of branches | met |
 | mutants caught | 26 of 30, 14 of 20 in control | run r19 sign-off: 30 of 30, 19 of 20 in control, the survivor listed below | met |
-| B0 change | at most 200 cells added, 800 moved, signed off | not run on this RTL; run r16 on the RTL of c5d00c8: 40 cells added, 0 removed, resized or moved, `SIGNOFF PASS bpu_b0` | open |
+| B0 change | at most 200 cells added, 800 moved, signed off | not built on this RTL, the ECO stops on an OpenROAD crash (run r19); run r16 on the RTL of c5d00c8: 40 cells added, 0 removed, resized or moved, `SIGNOFF PASS bpu_b0` | open |
 
 ### Throughput
 
