@@ -178,7 +178,9 @@ to ``u_core.u_indirect.g_table[2].write_data[48]_reg/SI``, the A0 scan input
 that the stitch feeds from the new flops. ``get_property slack_max`` on that
 pin then crashed OpenROAD (signal 11). Attempt 4 still stopped, so either a
 setup path search to that pin or the hold path search to the new cells'
-inputs, which comes after it, fails as well. None of the attempted changes was kept,
+inputs, which comes after it, fails as well. The same session on run r17's A0, which
+has no moved clock pin, crashed at the same query, so the route repair's
+pin move is not the cause. None of the attempted changes was kept,
 and ``eco/b0_eco.py`` is as it was in run r16, where the same ECO on that
 RTL's A0 completed.
 

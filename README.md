@@ -302,10 +302,10 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make b0-power-grid` | B0's own check that its VDD and VSS special wires and vias equal A0's, sbox by sbox, because the sign-off tool's frozen check leaves the power grid out; part of `make b0-signoff` with `b0-scan-chains` and `b0-scan-shift` |
 | `make b0-eco-grt` | the B0 ECO script up to its global route, for its cell counts and timing estimates, without the detailed route |
 
-The test command is `bash .ci/run`. It passed (7 passed, 0 failed) in 28
-minutes on commit 352e24f, from a clean clone with an empty HOME, on 15 cores
-that were also running the end of run r17's sign-off, then a route repair
-stage and the first stages of another run.
+The test command is `bash .ci/run`. It passed (7 passed, 0 failed) in 21
+minutes on commit 7179486, from a clean clone with an empty HOME, on 15 cores
+that were also running B0 ECO sessions. Later commits change only the README
+and run records.
 
 ## Documents
 
