@@ -188,3 +188,8 @@ B0 of the current RTL is therefore neither built nor signed off, and
 ``runs/signoff.csv`` holds run r19's A0 rows and run r16's B0 rows. The next
 step is to write the database after the ECO's netlist edits and run its
 repairs in a fresh session, whose timing graph is built from that database.
+A trial of that order, with the database written after the ECO's placement
+and read again in a new OpenROAD session with A0's parasitics, read the
+pin's setup slack without a crash (+996.3 ps) and its hold slack as -25.7 ps
+on wires without estimates, a path that the ECO's hold repair exists to
+mend.
