@@ -495,14 +495,19 @@ def repair_hold(block, tcl, added):
     cannot buffer in front of a held A0 pin (RSZ-3009), so each cell is put in by hand, as the A0 flow does for its
     inputs."""
     tcl("""proc eco_hold_pins {through loads margin} {
-        set pins {}
+        set ends {}
         foreach selection [list [list -through [get_pins $through]] [list -to [get_pins $loads]]] {
             foreach path_end [find_timing_paths {*}$selection -path_delay min -slack_max $margin \
                                   -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-                set pin [$path_end pin]
-                if {[get_property $pin slack_max] > 3 * $margin} {
-                    lappend pins [get_full_name $pin]
-                }
+                lappend ends [$path_end pin]
+            }
+        }
+
+        # a slack query can free the path ends of the last search, so setup is read only once every end is listed
+        set pins {}
+        foreach pin $ends {
+            if {[get_property $pin slack_max] > 3 * $margin} {
+                lappend pins [get_full_name $pin]
             }
         }
         return [lsort -unique $pins]
