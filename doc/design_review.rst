@@ -6,7 +6,7 @@ the block's requirements. Each finding below was shown with a concrete failing
 case worked through the design, and the architecture now carries the fix. The
 last column says which test or run covers the finding and what it gave. Bench
 results are from sign-off's bench check of run r19 (commit 2d90917), where all
-twelve runs pass for A0, and of run r16 (commit 5172f5c) for B0.
+twelve runs pass for A0, and for B0 at commit 42ba710.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +54,7 @@ twelve runs pass for A0, and of run r16 (commit 5172f5c) for B0.
        ``test=directed`` requires the alternate to be chosen over a weak
        provider that is right and over one that is wrong, and the counter to
        move both ways, with the predictions checked against the model. It
-       passes in seeds 8 and 4 in B0's sign-off of run r16, which also signed
+       passes in seeds 8 and 4 in B0's sign-off of run r19, which also signed
        off the B0 ECO.
    * - R4
      - A return-stack checkpoint of pointers alone loses a live entry when a
@@ -166,7 +166,7 @@ twelve runs pass for A0, and of run r16 (commit 5172f5c) for B0.
        repair and global route of run be1. In run r19 the chain reference
        of the placed database held 10,104 scan flops and the 32 synchronizer
        flops outside scan, and the final netlist shifted every chain at
-       those lengths. B0's final netlist of run r16 passed both.
+       those lengths. B0's final netlist of run r19 passed both.
    * - R13
      - Channel rows narrower than 14 um get no taps, and the index registers
        in the channels rely on them.
@@ -176,7 +176,7 @@ twelve runs pass for A0, and of run r16 (commit 5172f5c) for B0.
      - ``scripts/check_floorplan.py`` checks halos and channel row widths
        and passes on the placed database (rows of 14.6 um). Sign-off's tap
        rule passed in the early run on the placed database. Its placement
-       check on the routed layout passes for A0 of run r19 and B0 of run r16: the
+       check on the routed layout passes for A0 and B0 of run r19: the
        placement is legal, and the farthest cell lies 12.42 um from a tap
        against a limit of 30 um.
    * - R14
@@ -189,8 +189,8 @@ twelve runs pass for A0, and of run r16 (commit 5172f5c) for B0.
        them the rewrite of a queue entry (``test=queue``) and the decrement
        of a confidence (``test=directed``), on the synthesized and the final
        netlist with the project's macro models, each from four initial
-       states. All 48 runs of each netlist pass, for A0 in run r19 and for
-       B0 in run r16.
+       states. All 48 runs of each netlist pass, for A0 and for B0 in run
+       r19.
    * - R15
      - Taking the whole 3% IR-drop limit at the block is right only if it is
        the block's share under the core's grid.
@@ -198,7 +198,7 @@ twelve runs pass for A0, and of run r16 (commit 5172f5c) for B0.
      - No change. The block is one flat level and the requirements give it
        3%.
      - Sign-off's ir check: static drop of 1.30% on VDD and 1.11% on VSS
-       against 3% for A0 in run r19, and 1.03% and 1.11% for B0 in run r16. These are estimates,
+       against 3% for A0 in run r19, and 1.27% and 1.11% for B0. These are estimates,
        because the SRAM views are typical only and the macro power is the
        plan's figure.
    * - R16
@@ -306,7 +306,7 @@ gave the rest. Each case was worked through the design as it stood.
        2, checked against the model, which completes the earlier restore.
        ``test=directed``: cold calls and returns restored through the
        delayed path, with a second redirect two cycles after every redirect
-       in two of four rounds. Both pass in runs r16 and r19.
+       in two of four rounds. Both pass in run r19 for A0 and B0.
    * - R22
      - In the same case the block address register takes the earlier
        restart address at edge *k* + 3 while the issue index takes the
@@ -373,7 +373,7 @@ gave the rest. Each case was worked through the design as it stood.
        the count is taken to 7 and moved between 7 and 8 every other cycle
        while a weak-provider loop issues between the bubbles; at least 8
        predictions must differ from a C2 step. B0's sign-off bench of run
-       r16 found 34 and 30 such predictions in seeds 8 and 4 and passes. A copy
+       r19 found 17 and 32 such predictions in seeds 8 and 4 and passes. A copy
        stepping in C2 fails. A step one cycle late (C4) cannot be seen at
        the ports, because no block issues in the cycle after C1, and is
        not caught.
@@ -382,7 +382,7 @@ gave the rest. Each case was worked through the design as it stood.
        from the earlier patch. The C3 step adds seven flops.
      - low
      - The notes are corrected after the next B0 run.
-     - Run r16: B0's chain reference, written from its final database, puts
+     - Run r19: B0's chain reference, written from its final database, puts
        the seven new flops in chain 4, which grows from 664 to 671 flops, and
        B0's scan shift passes at those lengths. The integration notes,
        section Scan, give these figures.
@@ -394,7 +394,7 @@ gave the rest. Each case was worked through the design as it stood.
      - The specification names the nearest ungated ``core_clk`` leaf.
      - The ECO script looks for leaves only on the nets that ``core_clk``
        reaches through buffers, so it cannot choose a leaf behind any of the
-       88 clock gates. In run r16 it put the seven flops on six leaves, and
+       88 clock gates. In run r19 it put the seven flops on six leaves, and
        B0's final database of that run shows each of them driven from the
        ``core_clk`` port through buffers alone. No check repeats this for a
        later ECO.

@@ -420,8 +420,8 @@ The lengths are those of A0's chain reference of run r19, which
 netlist shifted every chain at these lengths. B0 puts its seven new flops
 into the nearest chain of ``core_clk``, which its chain reference names, and
 that reference is written from its final database to
-``build/bpu_b0/reports/scan_chains.txt``. In run r16, on the RTL of
-c5d00c8, they went into chain 4, and every other chain kept its A0 length.
+``build/bpu_b0/reports/scan_chains.txt``. In run r19 they went into chain 4,
+which grew to 671 flops, and every other chain kept its A0 length.
 Each reference lists the
 flops of every chain in shift order, from the one behind ``scan_in`` to the
 one in front of ``scan_out``.
@@ -542,8 +542,8 @@ These drops are estimates, because the kit's SRAM views are typical only and
 the macro power is the plan's figure. The top's grid adds its own drop down
 to the M7 pins, which these figures leave out and which is budgeted on top of
 the block's 3%. Of that 3%, the block takes 1.30% on ``VDD`` and 1.11% on
-``VSS``. B0 adds 40 cells to A0 and keeps its grid. In run r16, on the RTL
-of c5d00c8, its drops equalled A0's and its power was 157.5 mW.
+``VSS``. B0 adds 46 cells to A0 and keeps its grid. In run r19 its drops
+were 1.27% on ``VDD`` and 1.11% on ``VSS``, and its power was 157.7 mW.
 
 Hand-off views
 --------------
@@ -555,7 +555,7 @@ for each sign-off corner (SS, TT and FF) and SDC for each mode, each corner and
 mode in an OpenROAD session of its own, so that no view mixes corners. The
 netlist, LEF and SDC are written in the SS sessions before extraction. The
 sizes are those of the views that the current flow built from A0's final
-database of run r19 and B0's of run r16, on the RTL of c5d00c8.
+database of run r19 and B0's of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -568,7 +568,7 @@ database of run r19 and B0's of run r16, on the RTL of c5d00c8.
    * - ``bpu.gds``
      - the layout of the block
      - 130.3 MB
-     - 130.8 MB
+     - 130.5 MB
    * - ``bpu.lef``
      - the abstract, with the outline, pins and obstructions on M1 to M7
      - 186 kB
@@ -576,11 +576,11 @@ database of run r19 and B0's of run r16, on the RTL of c5d00c8.
    * - ``bpu.v``
      - the final Verilog netlist, without fill cells
      - 7.84 MB
-     - 7.89 MB
+     - 7.85 MB
    * - ``bpu_ss.lib``
      - the timing model of the ports at SS (0.63 V, 100 C), in mode ``func``
      - 916 kB
-     - 915 kB
+     - 916 kB
    * - ``bpu_tt.lib``
      - the timing model of the ports at TT (0.70 V, 25 C), in mode ``func``
      - 914 kB
@@ -593,7 +593,7 @@ database of run r19 and B0's of run r16, on the RTL of c5d00c8.
      - parasitics extracted from the final layout, the same extraction at
        every corner
      - 125.6 MB each
-     - 126.7 MB each
+     - 125.8 MB each
    * - ``bpu_func.sdc``
      - the constraints of mode ``func`` as read by the timer
      - 504 kB
@@ -601,7 +601,7 @@ database of run r19 and B0's of run r16, on the RTL of c5d00c8.
    * - ``bpu_shift.sdc``
      - the constraints of mode ``shift`` as read by the timer
      - 475 kB
-     - 501 kB
+     - 475 kB
 
 The timing models are written without the clock ports' driving cell, which
 would otherwise be counted into every arc. The SDC files give each port budget

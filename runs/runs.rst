@@ -508,13 +508,13 @@ OpenROAD. Cells count placed standard cells without taps and end caps.
      - 50.8%
      - ``whole-run-r18.rst``
    * - r19
-     - run r17's build, route repair of 762a581; sign-off at 2d90917
-     - A0 carried on from run r17's detailed route: the route repair moved the one clock pin over 60 ps and buffered one net, whole-block route clean after eight passes; A0 SIGNOFF PASS; the B0 ECO stopped five times on an OpenROAD crash in its hold repair, B0 not built
-     - +6.0 (A0 sign-off)
+     - run r17's build, route repair of 762a581; A0 sign-off at 2d90917, B0 ECO and sign-off at 42ba710
+     - A0 carried on from run r17's detailed route: the route repair moved the one clock pin over 60 ps and buffered one net, whole-block route clean after eight passes; A0 SIGNOFF PASS; the B0 ECO stopped six times on an OpenROAD crash in its hold repair, then completed once its hold search read setup after listing the path ends (46 cells added, whole route clean after eight passes); B0 SIGNOFF PASS
+     - +6.0 (A0), +8.6 (B0)
      - 0
-     - +3.5 (TT)
+     - +3.5 (A0, TT), +2.8 (B0, FF)
      - 0
-     - 0 router markers; sign-off routing, DRC, LVS and electrical clean
-     - 59,621
+     - 0 router markers; sign-off routing, DRC, LVS and electrical clean at both levels
+     - 59,621 (A0), 59,667 (B0)
      - 50.8%
      - ``whole-run-r19.rst``

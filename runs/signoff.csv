@@ -52,16 +52,16 @@ bpu_b0,bench_stopped_cycles,3
 bpu_b0,bench_table_write_cycles,263
 bpu_b0,bench_write_bubble_cycles,252
 bpu_b0,bench_write_bubble_percent,2.8
-bpu_b0,cell_area_um2,8663.1
+bpu_b0,cell_area_um2,8627.28
 bpu_b0,core_area_um2,40461.9
 bpu_b0,die_area_um2,42322.6
-bpu_b0,excepted_endpoints,506
+bpu_b0,excepted_endpoints,514
 bpu_b0,exceptions,13
-bpu_b0,hold_slack_ns,0.002083
+bpu_b0,hold_slack_ns,0.002769
 bpu_b0,max_delays_ns,1.111
 bpu_b0,period_ns,1.111
-bpu_b0,power_mw,157.472
-bpu_b0,setup_slack_ns,0.033728
-bpu_b0,synth_cells,52773
-bpu_b0,timed_endpoints,44569
-bpu_b0,wire_length_um,624028
+bpu_b0,power_mw,157.721
+bpu_b0,setup_slack_ns,0.008649
+bpu_b0,synth_cells,52681
+bpu_b0,timed_endpoints,44605
+bpu_b0,wire_length_um,623862

@@ -136,9 +136,10 @@ views were built.
 B0
 --
 
-The B0 ECO ran on this A0 with ``make b0-eco`` at the current commit and
-``A0_BUILD_DIR`` naming this build. It stopped after its setup repairs,
-when OpenROAD aborted on an assertion in its timing graph::
+The B0 ECO ran on this A0 with ``make b0-eco`` and ``A0_BUILD_DIR`` naming
+this build. Its first five attempts, at b7a916d and before, stopped after
+the setup repairs, when OpenROAD aborted on an assertion in its timing
+graph::
 
     b0_eco: path sizing: no A0 cell on a path under the setup margin
     /usr/include/c++/14/bits/stl_vector.h:1149: ... [with _Tp = sta::TableBlock<sta::Edge>*; ...]: Assertion '__n < this->size()' failed.
@@ -169,27 +170,103 @@ when OpenROAD aborted on an assertion in its timing graph::
      - passed the hold repair, then found no timing path through the new
        cells (``Empty command name``), so the graph was rebuilt without
        its constraints; discarded
+   * - 6
+     - the edit and placement in one OpenROAD session, written to a
+       database, and the repairs in a second session that read it
+     - the same, in the second session
+   * - 7, 12:16
+     - the hold repair lists every path end of its search before it reads
+       their setup slack (42ba710)
+     - completed
 
-Sessions of the ECO's own steps on this A0, outside make, narrowed it down.
-The same steps with the setup repair left out stopped at the same point.
-With a hold path search after every step, each search passed, and after the
-last step the hold paths through the new cells were found, among them five
-to ``u_core.u_indirect.g_table[2].write_data[48]_reg/SI``, the A0 scan input
-that the stitch feeds from the new flops. ``get_property slack_max`` on that
-pin then crashed OpenROAD (signal 11). Attempt 4 still stopped, so either a
-setup path search to that pin or the hold path search to the new cells'
-inputs, which comes after it, fails as well. The same session on run r17's A0, which
-has no moved clock pin, crashed at the same query, so the route repair's
-pin move is not the cause. None of the attempted changes was kept,
-and ``eco/b0_eco.py`` is as it was in run r16, where the same ECO on that
-RTL's A0 completed.
+Attempt 6 showed that the network edits were not the cause. Sessions that
+loaded its edited database and ran the hold repair's search alone, with
+the ECO's setup repairs left out, printed each path end as they went. The
+first path end was read, and so was the setup slack of its pin, and the
+session crashed on the second path end::
 
-B0 of the current RTL is therefore neither built nor signed off, and
-``runs/signoff.csv`` holds run r19's A0 rows and run r16's B0 rows. The next
-step is to write the database after the ECO's netlist edits and run its
-repairs in a fresh session, whose timing graph is built from that database.
-A trial of that order, with the database written after the ECO's placement
-and read again in a new OpenROAD session with A0's parasitics, read the
-pin's setup slack without a crash (+996.3 ps) and its hold slack as -25.7 ps
-on wires without estimates, a path that the ECO's hold repair exists to
-mend.
+    PROBE found 5
+    PROBE end u_core.u_indirect.g_table[2].write_data[48]_reg/SI -21.189022843272504
+    PROBE slack_max 987.769653
+    Signal 11 received
+
+The repair's Tcl procedure read ``get_property slack_max`` inside its loop
+over the ends of a min-delay search. The crash on the end after the first
+query shows that the query frees the search's path ends, so the loop went
+on over freed memory. In run r16 the same loop completed. The A0 flow's input hold repair in
+``flow/scripts/grt.tcl`` already lists the pins first. 42ba710 does the
+same in the ECO, and attempt 7 ran with that script from 12:16 to 14:25 with
+14 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - change
+     - 39 cells, the seven flops on clock leaves 70, 71, 80, 150, 172 and
+       175 (two on 175), stitched in front of
+       ``u_core.u_indirect.g_table[2].write_data[48]_reg``
+   * - repairs
+     - 1 buffer from the slew repair, 1 from the setup repair, 5 delay
+       cells from the hold repair, no A0 cell resized, no A0 pin under the
+       3 ps hold floor
+   * - estimate before the route
+     - setup +6.0 ps worst, +509.0 ps through the new cells; hold +3.5 ps
+       worst, +16.3 ps through the new cells
+   * - global route
+     - 64 nets rerouted, 760 lose their wires
+   * - detailed route
+     - 61,159 nets routed anew from their guides, in eight passes (15,775,
+       2,907, 2,277, 82, 10, 6, 6 and 0 markers), 1 h 45 min, peak 36.2 GB
+   * - final
+     - 46 cells added (7 flops), 0 removed, resized or moved; 234 fill
+       cells taken out and 29 added
+
+B0 sign-off
+-----------
+
+B0's own checks, the steps of ``make b0-signoff``, and the sign-off tool ran
+side by side at 42ba710 on this build, from 15:09 to 16:09. Sign-off gave ``SIGNOFF PASS bpu_b0: 29
+passed``. The frozen check counted 46 cells added, none removed, resized
+or moved, and 0 changes to the ports, pins, outline, clock tree and
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup, func
+     - +8.6 ps
+     - +167.3 ps
+     - +227.2 ps
+   * - hold, func and shift
+     - +5.9 ps
+     - +4.8 ps
+     - +2.8 ps
+   * - worst pin slew
+     - 0.2739 ns
+     - 0.2700 ns
+     - 0.2829 ns
+
+Setup in shift is +814.6 ps at SS. The worst register clock pin reads
+48.6 ps at TT (``u_core.u_ras.g_entry[15].stored[22]_reg/CLK``), and port
+skew is at most 30.8 ps. IR drop is 1.27% on ``VDD`` and 1.11% on ``VSS``
+and power 157.7 mW at TT, both estimates. The final database has 59,667
+cells at 50.8% utilization with 7.8% SLVT (``scripts/cell_targets.py``).
+Coverage is 100% of lines and 99.7% of branches, and mutants 30 of 30 and
+19 of 20 in control. B0's bench figures equal run r16's, and its directed
+runs found 17 and 32 predictions that a counter step in C2 would change
+(seeds 8 and 4).
+
+The own checks passed. The power grid equals A0's (43,743 ``VDD`` and
+45,179 ``VSS`` boxes), the chain reference holds A0's chains with the seven
+new flops in chain 4 (671 flops), and scan shift passes through all 16
+chains. A walk from each new flop's clock pin to the ``core_clk`` port
+passes nine buffers and no gate. B0's views were built.
+
+The release bars (``signoff run --release``) were started for both levels
+after this record was written and are not part of it.

@@ -17,13 +17,13 @@ The routed A0 block of run r19 (final database, 288 x 147 um die): macros grey,
 cells coloured by unit (queue blue, return stack teal, P3 prediction yellow,
 P0 next-block logic red, L0 buffer pink, path history green, indirect tables
 magenta, BTB orange, commit purple, refill pipeline dark blue, AHB subordinate
-white). The picture is drawn by `scripts/layout_picture.py`; B0's final
-database of run r16, on the RTL of c5d00c8, is drawn the same way in
+white). The picture is drawn by `scripts/layout_picture.py`, and B0's final
+database of the same run is drawn the same way in
 [runs/layout-b0.png](runs/layout-b0.png).
 
 ## Status
 
-**A0 of the current RTL is signed off, and B0 is not.** The AHB handshake
+**A0 and B0 of the current RTL are signed off.** The AHB handshake
 between the subordinate and the core domain was mended in 8c4cb42 and
 083160f: a core reset's cleared acknowledge could reach the subordinate
 before its own copy of the reset, and a waiting access then ended OKAY with
@@ -47,13 +47,13 @@ ran in run r19. A build of the current commit from a clean checkout (run
 r18, [runs/whole-run-r18.rst](runs/whole-run-r18.rst)) was stopped by the
 machine in its detailed route and has not been repeated.
 
-B0 of this RTL is not built yet. The B0 ECO on run r19's A0 stops at its
-hold repair, where OpenROAD crashes on a setup slack query of the A0 scan
-input that the ECO's scan stitch feeds
-(`u_core.u_indirect.g_table[2].write_data[48]_reg/SI`). The attempts and
-what each showed are in the run record. B0's row below is still that of run
-r16, on the RTL of c5d00c8, and `runs/signoff.csv` still holds run r16's B0
-rows.
+The B0 ECO ran on run r19's A0 with the script of 42ba710, whose hold
+repair lists the ends of its path search before it queries their setup
+slack (a slack query can free the ends, and OpenROAD crashed on the next
+one until then). It added 46 cells and moved, resized or removed none, and
+the whole-block route was clean after eight passes. B0's sign-off at 42ba710 gave `SIGNOFF PASS
+bpu_b0` (29 checks passed), and B0's own checks passed. The release bars
+(`signoff run --release`) have not been run on this pair.
 
 **Run r16** ([runs/whole-run-r16.rst](runs/whole-run-r16.rst)) gave
 SIGNOFF PASS at both levels, with the release bars passed, for the RTL of
@@ -79,7 +79,8 @@ from run r7's worst setup path), which makes the first block after a redirect
 issue one cycle later, the mends of the three faults above (c5d00c8), and the
 handshake mend (8c4cb42 and 083160f). The table describes the RTL of 083160f,
 laid out in run r17 up to its detailed route and carried on in run r19 from
-the route repair stage, with A0's sign-off of run r19 at 2d90917. Every slack
+the route repair stage, with A0's sign-off of run r19 at 2d90917 and B0's
+at 42ba710. Every slack
 that passes through an SRAM rests on the kit's typical-only SRAM views and is
 an estimate, and so do power and IR drop.
 
@@ -100,7 +101,7 @@ an estimate, and so do power and IR drop.
 | utilization | 48% at the floorplan | run r17: 49.2% after placement; run r19: 50.8% final, of a 283.824 x 142.560 um core | met |
 | coverage of lines and branches | 90% | run r19 sign-off: 100% of lines, 99.7% of branches | met |
 | mutants caught | 26 of 30, 14 of 20 in control | run r19 sign-off: 30 of 30, 19 of 20 in control, the survivor listed below | met |
-| B0 change | at most 200 cells added, 800 moved, signed off | not built on this RTL, the ECO stops on an OpenROAD crash (run r19); run r16 on the RTL of c5d00c8: 40 cells added, 0 removed, resized or moved, `SIGNOFF PASS bpu_b0` | open |
+| B0 change | at most 200 cells added, 800 moved, signed off | run r19: 46 cells added, 0 removed, resized or moved, `SIGNOFF PASS bpu_b0`; setup +8.6 ps at SS, hold +2.8 ps at FF | met |
 
 ### Throughput
 
@@ -113,8 +114,8 @@ classes do not add up to the window, or when the issued and idle cycles do
 not add up to the cycles with room. Every figure is printed as a `FIGURE`
 line and reaches the sign-off report with the prefix `bench_`. The figures
 come from the sign-off tool's bench checks, A0 from `signoff/bpu.toml` in
-run r19, and B0 from `signoff/bpu_b0.toml` in run r16, on the RTL of
-c5d00c8. Runs r13, r16, r17 and r19 gave the same A0 figures.
+run r19, and B0 from `signoff/bpu_b0.toml` in run r19. Runs r13, r16, r17
+and r19 gave the same A0 figures, and runs r16 and r19 the same B0 ones.
 
 | cycles of the window | figure | A0 | B0 |
 |---|---|---|---|
@@ -183,13 +184,13 @@ Known weaknesses:
   launching cell of a thin path a slower flavour, with no delay cell, and it
   fails when a path is still short of hold after that.
 - The B0 ECO takes every signal net's wires and routes the whole block again
-  from the guides (61,751 nets in run r16, of which the sign-off tool's
-  frozen check counts 30,395 as rerouted). Routing only the
+  from the guides (61,159 nets in run r19, of which the sign-off tool's
+  frozen check counts 30,043 as rerouted). Routing only the
   changed nets among A0's wires stopped on flop pins that the router could
   not reach again after ripping up their A0 wires (DRT-1231), and with the
   scan-enable nets rerouted as well it left 788 markers on A0's clock nets.
-  The whole route costs about as much as A0's detailed route (68 minutes on
-  14 threads and 37.4 GB in run r16) and gives every A0 path new wires, so A0
+  The whole route costs about as much as A0's detailed route (1 h 45 min on
+  14 threads and 36.2 GB in run r19) and gives every A0 path new wires, so A0
   data pins under 3 ps of hold in the ECO's session get a delay cell first.
   That floor is a choice, not a measurement.
 - Global route's slew estimate is low on long resistive nets: 0.267 ns
@@ -198,9 +199,9 @@ Known weaknesses:
   on one net; the ratio over all nets was not measured. The route repair
   stage catches a net that the margin misses, at the cost of an incremental
   route of about the time of the full detailed route (run r10).
-- B0's whole route took 1.1 ps of A0's hold at FF (+3.2 to +2.1 ps in run
-  r16), on paths that the ECO's 3 ps floor does not reach because A0 already
-  had more.
+- B0's whole route took 0.8 ps of A0's hold at FF (+3.6 to +2.8 ps in run
+  r19, and 1.1 ps in run r16), on paths that the ECO's 3 ps floor does not
+  reach because A0 already had more.
 - A0's worst slew is 0.2941 ns at SS (`_54181_/B1`) in run r19, and was
   0.2924 ns in run r17 and 0.3067 ns in run r16, inside the 0.32 ns limit but over
   the route repair's 10% bound, because that stage judges slew before its
@@ -222,8 +223,9 @@ Known weaknesses:
   A0's Python stages still run with a drawn seed; they gave the same
   database in runs r11, r12 and r13.
 - B0's whole route moves the worst slew: from A0's 0.2628 ns to 0.2865 ns
-  at SS in run r13, and from A0's 0.3067 ns to 0.2882 ns in run r16, where
-  the ECO's estimate was A0's figure each time; the limit is 0.32 ns.
+  at SS in run r13, from A0's 0.3067 ns to 0.2882 ns in run r16, and from
+  A0's 0.2941 ns to 0.2829 ns in run r19, where the ECO's estimate was A0's
+  figure each time; the limit is 0.32 ns.
 - The B0 ECO resizes A0 cells on its failing paths only where the larger
   cell fits in place, so a path whose cells have no room beside them keeps
   A0's sizes.
@@ -302,9 +304,9 @@ KLayout, with ORFS's ASAP7 platform under `$FLOW_HOME`. The build folder
 | `make b0-power-grid` | B0's own check that its VDD and VSS special wires and vias equal A0's, sbox by sbox, because the sign-off tool's frozen check leaves the power grid out; part of `make b0-signoff` with `b0-scan-chains` and `b0-scan-shift` |
 | `make b0-eco-grt` | the B0 ECO script up to its global route, for its cell counts and timing estimates, without the detailed route |
 
-The test command is `bash .ci/run`. It passed (7 passed, 0 failed) in 21
-minutes on commit 7179486, from a clean clone with an empty HOME, on 15 cores
-that were also running B0 ECO sessions. Later commits change only the README
+The test command is `bash .ci/run`. It passed (7 passed, 0 failed) in 19
+minutes on commit 42ba710, from a clean clone with an empty HOME, on 15 cores
+that were also running B0's sign-off. Later commits change only documents
 and run records.
 
 ## Documents
