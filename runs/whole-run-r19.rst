@@ -268,5 +268,8 @@ new flops in chain 4 (671 flops), and scan shift passes through all 16
 chains. A walk from each new flop's clock pin to the ``core_clk`` port
 passes nine buffers and no gate. B0's views were built.
 
-The release bars (``signoff run --release``) were started for both levels
-after this record was written and are not part of it.
+The release bars ran at 8f0cbed on both levels from 16:13 to 17:17, each
+with its own output folder, and compared ``runs/signoff.csv``::
+
+    SIGNOFF PASS bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bpu_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -53,7 +53,8 @@ slack (a slack query can free the ends, and OpenROAD crashed on the next
 one until then). It added 46 cells and moved, resized or removed none, and
 the whole-block route was clean after eight passes. B0's sign-off at 42ba710 gave `SIGNOFF PASS
 bpu_b0` (29 checks passed), and B0's own checks passed. The release bars
-(`signoff run --release`) have not been run on this pair.
+(`signoff run --release`, at 8f0cbed) passed at both levels, with 29 checks
+for `bpu` and 30 for `bpu_b0`. No release has been declared for this pair.
 
 **Run r16** ([runs/whole-run-r16.rst](runs/whole-run-r16.rst)) gave
 SIGNOFF PASS at both levels, with the release bars passed, for the RTL of
